@@ -1,0 +1,412 @@
+.. ============================================================================
+.. specification.rst
+.. Torus interface implementation specification
+.. ============================================================================
+
+==================================
+torus_interface specification
+==================================
+
+1 Design
+========
+
+torus_interface is the whole network interface of one node of a coherent socket-link chip.
+The nodes form a two-dimensional torus of up to 8 x 8, and each dimension is a pair of
+counter-rotating slotted rings. A slot moves one register per core_clk cycle and carries one
+240-bit flit with its valid, class and token bits. Requests are one flit, and replies that
+carry a line are three. Routing is X then Y, and the ring direction of both dimensions is
+chosen at injection from a destination table.
+
+The block is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts. It is hardened in three
+levels, which the sign-off configurations name as in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 30 14 20
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - ring_stop
+     - ring_stop
+     - u_stop_xp, u_stop_xm, u_stop_yp, u_stop_ym
+     - 19,000
+     - 4 x fakeregfile_64x64
+   * - node_port
+     - node_port
+     - u_node_port
+     - 20,000
+     - 4 x fakeregfile_64x64, 4 x fakeregfile_128x64
+   * - torus_interface
+     - torus_interface
+     - the top
+     - 10,000
+     - none of its own
+
+That is 49,000 unique cells and about 106,000 placed cells with the 24 macros. The four ring
+stops are one hardened block with no parameter override. A stop's role (X or Y dimension) and
+its ring coordinate come from configuration inputs. The only sizing parameter is the read
+staging depth STAGING_DEPTH of ring_stop (4 to 8), set once at the first synthesis.
+
+What is seen at the ports and in the registers is specified in the interface chapter. This
+chapter gives the implementation.
+
+2 Slot, flit and stored word
+============================
+
+2.1 Slot
+--------
+
+A slot is 249 bits: valid (1), class (2), token (6) and flit (240). The class and token fields
+are given in the interface chapter, section 2.2. The routing header is flit bits 15:0
+(interface chapter, section 3.1).
+
+2.2 Stored word
+---------------
+
+Every buffer stores a flit as one 256-bit word spread over four 64-bit macros at one address.
+The word holds two SEC-DED code words of 120 data bits and 8 check bits each, as the
+following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Word bits
+     - Macro
+     - Contents
+   * - 119:0
+     - 0, 1
+     - flit bits 119:0 (code word 0, with the header)
+   * - 127:120
+     - 1
+     - check bits of code word 0
+   * - 247:128
+     - 2, 3
+     - flit bits 239:120 (code word 1)
+   * - 255:248
+     - 3
+     - check bits of code word 1
+
+A word has no spare bit. The class of a stored flit is given by the region that holds it.
+The poison flag travels in flit bit 0. That bit belongs to the destination node field, which
+is redundant once the node port has filled the coordinates from the table, so the node port
+clears bits 5:1 and uses bit 0 for the flag. Because the flag sits inside code word 0, a later
+single error in code word 1 of a poisoned flit is corrected without losing the flag. The node
+port restores the field to the node's own number at agent_out.
+
+2.3 Error handling
+------------------
+
+A decoder at every buffer read corrects single errors. A double error in code word 1 sets the
+poison flag. A double error in code word 0 means the header cannot be trusted: the flit could
+be sent round a ring for ever, so it is discarded and counted, and its region's credit is
+still returned. A flit is re-encoded at every buffer write, so an error found in one buffer
+never counts again in the next.
+
+3 Ring stop
+===========
+
+3.1 Pass-through pipeline
+-------------------------
+
+The slot passes five registers, R0 (input) to R4 (output), so pass-through is four cycles.
+The header is decoded between R0 and R1. A valid slot is an extraction candidate when its
+coordinate in the stop's dimension equals the stop's coordinate. An X stop ejects a candidate
+whose y matches the node and turns the others to the Y ring that the header names. A Y stop
+ejects every candidate. The destination of a candidate is one of three: ejection, turn to
+Y+, turn to Y-.
+
+3.2 Credits and lookahead arbitration
+-------------------------------------
+
+Every buffer has one write port, which up to four sources share. Collisions are settled
+before a flit leaves its ring, so the crossbar never stores a flit. The arbitration follows
+the timing of the following table, which every source and destination obeys.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Event
+   * - t - 1
+     - The candidate is at R1. The stop takes a credit of the destination share and sets its
+       request register.
+   * - t
+     - The request is high. The destination's arbiter drives its grant combinationally from
+       the registered requests and its own registered state. The source registers the
+       grant at the end of the cycle.
+   * - t + 1
+     - The candidate is at R3 with its registered grant. The slot-grab decision loads the
+       extract register at the end of the cycle.
+   * - t + 2
+     - The extract register drives the crossbar. The top's crossbar register captures the
+       flit at the end of the cycle.
+   * - t + 3
+     - The destination registers the flit from its recv port.
+   * - t + 4
+     - The destination encodes the flit and writes it at its region's tail.
+
+A request is made only when the credit count of the destination share, less the grants in
+flight, is above zero. The count is taken at the request and given back when no grant comes.
+A grant therefore always finds a credit, and every grant is followed by exactly one write at a
+fixed latency. Arbiters rank requests at retry priority (held slots, section 3.4, and the node
+port's repeated injection request) over ordinary ones and rotate among sources within each
+level. The arbiters and their sources are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Arbiter
+     - Place
+     - Sources
+   * - Transfer buffer write
+     - each ring stop
+     - injection (node port), turn from X+, turn from X- (X stops see injection only)
+   * - Ejection buffer write
+     - node port
+     - X+, X-, Y+ and Y- stops
+
+The arbiter's grant leaves the destination partition in the same cycle as the request
+arrives. The path is a register in one partition, the top's wires, a few gates of arbiter and
+the top's wires again to a register in the first partition. No other logic sits on it.
+
+3.3 Credit loop
+---------------
+
+A credit is returned when a flit is read out of its region. The loop from taking a credit to
+counting its return is eight cycles when the reader drains at once: request and grant (2),
+extraction and crossbar (2), recv register and write (2), read issue (1) and the registered
+credit pulse (1). A share of eight flits therefore sustains one flit per cycle into a region.
+The defaults are 16 for the injection regions of a transfer buffer and for every ejection
+region, and 8 for turn regions and injection buffer regions, whose loops are the same length
+but whose sources are shared.
+
+3.4 Credit hold
+---------------
+
+Credits return at the rate at which the reader drains. When a ring's length is a multiple of
+that interval, the same slots meet every returned credit, and other flits for the region lap
+for ever. A candidate that is not extracted, for lack of a credit at R1 or of a grant at R3,
+therefore starts a hold for its destination, unless one is active there. While the hold is
+active, one credit of the held class is kept back from ordinary candidates. A counter of
+RING_LEN cycles, restarted on every pass, marks the slot's return to R1, where it may take the
+kept credit. The held slot is the only request that a stop makes at retry priority, so the
+arbiters' round robin among sources at that level serves every held flit within a bounded
+number of laps. A per-class hold, or retry priority for every lapping flit, lets a held flit
+lose to the other source's retried flits on every lap, as the pipeline model shows. A granted
+request ends the hold. A slot that is no longer a candidate at the counter's expiry, which only
+a wrong RING_LEN can cause, ends it too. The root gate stays open while a hold is active,
+because the counter must run while the held slot is away.
+
+3.5 Slot-grab decision
+----------------------
+
+The decision between R3 and R4 takes one cycle because the ring moves every cycle. It uses
+only registered inputs: the decoded candidate and its destination, the registered grant, the
+slot's token, flags computed a cycle earlier from the credit counters and the staging, and the
+two staging heads. In that cycle it extracts, inserts into the freed or empty slot, and
+updates the token, the credit and the starvation counters. The insertion and reservation
+rules are those of the interface chapter, section 4.
+
+3.6 Reservations and reply slot
+-------------------------------
+
+An agent that holds requests off while it waits for a reply would otherwise let refused
+requests fill every slot. Each ring therefore keeps one reply slot, into which no stop
+inserts a request, and every staging structure keeps one entry open to replies. The stop at
+ring coordinate 0 marks the reply slot after its node is enabled and marks a new one if it
+has not seen the mark for RING_LEN cycles, which can happen only after a node on the ring was
+reset. The mark goes only on an empty slot without a reservation, because a token has no
+class bit and a reserved slot that became a reply slot would change the reservation's class.
+A stop inserts no request after its node is enabled until a reply slot has passed it. Without
+that rule, nodes enabled before the coordinate 0 node could fill the ring with refused
+requests before the reply slot exists, and it could then never be marked.
+
+A stop whose waiting flit of one class has not been inserted for STARVE.limit cycles reserves
+a slot for that class. A waiting request reserves only an ordinary slot and a waiting reply
+only the reply slot, and each class has at most one reservation outstanding. A request could
+otherwise reserve the reply slot, which it can never use, and block every reply on the ring.
+
+3.7 Transfer buffer and read staging
+------------------------------------
+
+The 64-flit transfer buffer is four fakeregfile_64x64 macros divided by the shares into six
+circular queues: injection request and reply, turn from X+ request and reply, turn from X-
+request and reply. X stops use only the two injection regions. The write side takes one flit
+per cycle from the recv port. The read side reads one flit per cycle, rotating among
+non-empty regions, corrects it and fills the read staging of STAGING_DEPTH flits. The staging
+keeps a request head and a reply head in order within each class. Requests hold at most
+STAGING_DEPTH - 1 entries, reads in flight included, so a request that cannot be inserted
+never holds back a reply.
+
+3.8 Clock gating
+----------------
+
+Each stop has a root clock gate near its clock input and a fine gate on every wide data
+register, enabled by that register's valid or load. The valid, class and token bits of R0 to
+R4 and the reply-mark counter run on the free clock, so that reservations and reply marks
+carried by empty slots pass an idle stop. A link in standby then costs only those bits and the
+gate enables. The root gate opens for a valid slot in the pipeline, a flit arriving from the
+crossbar, a stored or staged flit, a credit not home, a request or grant in flight, a credit
+or request arriving from another partition, an outstanding reservation, a configuration load,
+an armed error injection, a forced-open bit and the reset. It closes only when every output
+register of the gated logic holds its idle value, so a closed partition never repeats a flit,
+grant or credit. Every gate is forced open in reset, because the registers use synchronous
+reset.
+
+4 Node port
+===========
+
+4.1 Injection
+-------------
+
+Agent flits enter a landing register of their class, so agent_in_ready is a register output
+and a refused request never blocks a reply. The destination table (64 entries of x, y, two
+directions and valid) gives the header and the ring. The flit is encoded and written into the
+64-flit injection buffer (four fakeregfile_64x64), which holds a region for each ring and
+class. The lookup, encode and write take separate pipeline stages. The head of each region is
+read, corrected and prefetched into a send staging per stop, so that each stop can be sent one
+flit per cycle, and all four in parallel. A flit is sent to a stop when the node port holds
+that stop's injection credit and the stop's arbiter grants it, following the timing of
+section 3.2. An injection request that lost once counts as retried.
+
+4.2 Ejection
+------------
+
+The 128-flit ejection buffer (four fakeregfile_128x64) holds a region for each ring and class,
+whose credits the four stops hold. The ejection arbiter grants one stop per cycle. Flits are
+read, corrected and presented at agent_out, replies first and in rotation among rings. A
+presented reply is held until it moves. A presented request may be replaced by a reply, which
+keeps replies moving while the agent refuses requests. The destination node field is restored
+and the poison flag drives agent_out_error.
+
+5 Top
+=====
+
+5.1 Crossbar
+------------
+
+The crossbar ORs the sources of each destination, which the arbiters make exclusive, and
+registers the result once near the die's centre. The destinations and their sources are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Destination
+     - Sources (recv_source)
+   * - X+ or X- stop transfer buffer
+     - node port (0)
+   * - Y+ stop transfer buffer
+     - node port (0), X+ stop turn to Y+ (1), X- stop turn to Y+ (2)
+   * - Y- stop transfer buffer
+     - node port (0), X+ stop turn to Y- (1), X- stop turn to Y- (2)
+   * - node port ejection buffer
+     - X+ (0), X- (1), Y+ (2) and Y- (3) stops
+
+Requests, grants and credit returns are plain wires across the top.
+
+5.2 Registers and clock-domain crossing
+---------------------------------------
+
+The APB slave runs on apb_clk. Every core register access crosses by a four-phase request
+and acknowledge handshake through two-flop synchronizers, with the address, data and strobes
+held stable in the APB domain while the request is up, and the read data and error held in the
+core domain until it falls. The core reset state crosses to the APB domain through a
+synchronizer, so that core register accesses are answered with PSLVERR while the core is in
+reset. Configuration reaches the partitions from registers. Their status pulses feed the
+counters.
+
+6 Clocks, resets, modes and test
+================================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table. There are no divided or generated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - core_clk
+     - core_clk
+     - 1.0 ns
+     - everything but the APB slave
+   * - apb_clk
+     - apb_clk
+     - 10 ns
+     - APB slave and its synchronizers, asynchronous to core_clk
+
+6.2 Resets
+----------
+
+core_rst_n and apb_rst_n are active low, asserted asynchronously and released over two flops
+in their own domain. The two reset synchronizers hold the only asynchronous flops of the
+design. Every other flop uses synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Outputs that must be idle in reset are forced by the synchronized reset
+directly.
+
+6.3 Modes and scan
+------------------
+
+The modes are func and shift. In shift both clocks run at 10 ns and scan_en and scan_mode are
+high. Every flop is on a scan chain, and each chain stays in one clock domain. The top has 16
+chains, threaded through the partitions' own chain ports: three through each ring stop, two
+through the node port, one through the top's core registers and one through the APB slave.
+Clock gates are ICGx1_ASAP7_75t_R behind the clock_gate wrapper, whose test enable is scan_en.
+scan_mode releases the internal resets.
+
+7 Verification
+==============
+
+The ring protocol is model-checked in Murphi before the ring stop's RTL (protocol model
+chapter). The top-level testbench is written from the interface chapter, independently of
+the RTL, and checks every flit against a reference model of the block's behaviour. Its runs
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Purpose
+   * - workload
+     - Sustained mixed requests and three-flit replies. Prints FIGURE ring_flits_per_kcycle
+       and FIGURE port_flits_per_kcycle and gives the activity for power.
+   * - refusing_agent
+     - An agent that refuses requests until a reply arrives, with the rings saturated.
+   * - ecc
+     - Error injection into each code word of each buffer kind.
+   * - gating
+     - Links idle and busy again with clock gating, tokens through an idle stop.
+   * - reshare
+     - Shares changed between two traffic phases.
+   * - core_reset
+     - A core reset alone in mid-traffic, and an access in the first cycle after it.
+   * - apb_reset
+     - An APB reset alone in mid-traffic, and an access in the first cycle after it.
+   * - registers
+     - The register map, strobes, range checks and PSLVERR rules.
+   * - routing
+     - Turns and ejection on every ring in both classes, a flit to the node itself, an
+       invalid table entry, reservations and the reply slot.
+   * - credit_hold
+     - A lapping flit that meets no credit for many laps is still delivered.
+
+The throughput figures are the least of eight counts per 1000 cycles (insertions into each
+ring in a phase that offers it empty slots and one flit per cycle from the agent, and
+extractions from each ring in a phase that offers it one flit per cycle for this node) and
+the lesser of agent injections and ejections in a phase that offers both at one flit per
+cycle. The specification's goal for both is at least 995. The sign-off bench cannot override
+parameters, so the project's own script repeats the workload at staging depths 4 and 8.

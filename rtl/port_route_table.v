@@ -1,0 +1,78 @@
+// ============================================================================
+// port_route_table.v
+// 64-entry destination table with two lookup ports
+// ============================================================================
+
+module port_route_table (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    input  wire [2:0]  cfg_x,
+    input  wire        cfg_table_we,
+    input  wire [5:0]  cfg_table_addr,
+    input  wire [8:0]  cfg_table_wdata,
+    output reg  [8:0]  stat_table_rdata,
+
+    input  wire [5:0]  request_node,
+    output wire [10:0] request_route,
+    input  wire [5:0]  reply_node,
+    output wire [10:0] reply_route
+);
+
+    // ------------------------------------------------------------------------
+    // Entries
+    // ------------------------------------------------------------------------
+
+    // Entry format {valid, ydir, xdir, y[2:0], x[2:0]}
+    wire [575:0] entries;
+    wire [703:0] routes;
+    wire [8:0]   write_value = rst_n ? cfg_table_wdata : 9'd0;
+
+    genvar e;
+    generate
+        for (e = 0; e < 64; e = e + 1) begin : entry_slot
+            wire      entry_clk;
+            reg [8:0] value;
+
+            clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      (~rst_n | (cfg_table_we & (cfg_table_addr == e))),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                value <= write_value;
+            end
+
+            // The ring is formed for every entry ahead of the lookup, which
+            // keeps the compare with cfg_x off the landing path
+            wire [1:0] ring = (value[2:0] != cfg_x) ? {1'b0, value[6]} : {1'b1, value[7]};
+
+            assign entries[9*e +: 9]  = value;
+            assign routes[11*e +: 11] = {value[8], ring, value[7:0]};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Lookups
+    // ------------------------------------------------------------------------
+
+    // Route format {valid, ring[1:0], ydir, xdir, y[2:0], x[2:0]}
+    assign request_route = routes[11*request_node +: 11];
+    assign reply_route   = routes[11*reply_node +: 11];
+
+    // ------------------------------------------------------------------------
+    // Register read port
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stat_table_rdata <= 9'd0;
+        end else begin
+            stat_table_rdata <= entries[9*cfg_table_addr +: 9];
+        end
+    end
+
+endmodule

@@ -1,0 +1,228 @@
+// ============================================================================
+// stop_credits.v
+// Destination credits, credit holds and requests
+// ============================================================================
+
+module stop_credits (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        enabled,
+    input  wire        reload,
+    input  wire [15:0] cfg_credit_eject,
+    input  wire [13:0] cfg_credit_plus,
+    input  wire [13:0] cfg_credit_minus,
+    input  wire [7:0]  cfg_ring_len,
+
+    input  wire [2:0]  r1_destination,
+    input  wire        r1_class,
+    input  wire        r3_class,
+
+    input  wire [5:0]  credit_return,
+    input  wire [2:0]  arb_gnt_in,
+    output reg  [2:0]  arb_req_out,
+    output reg  [2:0]  arb_retry_out,
+
+    output reg  [2:0]  r3_request,
+    output reg         r3_granted,
+
+    output wire        credits_away,
+    output wire        holding
+);
+
+    // ------------------------------------------------------------------------
+    // Counter index 2d + c
+    // ------------------------------------------------------------------------
+
+    // The turn counters are 7 bits wide. Bit 7 of their next value is forced
+    // to 0, so synthesis removes those flops.
+    wire [47:0] initial_credit = {1'b0, cfg_credit_minus[13:7],
+                                  1'b0, cfg_credit_minus[6:0],
+                                  1'b0, cfg_credit_plus[13:7],
+                                  1'b0, cfg_credit_plus[6:0],
+                                  cfg_credit_eject[15:8],
+                                  cfg_credit_eject[7:0]};
+
+    wire [5:0] select;
+    wire [5:0] take;
+    wire [5:0] nonzero_flag;
+    wire [5:0] available_flag;
+    wire [5:0] away_flag;
+    wire [2:0] hold_flag;
+    wire [2:0] hold_class_flag;
+    wire [2:0] hold_next_flag;
+    wire [2:0] hold_class_next_flag;
+    wire [2:0] due_flag;
+    wire [2:0] held_request;
+
+    // ------------------------------------------------------------------------
+    // Request decision at R1
+    // ------------------------------------------------------------------------
+
+    // The held slot asks with the whole counter, every other candidate with
+    // the counter less the credit kept back for the held slot.
+    genvar k;
+
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : decision
+            wire class_match = (k % 2 == 1) ? r1_class : ~r1_class;
+            wire held_class = (k % 2 == 1) ? hold_class_flag[k/2] : ~hold_class_flag[k/2];
+
+            assign select[k] = enabled & r1_destination[k/2] & class_match;
+            assign take[k] = select[k] & ((due_flag[k/2] & held_class) ? nonzero_flag[k] : available_flag[k]);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Credit hold per destination
+    // ------------------------------------------------------------------------
+
+    // A hold started by a missed grant is taken at R3, two stages after R1,
+    // so its first lap is two cycles shorter.
+    wire [7:0] lap_from_r1 = cfg_ring_len;
+    wire [7:0] lap_from_r3 = cfg_ring_len - 8'd2;
+
+    reg  [2:0] r2_held;
+    reg  [2:0] r3_held;
+
+    genvar d;
+
+    generate
+        for (d = 0; d < 3; d = d + 1) begin : destination
+            reg        hold;
+            reg        hold_class;
+            reg  [7:0] countdown;
+            reg        due;
+
+            wire [1:0] pair_select = select[2*d+1:2*d];
+            wire [1:0] pair_take = take[2*d+1:2*d];
+
+            // hold start, lap and end
+            wire held_slot = due & (hold_class ? pair_select[1] : pair_select[0]);
+            wire expired = due & ~held_slot;
+            wire missed_credit = |(pair_select & ~pair_take);
+            wire missed_grant = r3_request[d] & ~r3_granted;
+            wire start = ~hold & (missed_grant | missed_credit);
+            wire won = r3_held[d] & r3_granted;
+            wire finish = won | expired | ~enabled;
+            wire hold_next = ~finish & (hold | start);
+
+            // A missed grant and a missed credit can start together. The
+            // slot at R3 is ahead on the ring and takes the hold.
+            wire hold_class_next = ~start ? hold_class :
+                                   missed_grant ? r3_class :
+                                   r1_class;
+
+            wire [7:0] countdown_next = (start & missed_grant) ? lap_from_r3 :
+                                        (start | held_slot) ? lap_from_r1 :
+                                        hold ? countdown - 8'd1 :
+                                        countdown;
+
+            always @(posedge clk) begin
+                if (!rst_n || reload) begin
+                    hold <= 1'b0;
+                    hold_class <= 1'b0;
+                    countdown <= 8'd0;
+                    due <= 1'b0;
+                end else begin
+                    hold <= hold_next;
+                    hold_class <= hold_class_next;
+                    countdown <= countdown_next;
+                    due <= hold_next & (countdown_next == 8'd1);
+                end
+            end
+
+            assign hold_flag[d] = hold;
+            assign hold_class_flag[d] = hold_class;
+            assign hold_next_flag[d] = hold_next;
+            assign hold_class_next_flag[d] = hold_class_next;
+            assign due_flag[d] = due;
+            assign held_request[d] = held_slot & (|pair_take);
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : share
+            localparam [7:0] WIDTH_MASK = (k < 2) ? 8'hFF : 8'h7F;
+
+            wire [7:0] initial_value = initial_credit[8*k +: 8] & WIDTH_MASK;
+            wire       r3_match = (k % 2 == 1) ? r3_class : ~r3_class;
+            wire       kept_next = hold_next_flag[k/2] & ((k % 2 == 1) ? hold_class_next_flag[k/2] : ~hold_class_next_flag[k/2]);
+
+            reg  [7:0] count;
+            reg        away;
+            reg        nonzero;
+            reg        available;
+
+            // A request that comes back without a grant returns its credit
+            // at R3.
+            wire       giveback = r3_request[k/2] & ~r3_granted & r3_match;
+
+            wire [7:0] settled = count + {7'd0, giveback} - {7'd0, take[k]};
+            wire [7:0] count_next = (settled + {7'd0, credit_return[k]}) & WIDTH_MASK;
+            wire       next_nonzero = |count_next;
+            wire       next_above_one = |count_next[7:1];
+
+            always @(posedge clk) begin
+                if (!rst_n || reload) begin
+                    count <= initial_value;
+                    nonzero <= |initial_value;
+                    available <= |initial_value;
+                    away <= 1'b0;
+                end else begin
+                    count <= count_next;
+                    nonzero <= next_nonzero;
+                    available <= kept_next ? next_above_one : next_nonzero;
+                    away <= (count_next != initial_value);
+                end
+            end
+
+            // The configuration is only rewritten while the node is disabled
+            // and idle, so the bound is checked while it is enabled.
+            always @(posedge clk) begin
+                if (rst_n && enabled && !reload) begin
+                    assert (count <= initial_value);
+                end
+            end
+
+            assign nonzero_flag[k] = nonzero;
+            assign available_flag[k] = available;
+            assign away_flag[k] = away;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Request and grant registers
+    // ------------------------------------------------------------------------
+
+    wire [2:0] request;
+
+    assign request[0] = take[0] | take[1];
+    assign request[1] = take[2] | take[3];
+    assign request[2] = take[4] | take[5];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            arb_req_out <= 3'b000;
+            arb_retry_out <= 3'b000;
+            r2_held <= 3'b000;
+            r3_request <= 3'b000;
+            r3_granted <= 1'b0;
+            r3_held <= 3'b000;
+        end else begin
+            arb_req_out <= request;
+            arb_retry_out <= held_request;
+            r2_held <= held_request;
+            r3_request <= arb_req_out;
+            r3_granted <= |(arb_gnt_in & arb_req_out);
+            r3_held <= r2_held;
+        end
+    end
+
+    assign credits_away = |away_flag;
+    assign holding = |hold_flag;
+
+endmodule

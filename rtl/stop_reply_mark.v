@@ -1,0 +1,71 @@
+// ============================================================================
+// stop_reply_mark.v
+// Reply slot marker and request release
+// ============================================================================
+
+module stop_reply_mark (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       enabled,
+    input  wire       reload,
+    input  wire [2:0] cfg_coord,
+    input  wire [7:0] cfg_ring_len,
+
+    input  wire       r3_blank,
+    input  wire       r3_reply_slot,
+
+    output wire       mark,
+    output reg        reply_seen
+);
+
+    // ------------------------------------------------------------------------
+    // Mark state
+    // ------------------------------------------------------------------------
+
+    // Runs on the free clock, so a lost reply slot is replaced while the rest
+    // of the stop is gated.
+    wire active = enabled & (cfg_coord == 3'd0);
+
+    reg  [7:0] since_mark;
+    reg        was_active;
+    reg        armed;
+
+    // Only a slot without a reservation is marked, so a reservation never
+    // changes class on its way round.
+    assign mark = armed & r3_blank;
+
+    wire passed = r3_reply_slot | mark;
+    wire lost = (since_mark == cfg_ring_len);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            since_mark <= 8'd0;
+            was_active <= 1'b0;
+            armed <= 1'b0;
+        end else begin
+            was_active <= active;
+            if (!active || passed) begin
+                since_mark <= 8'd0;
+            end else if (!lost) begin
+                since_mark <= since_mark + 8'd1;
+            end
+            armed <= active & ~mark & (armed | ~was_active | lost);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Request release
+    // ------------------------------------------------------------------------
+
+    // Requests wait after enable and after a reload until a reply slot has
+    // passed R3, so a ring full of refused requests still carries one slot
+    // that a reply can take. A slot marked here counts.
+    always @(posedge clk) begin
+        if (!rst_n || !enabled || reload) begin
+            reply_seen <= 1'b0;
+        end else if (passed) begin
+            reply_seen <= 1'b1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,60 @@
+// ============================================================================
+// stop_reservation.v
+// Starvation counts and outstanding reservations per class
+// ============================================================================
+
+module stop_reservation (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire       enabled,
+    input  wire       reload,
+    input  wire [9:0] cfg_starve_limit,
+
+    input  wire [1:0] head_valid,
+    input  wire [1:0] insert,
+    input  wire [1:0] mark,
+    input  wire [1:0] release_mark,
+
+    output wire [1:0] starving,
+    output wire [1:0] outstanding
+);
+
+    wire limit_set = (cfg_starve_limit != 10'd0);
+
+    // ------------------------------------------------------------------------
+    // Per class, 0 request and 1 reply
+    // ------------------------------------------------------------------------
+
+    genvar c;
+
+    generate
+        for (c = 0; c < 2; c = c + 1) begin : class_state
+            reg  [9:0] wait_count;
+            reg        starve;
+            reg        pending;
+
+            // The count stops at the limit and clears on any insertion of
+            // this class.
+            wire       counting = limit_set & head_valid[c] & ~insert[c] & ~starve;
+            wire [9:0] wait_count_next = insert[c] ? 10'd0 :
+                                         counting ? wait_count + 10'd1 :
+                                         wait_count;
+
+            always @(posedge clk) begin
+                if (!rst_n || !enabled || reload) begin
+                    wait_count <= 10'd0;
+                    starve <= 1'b0;
+                    pending <= 1'b0;
+                end else begin
+                    wait_count <= wait_count_next;
+                    starve <= limit_set & (wait_count_next == cfg_starve_limit);
+                    pending <= mark[c] | (pending & ~release_mark[c]);
+                end
+            end
+
+            assign starving[c] = starve;
+            assign outstanding[c] = pending;
+        end
+    endgenerate
+
+endmodule

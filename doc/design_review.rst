@@ -48,7 +48,7 @@ The findings of the first review are listed in the following table.
        ring length without it. Regions and read staging are split by class, with one
        staging entry always open to replies. The agent must accept replies within a
        bounded time.
-     - Message model (refusing agent, no deadlock). Run ``refusing_agent``.
+     - Message model (refusing agent, no deadlock). Run ``refuse``.
    * - R3
      - A stop requests without credit, wins with retry priority and leaves the write cycle
        unused, so reply ejection falls to one flit in two cycles.
@@ -77,14 +77,14 @@ The findings of the first review are listed in the following table.
      - serious
      - The root gate opens on activity and closes only with every output register idle.
        Input registers sit ahead of it. An APB bit forces it open.
-     - Run ``gating``. Gate-level simulation of the same run. Idle power script.
+     - Run ``idle``. Gate-level simulation of the same run. Idle power script.
    * - R7
      - A share is cut at a Y stop while the X stop that holds its credits keeps the old
        count, and unread flits are overwritten.
      - serious
      - A node enable. Configuration is writable only while the node is disabled, and
        counters and region pointers reload when it is enabled again.
-     - Run ``reshare``. Assertion in the RTL that no region holds more than its share.
+     - Run ``shares``. Assertion in the RTL that no region holds more than its share.
    * - R8
      - After a core reset alone the node rejoins the torus with default coordinates and an
        empty table, extracts other nodes' flits and drops the agent's.
@@ -156,14 +156,14 @@ The second reading found the cases in the following table.
      - serious
      - The valid, class and token bits of R0 to R4 and the reply-mark counter run ahead of
        the root gate, which stays open while a reservation of the stop is outstanding.
-     - Run ``gating`` (tokens through an idle stop).
+     - Run ``idle`` (tokens through an idle stop).
    * - S3
      - With a ring length that is a multiple of the credit return interval, the same slots
        meet every returned credit and the other flits for that region lap for ever.
      - serious
      - A candidate that finds no credit starts a credit hold: the next returned credit is
        kept for its slot until the slot comes round again.
-     - Message model (liveness of a lapping flit). Run ``credit_hold``.
+     - Message model (liveness of a lapping flit). Run ``lapping``.
    * - S4
      - A poisoned flit is stored with an even reserved syndrome. One more bit error makes
        the syndrome odd, the decoder corrects a wrong bit and the flit is delivered as

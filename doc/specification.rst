@@ -384,13 +384,13 @@ are listed in the following table.
    * - workload
      - Sustained mixed requests and three-flit replies. Prints FIGURE ring_flits_per_kcycle
        and FIGURE port_flits_per_kcycle and gives the activity for power.
-   * - refusing_agent
+   * - refuse
      - An agent that refuses requests until a reply arrives, with the rings saturated.
    * - ecc
      - Error injection into each code word of each buffer kind.
-   * - gating
+   * - idle
      - Links idle and busy again with clock gating, tokens through an idle stop.
-   * - reshare
+   * - shares
      - Shares changed between two traffic phases.
    * - core_reset
      - A core reset alone in mid-traffic, and an access in the first cycle after it.
@@ -401,7 +401,7 @@ are listed in the following table.
    * - routing
      - Turns and ejection on every ring in both classes, a flit to the node itself, an
        invalid table entry, reservations and the reply slot.
-   * - credit_hold
+   * - lapping
      - A lapping flit that meets no credit for many laps is still delivered.
 
 The throughput figures are the least of eight counts per 1000 cycles (insertions into each

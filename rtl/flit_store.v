@@ -11,7 +11,7 @@ module flit_store #(
 ) (
     input  wire                         clk,
     input  wire                         rst_n,
-    input  wire                         load,
+    input  wire                         scan_en,
     input  wire [REGIONS*SIZE_BITS-1:0] region_size,
     input  wire                         write_valid,
     input  wire [REGION_BITS-1:0]       write_region,
@@ -26,7 +26,7 @@ module flit_store #(
     input  wire [REGION_BITS-1:0]       read_region,
     output reg                          read_data_valid,
     output reg  [REGION_BITS-1:0]       read_data_region,
-    output reg  [239:0]                 read_data_flit,
+    output wire [239:0]                 read_data_flit,
     output reg                          read_data_discard,
     output reg                          corrected,
     output reg                          poisoned,
@@ -37,11 +37,12 @@ module flit_store #(
     // Region layout
     // ------------------------------------------------------------------------
 
-    // prefix[r] is one past the last address of region r. The sums are kept
-    // SIZE_BITS wide, which must be ADDRESS_BITS + 1, so that a region ending
-    // at the top of the buffer still compares correctly. A Kogge-Stone tree
-    // replaces the plain chain, because the sums feed the pointers directly
-    // in the load cycle.
+    // A new size reaches the pointers on the third edge of clk (size copy,
+    // region ends, pointers), so the clock must run for three cycles after
+    // a change before the first write. Sizes change only while every region
+    // is empty. prefix[r] is one past the last address of region r, kept
+    // SIZE_BITS wide (which must be ADDRESS_BITS + 1) so that a region
+    // ending at the top of the buffer still compares correctly.
     function integer prefix_levels;
         input integer count;
         integer level;
@@ -58,11 +59,16 @@ module flit_store #(
     localparam LEVELS = prefix_levels(REGIONS);
     localparam SPAN   = REGIONS * SIZE_BITS;
 
+    reg  [SPAN-1:0]            size_copy;
     wire [(LEVELS+1)*SPAN-1:0] partial;
     wire [SPAN-1:0]            prefix;
     reg  [SPAN-1:0]            region_end;
 
-    assign partial[SPAN-1:0] = region_size;
+    always @(posedge clk) begin
+        size_copy <= region_size;
+    end
+
+    assign partial[SPAN-1:0] = size_copy;
 
     genvar level;
     genvar r;
@@ -81,9 +87,7 @@ module flit_store #(
     assign prefix = partial[LEVELS*SPAN +: SPAN];
 
     always @(posedge clk) begin
-        if (!rst_n || load) begin
-            region_end <= prefix;
-        end
+        region_end <= prefix;
     end
 
     // ------------------------------------------------------------------------
@@ -97,28 +101,30 @@ module flit_store #(
         for (r = 0; r < REGIONS; r = r + 1) begin : g_region
             localparam [REGION_BITS-1:0] INDEX = r;
 
-            wire [ADDRESS_BITS-1:0] load_base;
+            wire [SIZE_BITS-1:0]    start;
             wire [ADDRESS_BITS-1:0] base;
             wire [SIZE_BITS-1:0]    limit;
+            wire [SIZE_BITS-1:0]    capacity;
             wire                    write_here;
             wire                    read_here;
             reg  [ADDRESS_BITS-1:0] head;
             reg  [ADDRESS_BITS-1:0] tail;
             reg                     is_empty;
+            reg  [SIZE_BITS-1:0]    stored;
             wire [SIZE_BITS-1:0]    head_step;
             wire [SIZE_BITS-1:0]    tail_step;
             wire [ADDRESS_BITS-1:0] head_next;
             wire [ADDRESS_BITS-1:0] tail_next;
 
             if (r == 0) begin : g_first
-                assign load_base = {ADDRESS_BITS{1'b0}};
-                assign base = {ADDRESS_BITS{1'b0}};
+                assign start = {SIZE_BITS{1'b0}};
             end else begin : g_next
-                assign load_base = prefix[(r-1)*SIZE_BITS +: ADDRESS_BITS];
-                assign base = region_end[(r-1)*SIZE_BITS +: ADDRESS_BITS];
+                assign start = region_end[(r-1)*SIZE_BITS +: SIZE_BITS];
             end
 
+            assign base = start[ADDRESS_BITS-1:0];
             assign limit = region_end[r*SIZE_BITS +: SIZE_BITS];
+            assign capacity = limit - start;
             assign write_here = write_valid & (write_region == INDEX);
             assign read_here = read_valid & (read_region == INDEX);
 
@@ -128,11 +134,13 @@ module flit_store #(
             assign head_next = (head_step == limit) ? base : head_step[ADDRESS_BITS-1:0];
             assign tail_next = (tail_step == limit) ? base : tail_step[ADDRESS_BITS-1:0];
 
+            // An empty region keeps both pointers on its base, which takes a
+            // new layout without a load. The first write after the last read
+            // may still use the old tail, which lies inside the region.
             always @(posedge clk) begin
-                if (!rst_n || load) begin
-                    head <= load_base;
-                    tail <= load_base;
-                    is_empty <= 1'b1;
+                if (!rst_n || (is_empty && !write_here)) begin
+                    head <= base;
+                    tail <= base;
                 end else begin
                     if (write_here) begin
                         tail <= tail_next;
@@ -140,11 +148,35 @@ module flit_store #(
                     if (read_here) begin
                         head <= head_next;
                     end
-                    if (write_here) begin
-                        is_empty <= 1'b0;
-                    end else if (read_here) begin
-                        is_empty <= (head_next == tail);
-                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    is_empty <= 1'b1;
+                end else if (write_here) begin
+                    is_empty <= 1'b0;
+                end else if (read_here) begin
+                    is_empty <= (head_next == tail);
+                end
+            end
+
+            // occupancy checks
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    stored <= {SIZE_BITS{1'b0}};
+                end else if (write_here && !read_here) begin
+                    stored <= stored + 1'b1;
+                end else if (read_here && !write_here) begin
+                    stored <= stored - 1'b1;
+                end
+            end
+
+            always @(posedge clk) begin
+                if (rst_n) begin
+                    assert (stored <= capacity);
+                    assert (!(write_here && (stored >= capacity)));
+                    assert (!(read_here && is_empty));
                 end
             end
 
@@ -327,17 +359,29 @@ module flit_store #(
         end
     end
 
-    // The flit and region registers have no reset, which keeps a gate off the
-    // decode path. They are only meaningful with read_data_valid. An
-    // uncorrectable high word sets the poison flag (flit bit 0), and a flag
-    // already set in the stored flit passes through.
-    always @(posedge clk) begin
-        if (stage_valid) begin
-            read_data_region <= stage_region;
-            read_data_flit <= {high_data, low_data[119:1], low_data[0] | high_double};
-        end
+    // The data register has no reset and no hold mux, so the decode ends at
+    // its D pins. The poison flag of an uncorrectable high word is kept in
+    // its own flop and joined to flit bit 0 after the register, which keeps
+    // the OR off the decode path. A flag already set in the stored flit
+    // passes through.
+    wire         data_clk;
+    reg  [239:0] data_word;
+    reg          data_poison;
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (stage_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge data_clk) begin
+        read_data_region <= stage_region;
+        data_word <= {high_data, low_data};
+        data_poison <= high_double;
     end
 
+    assign read_data_flit = {data_word[239:1], data_word[0] | data_poison};
     assign discarded = read_data_discard;
 
     // ------------------------------------------------------------------------

@@ -83,8 +83,8 @@ module node_port (
     // ------------------------------------------------------------------------
 
     // Inputs reach the root enable only from configuration registers. Agent,
-    // crossbar, credit and request inputs are taken by registers ahead of
-    // the gate, so their late arrival never meets the root gate's early
+    // crossbar, credit and request inputs are taken by registers or gates
+    // ahead of the root gate, because they arrive too late for its early
     // clock.
     wire root_clk;
     wire root_enable;
@@ -95,6 +95,23 @@ module node_port (
         .test_enable (scan_en),
         .gated_clk   (root_clk)
     );
+
+    // ------------------------------------------------------------------------
+    // Configuration copies
+    // ------------------------------------------------------------------------
+
+    // Static configuration reaches logic only through these flops, which
+    // follow the inputs every cycle. The values are stable for many cycles
+    // before cfg_load, so the copies agree with the inputs by then.
+    reg       enabled;
+    reg [2:0] node_x;
+    reg [5:0] node_id;
+
+    always @(posedge clk) begin
+        enabled <= cfg_enable;
+        node_x  <= cfg_x;
+        node_id <= cfg_node_id;
+    end
 
     // ------------------------------------------------------------------------
     // Destination table
@@ -109,7 +126,7 @@ module node_port (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
-        .cfg_x            (cfg_x),
+        .node_x           (node_x),
         .cfg_table_we     (cfg_table_we),
         .cfg_table_addr   (cfg_table_addr),
         .cfg_table_wdata  (cfg_table_wdata),
@@ -179,7 +196,7 @@ module node_port (
     ) u_inject_store (
         .clk               (root_clk),
         .rst_n             (rst_n),
-        .load              (cfg_load),
+        .scan_en           (scan_en),
         .region_size       (cfg_inject_share),
         .write_valid       (inject_write_valid),
         .write_region      (inject_write_region),
@@ -308,7 +325,7 @@ module node_port (
     ) u_eject_store (
         .clk               (root_clk),
         .rst_n             (rst_n),
-        .load              (cfg_load),
+        .scan_en           (scan_en),
         .region_size       (cfg_eject_share),
         .write_valid       (eject_write_valid),
         .write_region      (eject_write_region),
@@ -340,7 +357,7 @@ module node_port (
         .clk               (root_clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
-        .cfg_node_id       (cfg_node_id),
+        .node_id           (node_id),
         .region_empty      (eject_region_empty),
         .read_valid        (eject_read_valid),
         .read_region       (eject_read_region),
@@ -399,7 +416,10 @@ module node_port (
     wire work = landing_busy | send_busy | eject_busy | eject_write_valid
               | ~inject_empty | ~eject_empty | inject_data_valid;
 
-    assign root_enable = ~rst_n | cfg_gate_force | cfg_load | cfg_inject_arm | work;
+    // The root gate stays open while the node is disabled. The buffers
+    // take a new layout only while their clock runs, and the shares change
+    // only in that time.
+    assign root_enable = ~rst_n | ~enabled | cfg_gate_force | cfg_load | cfg_inject_arm | work;
 
     wire events_pending = corrected_pending | poisoned_pending | discarded_pending;
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // port_eject_fifo.v
-// Four-flit ejection queue of one class
+// Three-flit ejection queue of one class
 // ============================================================================
 
 module port_eject_fifo (
@@ -12,9 +12,8 @@ module port_eject_fifo (
     input  wire [239:0] push_flit,
     input  wire         pop,
 
-    output wire [2:0]   count,
-    output wire [239:0] head_flit,
-    output wire [239:0] next_flit
+    output wire [1:0]   count,
+    output wire [239:0] head_flit
 );
 
     // ------------------------------------------------------------------------
@@ -23,17 +22,17 @@ module port_eject_fifo (
 
     // Entry 0 is the head. A pop shifts the queue down, and a push fills the
     // first free entry after the shift.
-    reg  [2:0]   fill;
-    wire [959:0] entries;
+    reg  [1:0]   fill;
+    wire [719:0] entries;
 
     genvar i;
     generate
-        for (i = 0; i < 4; i = i + 1) begin : entry
+        for (i = 0; i < 3; i = i + 1) begin : entry
             wire         entry_clk;
             wire [239:0] above;
             reg  [239:0] flit;
 
-            if (i < 3) begin : inner
+            if (i < 2) begin : inner
                 assign above = entries[240*(i + 1) +: 240];
             end else begin : last
                 assign above = push_flit;
@@ -63,14 +62,13 @@ module port_eject_fifo (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fill <= 3'd0;
+            fill <= 2'd0;
         end else begin
-            fill <= fill + {2'd0, push} - {2'd0, pop};
+            fill <= fill + {1'b0, push} - {1'b0, pop};
         end
     end
 
     assign count     = fill;
     assign head_flit = entries[239:0];
-    assign next_flit = entries[479:240];
 
 endmodule

@@ -13,7 +13,7 @@ module port_event_merge (
 );
 
     // Events of both sources in one cycle leave one of them for a later
-    // pulse, so a counter fed by the output misses none. The backlog
+    // pulse, and a counter fed by the output misses none. The backlog
     // saturates at three, which only a burst of errors could reach.
     reg  [1:0] backlog;
 

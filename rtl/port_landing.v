@@ -100,8 +100,8 @@ module port_landing (
     end
 
     // occupancy counts the flits stored in a region. The flit in the write
-    // stage is added through the compares, so the counter itself never
-    // waits for the table lookup.
+    // stage is added in the compares, and the counter never waits for the
+    // table lookup.
     wire [7:0] active;
     wire [7:0] room;
     wire [7:0] clear_none;
@@ -152,9 +152,9 @@ module port_landing (
     wire [2:0] request_region = {request_route[9:8], 1'b0};
     wire [2:0] reply_region   = {reply_route[9:8], 1'b1};
 
-    // A region of size 0 can never take a flit. Its flits are discarded as
-    // unrouted, so a landed flit always leaves in its next cycle when every
-    // region of its class that is in use has room.
+    // A region of size 0 can never take a flit, and its flits are discarded
+    // as unrouted. A landed flit then always leaves in its next cycle when
+    // every region of its class that is in use has room.
     wire [7:0] region_open = ~active | room;
 
     wire request_routed = request_route[10] & active[request_region];

@@ -18,7 +18,7 @@ module port_receive (
     output reg  [239:0] write_flit
 );
 
-    // class[1] repeats the poison flag in flit[0], so only class[0] is kept
+    // class[1] repeats the poison flag in flit[0] and is not kept
     wire data_clk;
 
     clock_gate u_data_gate (

@@ -8,7 +8,7 @@ module port_route_table (
     input  wire        rst_n,
     input  wire        scan_en,
 
-    input  wire [2:0]  cfg_x,
+    input  wire [2:0]  node_x,
     input  wire        cfg_table_we,
     input  wire [5:0]  cfg_table_addr,
     input  wire [8:0]  cfg_table_wdata,
@@ -47,8 +47,8 @@ module port_route_table (
             end
 
             // The ring is formed for every entry ahead of the lookup, which
-            // keeps the compare with cfg_x off the landing path
-            wire [1:0] ring = (value[2:0] != cfg_x) ? {1'b0, value[6]} : {1'b1, value[7]};
+            // keeps the compare with node_x off the landing path
+            wire [1:0] ring = (value[2:0] != node_x) ? {1'b0, value[6]} : {1'b1, value[7]};
 
             assign entries[9*e +: 9]  = value;
             assign routes[11*e +: 11] = {value[8], ring, value[7:0]};
@@ -67,11 +67,17 @@ module port_route_table (
     // Register read port
     // ------------------------------------------------------------------------
 
+    // The address is registered ahead of the 64-way select, which keeps the
+    // input delay off it. The register block waits for the extra stage.
+    reg [5:0] read_address;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            read_address     <= 6'd0;
             stat_table_rdata <= 9'd0;
         end else begin
-            stat_table_rdata <= entries[9*cfg_table_addr +: 9];
+            read_address     <= cfg_table_addr;
+            stat_table_rdata <= entries[9*read_address +: 9];
         end
     end
 

@@ -68,9 +68,9 @@ module port_send (
 
     // Index 2 * stop + class, the same as the buffer region. credit holds
     // the stop's free slots, taken at request and given back without a
-    // grant. budget is the part of credit that no prefetched flit has yet
-    // claimed, so staging fills only with flits that can be sent. waiting
-    // counts staged flits with no request out.
+    // grant. budget is the part of credit not yet claimed by a prefetched
+    // flit, and staging takes only flits that can be sent. waiting counts
+    // staged flits with no request out.
     wire       credit_clk;
     wire [7:0] granted_now;
     wire [7:0] lost_now;
@@ -87,6 +87,23 @@ module port_send (
         .test_enable (scan_en),
         .gated_clk   (credit_clk)
     );
+
+    // Credits are home when they equal the values of the last reset or
+    // cfg_load. Software writes new values into cfg_inject_credit while the
+    // node is idle, and these must not make the node look busy.
+    wire        loaded_clk;
+    reg  [55:0] loaded_credit;
+
+    clock_gate u_loaded_gate (
+        .clk         (root_clk),
+        .enable      (cfg_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (loaded_clk)
+    );
+
+    always @(posedge loaded_clk) begin
+        loaded_credit <= cfg_inject_credit;
+    end
 
     genvar r;
     generate
@@ -106,7 +123,7 @@ module port_send (
             assign available[r]   = (|waiting) | arrival;
             assign funded[r]      = |budget;
             assign retry_flag[r]  = retry | lost_now[r];
-            assign at_home[r]     = credit == initial_credit;
+            assign at_home[r]     = credit == loaded_credit[7*r +: 7];
 
             always @(posedge credit_clk) begin
                 if (!rst_n || cfg_load) begin
@@ -175,6 +192,8 @@ module port_send (
     wire [959:0] reply_take_flit;
     wire [2:0]   request_count;
     wire [2:0]   reply_count;
+    wire [3:0]   request_found;
+    wire [3:0]   reply_found;
 
     port_send_pool u_request_pool (
         .clk         (root_clk),
@@ -185,6 +204,7 @@ module port_send (
         .write_flit  (read_data_flit),
         .take        (take_request),
         .take_flit   (request_take_flit),
+        .found       (request_found),
         .count       (request_count)
     );
 
@@ -197,6 +217,7 @@ module port_send (
         .write_flit  (read_data_flit),
         .take        (take_reply),
         .take_flit   (reply_take_flit),
+        .found       (reply_found),
         .count       (reply_count)
     );
 
@@ -266,8 +287,8 @@ module port_send (
         end
     end
 
-    // The crossbar masks the flit with its valid, so the data is left in
-    // place after a send.
+    // The crossbar masks the flit with its valid. The data stays in place
+    // after a send.
     generate
         for (s = 0; s < 4; s = s + 1) begin : send_register
             wire         send_clk;
@@ -291,6 +312,14 @@ module port_send (
             assign extract_class[2*s +: 2]    = flit_class;
         end
     endgenerate
+
+    // A registered grant must find its flit staged, so the send register
+    // of that stop loads it at the end of the cycle
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert ((granted & ~(request_found | reply_found)) == 4'd0);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Activity

@@ -14,6 +14,7 @@ module port_send_pool (
 
     input  wire [3:0]   take,
     output wire [959:0] take_flit,
+    output wire [3:0]   found,
 
     output wire [2:0]   count
 );
@@ -56,7 +57,7 @@ module port_send_pool (
     // Allocation
     // ------------------------------------------------------------------------
 
-    // The read side counts entries ahead, so a free one always exists
+    // The read side counts entries ahead and never finds the pool full
     wire [3:0] allocate;
 
     assign allocate[0] = write_valid & ~valid[0];
@@ -109,6 +110,8 @@ module port_send_pool (
                 assign match[i] = take[s] & valid[i] & (entry_stop[2*i +: 2] == s);
                 assign select[4*s + i] = match[i] & ~(|(match & {older[12 + i], older[8 + i], older[4 + i], older[i]}));
             end
+
+            assign found[s] = |match;
 
             assign take_flit[240*s +: 240] = (entry_flit[239:0]   & {240{select[4*s + 0]}})
                                            | (entry_flit[479:240] & {240{select[4*s + 1]}})

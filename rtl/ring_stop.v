@@ -75,6 +75,7 @@ module ring_stop #(
     // enable.
     reg       enabled;
     reg       reload;
+    reg [1:0] reload_tail;
     reg       inject_arm;
     reg       gate_force;
     reg [5:0] credit_return;
@@ -83,12 +84,14 @@ module ring_stop #(
         if (!rst_n) begin
             enabled <= 1'b0;
             reload <= 1'b0;
+            reload_tail <= 2'b00;
             inject_arm <= 1'b0;
             gate_force <= 1'b0;
             credit_return <= 6'b000000;
         end else begin
             enabled <= cfg_enable;
             reload <= cfg_load;
+            reload_tail <= {reload_tail[0], reload};
             inject_arm <= cfg_inject_arm;
             gate_force <= cfg_gate_force;
             credit_return <= credit_in;
@@ -200,6 +203,7 @@ module ring_stop #(
     stop_credits u_credits (
         .clk              (root_clk),
         .rst_n            (rst_n),
+        .scan_en          (scan_en),
         .enabled          (enabled),
         .reload           (reload),
         .cfg_credit_eject (cfg_credit_eject),
@@ -359,7 +363,7 @@ module ring_stop #(
     flit_store u_flit_store (
         .clk               (root_clk),
         .rst_n             (rst_n),
-        .load              (reload),
+        .scan_en           (scan_en),
         .region_size       (cfg_share),
         .write_valid       (write_valid),
         .write_region      (write_region),
@@ -450,7 +454,9 @@ module ring_stop #(
     // Root gate enable
     // ------------------------------------------------------------------------
 
-    wire arriving = write_valid | (|credit_return) | reload | inject_arm;
+    // The transfer buffer takes new region sizes through three register
+    // stages, so the gate stays open for three cycles from a reload.
+    wire arriving = write_valid | (|credit_return) | reload | (|reload_tail) | inject_arm;
 
     wire working = pipeline_valid | ~store_empty | staging_busy
                  | stat_inject_pending | credits_away | holding | requests_busy

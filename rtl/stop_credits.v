@@ -6,6 +6,7 @@
 module stop_credits (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        enabled,
     input  wire        reload,
     input  wire [15:0] cfg_credit_eject,
@@ -77,9 +78,17 @@ module stop_credits (
     // ------------------------------------------------------------------------
 
     // A hold started by a missed grant is taken at R3, two stages after R1,
-    // so its first lap is two cycles shorter.
+    // so its first lap is two cycles shorter. A hold handed on at R3 to a
+    // slot that missed at R2 time is one cycle shorter.
     wire [7:0] lap_from_r1 = cfg_ring_len;
+    wire [7:0] lap_from_r2 = cfg_ring_len - 8'd1;
     wire [7:0] lap_from_r3 = cfg_ring_len - 8'd2;
+
+    // The due flag is decoded from these compares rather than from the
+    // countdown's next value, which keeps the subtractors off that path.
+    wire ring_len_one   = (cfg_ring_len == 8'd1);
+    wire ring_len_two   = (cfg_ring_len == 8'd2);
+    wire ring_len_three = (cfg_ring_len == 8'd3);
 
     reg  [2:0] r2_held;
     reg  [2:0] r3_held;
@@ -92,6 +101,8 @@ module stop_credits (
             reg        hold_class;
             reg  [7:0] countdown;
             reg        due;
+            reg        successor;
+            reg        successor_class;
 
             wire [1:0] pair_select = select[2*d+1:2*d];
             wire [1:0] pair_take = take[2*d+1:2*d];
@@ -104,18 +115,33 @@ module stop_credits (
             wire start = ~hold & (missed_grant | missed_credit);
             wire won = r3_held[d] & r3_granted;
             wire finish = won | expired | ~enabled;
-            wire hold_next = ~finish & (hold | start);
+
+            // A grant to the held slot hands the hold to the first slot
+            // behind it that missed a credit meanwhile, so the holds walk
+            // the ring slot by slot. Restarting at the next miss lets the
+            // credit phase pick the same few positions on every lap when the
+            // ring length is a multiple of the credit interval.
+            wire handoff = enabled & won & (successor | missed_credit);
+            wire hold_next = handoff | (~finish & (hold | start));
 
             // A missed grant and a missed credit can start together. The
             // slot at R3 is ahead on the ring and takes the hold.
-            wire hold_class_next = ~start ? hold_class :
+            wire hold_class_next = handoff ? (successor ? successor_class : r1_class) :
+                                   ~start ? hold_class :
                                    missed_grant ? r3_class :
                                    r1_class;
 
-            wire [7:0] countdown_next = (start & missed_grant) ? lap_from_r3 :
+            wire [7:0] countdown_next = handoff ? (successor ? lap_from_r2 : lap_from_r1) :
+                                        (start & missed_grant) ? lap_from_r3 :
                                         (start | held_slot) ? lap_from_r1 :
                                         hold ? countdown - 8'd1 :
                                         countdown;
+
+            wire last_next = handoff ? (successor ? ring_len_two : ring_len_one) :
+                             (start & missed_grant) ? ring_len_three :
+                             (start | held_slot) ? ring_len_one :
+                             hold ? (countdown == 8'd2) :
+                             (countdown == 8'd1);
 
             always @(posedge clk) begin
                 if (!rst_n || reload) begin
@@ -123,11 +149,15 @@ module stop_credits (
                     hold_class <= 1'b0;
                     countdown <= 8'd0;
                     due <= 1'b0;
+                    successor <= 1'b0;
+                    successor_class <= 1'b0;
                 end else begin
                     hold <= hold_next;
                     hold_class <= hold_class_next;
                     countdown <= countdown_next;
-                    due <= hold_next & (countdown_next == 8'd1);
+                    due <= hold_next & last_next;
+                    successor <= r2_held[d] & missed_credit;
+                    successor_class <= r1_class;
                 end
             end
 
@@ -141,6 +171,27 @@ module stop_credits (
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Loaded values
+    // ------------------------------------------------------------------------
+
+    // Software may rewrite cfg_credit_* while the node is disabled, so the
+    // credits-home check compares against the values taken at reset and at
+    // the last reload. The gate is open in reset, so no reset term is needed.
+    wire        loaded_clk;
+    reg  [47:0] loaded_credit;
+
+    clock_gate u_loaded_gate (
+        .clk         (clk),
+        .enable      (reload | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (loaded_clk)
+    );
+
+    always @(posedge loaded_clk) begin
+        loaded_credit <= initial_credit;
+    end
+
+    // ------------------------------------------------------------------------
     // Counters
     // ------------------------------------------------------------------------
 
@@ -149,6 +200,7 @@ module stop_credits (
             localparam [7:0] WIDTH_MASK = (k < 2) ? 8'hFF : 8'h7F;
 
             wire [7:0] initial_value = initial_credit[8*k +: 8] & WIDTH_MASK;
+            wire [7:0] loaded_value = loaded_credit[8*k +: 8] & WIDTH_MASK;
             wire       r3_match = (k % 2 == 1) ? r3_class : ~r3_class;
             wire       kept_next = hold_next_flag[k/2] & ((k % 2 == 1) ? hold_class_next_flag[k/2] : ~hold_class_next_flag[k/2]);
 
@@ -176,15 +228,13 @@ module stop_credits (
                     count <= count_next;
                     nonzero <= next_nonzero;
                     available <= kept_next ? next_above_one : next_nonzero;
-                    away <= (count_next != initial_value);
+                    away <= (count_next != loaded_value);
                 end
             end
 
-            // The configuration is only rewritten while the node is disabled
-            // and idle, so the bound is checked while it is enabled.
             always @(posedge clk) begin
-                if (rst_n && enabled && !reload) begin
-                    assert (count <= initial_value);
+                if (rst_n && !reload) begin
+                    assert (count <= loaded_value);
                 end
             end
 

@@ -1,0 +1,398 @@
+// ============================================================================
+// tb_ring_model.sv
+// Other stops of one ring, and slot checks
+// ============================================================================
+
+`timescale 1ns/1ps
+
+package tb_ring_control;
+
+  import torus_reference::*;
+
+  // ==========================================================================
+  // Traffic settings, one entry per ring
+  // ==========================================================================
+
+  int    lap                [4] = '{40, 40, 40, 40};
+  int    accept_percent     [4] = '{100, 100, 100, 100};
+  int    node_backlog       [4] = '{default: 0};
+  int    node_reply_percent [4] = '{50, 50, 50, 50};
+  int    node_turn_percent  [4] = '{default: 0};
+  int    node_stride        [4] = '{1, 1, 1, 1};
+  int    pass_percent       [4] = '{default: 0};
+  int    pass_reply_percent [4] = '{50, 50, 50, 50};
+  int    reserve_percent    [4] = '{default: 0};
+  bit    drop_reply_mark    [4] = '{default: 0};
+  slot_t directed           [4][$];
+
+  // ==========================================================================
+  // Status seen by the tests
+  // ==========================================================================
+
+  bit     strict_reservations [4] = '{1, 1, 1, 1};
+  bit     first_mark_allowed  [4] = '{default: 0};
+  bit     reply_slot_passed   [4] = '{default: 0};
+  int     own_reservations    [4][2];
+  longint last_mark_out       [4] = '{-100000, -100000, -100000, -100000};
+  int     dut_marks           [4] = '{default: 0};
+  int     dut_reservations    [4] = '{default: 0};
+  int     refused             [4] = '{default: 0};
+  int     candidate_passes    [4] = '{default: 0};
+  int     node_inflight       [4] = '{default: 0};
+
+  function automatic void forget_reservations();
+    for (int ring = 0; ring < 4; ring++) begin
+      own_reservations[ring][0] = 0;
+      own_reservations[ring][1] = 0;
+      strict_reservations[ring] = 0;
+    end
+  endfunction
+
+  // Called at every enable: the node may mark one reply slot at once, and
+  // inserts no request before a reply slot has passed each stop
+  function automatic void allow_first_mark();
+    for (int ring = 0; ring < 4; ring++) begin
+      first_mark_allowed[ring] = 1;
+      reply_slot_passed[ring]  = 0;
+    end
+  endfunction
+
+endpackage
+
+module tb_ring_model #(
+  parameter int RING = 0
+) (
+  input  logic         clk,
+  input  logic         reset_active,
+  output logic         ring_in_valid,
+  output logic [1:0]   ring_in_class,
+  output logic [5:0]   ring_in_token,
+  output logic [239:0] ring_in_flit,
+  input  logic         ring_out_valid,
+  input  logic [1:0]   ring_out_class,
+  input  logic [5:0]   ring_out_token,
+  input  logic [239:0] ring_out_flit
+);
+
+  import torus_reference::*;
+  import tb_scoreboard::*;
+  import tb_ring_control::*;
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  slot_t  loop_slots [$];
+  slot_t  sent       [8];
+  bit     sent_reset [8];
+  int     sent_state [8];
+  slot_t  drive;
+  longint now;
+
+  bit     node_flits [int unsigned];
+  longint entry_cycle [int unsigned];
+  longint last_mark_in;
+  longint last_mark_model;
+
+  initial begin
+    drive = '0;
+    for (int index = 0; index < 8; index++) begin
+      sent[index]       = '0;
+      sent_reset[index] = 1;
+      sent_state[index] = NODE_DISABLED;
+    end
+    now                 = 0;
+    last_mark_in        = -100000;
+    last_mark_model     = -100000;
+  end
+
+  // ==========================================================================
+  // Flit generation
+  // ==========================================================================
+
+  function automatic int other_coordinate(int own, int size);
+    int value;
+    if (size < 2) return own;
+    value = int'($urandom_range(size - 2));
+    return value >= own ? value + 1 : value;
+  endfunction
+
+  function automatic slot_t new_flit(bit for_node, bit reply);
+    slot_t      slot;
+    int         x = node_x();
+    int         y = node_y();
+    bit         xdir = $urandom_range(1);
+    bit         ydir = $urandom_range(1);
+    bit [1:0]   index = reply ? 2'($urandom_range(2)) : 2'd0;
+    if (is_x_ring(RING)) begin
+      xdir = RING == RING_XM;
+      if (!for_node) begin
+        x = other_coordinate(node_x(), x_size());
+        y = int'($urandom_range(y_size() - 1));
+      end else if (int'($urandom_range(99)) < node_turn_percent[RING]) begin
+        y = other_coordinate(node_y(), y_size());
+      end
+    end else begin
+      ydir = RING == RING_YM;
+      if (!for_node) y = other_coordinate(node_y(), y_size());
+    end
+    slot.valid      = 1;
+    slot.slot_class = {1'b0, reply};
+    slot.token      = 0;
+    slot.flit       = make_flit(new_id(), {index, ydir, xdir, 3'(y), 3'(x), 6'b0});
+    return slot;
+  endfunction
+
+  function automatic bit for_dut(bit [239:0] flit);
+    return stop_destination(RING, flit) != DEST_NONE;
+  endfunction
+
+  // ==========================================================================
+  // Other stops
+  // ==========================================================================
+
+  // Acts for every other stop of the ring where the slot leaves the node
+  function automatic slot_t other_stops(slot_t slot);
+    int    coordinate = stop_coordinate(RING);
+    bit    dut_reserved;
+    slot_t fresh;
+    bit    fresh_ready = 0;
+
+    // Destination stops
+    if (slot.valid && !for_dut(slot.flit)) begin
+      if (int'($urandom_range(99)) < accept_percent[RING]) begin
+        model_extracted(RING, slot);
+        slot.valid      = 0;
+        slot.slot_class = 0;
+        slot.token[0]   = 0;
+        slot.flit       = 0;
+      end else begin
+        slot.token[0] = 1;
+        refused[RING]++;
+      end
+    end
+
+    // Reply slot, kept by this model while the node is not at coordinate 0
+    if (slot.token[1]) begin
+      if (drop_reply_mark[RING] && coordinate == 0) begin
+        slot.token[1]   = 0;
+        drop_reply_mark[RING] = 0;
+      end else begin
+        last_mark_model = now;
+      end
+    end
+    if (coordinate != 0 && !slot.valid && !slot.token[1] && now - last_mark_model > lap[RING]) begin
+      slot.token[1]   = 1;
+      last_mark_model = now;
+    end
+
+    // Reservations of the other stops
+    dut_reserved = slot.token[2] && int'(slot.token[5:3]) == coordinate;
+    if (slot.token[2] && !dut_reserved && !slot.valid) slot.token[5:2] = 0;
+    if (!slot.token[2] && reserve_percent[RING] > 0 && int'($urandom_range(99)) < reserve_percent[RING]) begin
+      slot.token[2]   = 1;
+      slot.token[5:3] = 3'(other_coordinate(coordinate, 8));
+      return slot;
+    end
+
+    // Insertion by the other stops
+    if (slot.valid || dut_reserved) return slot;
+    if (directed[RING].size() > 0 && (directed[RING][0].slot_class[0] || !slot.token[1])) begin
+      fresh       = directed[RING].pop_front();
+      fresh_ready = 1;
+    end else if (node_flits.size() < node_backlog[RING] && now % node_stride[RING] == RING % node_stride[RING]) begin
+      fresh       = new_flit(1, (slot.token[1] && node_reply_percent[RING] > 0) ||
+                                 int'($urandom_range(99)) < node_reply_percent[RING]);
+      fresh_ready = !(slot.token[1] && !fresh.slot_class[0]);
+    end else if (pass_percent[RING] > 0 && int'($urandom_range(99)) < pass_percent[RING]) begin
+      fresh       = new_flit(0, int'($urandom_range(99)) < pass_reply_percent[RING]);
+      fresh_ready = !(slot.token[1] && !fresh.slot_class[0]) && (is_x_ring(RING) ? x_size() : y_size()) > 1;
+    end
+    if (!fresh_ready) return slot;
+    if (for_dut(fresh.flit)) node_flits[flit_id(fresh.flit)] = 1;
+    fresh.token = {slot.token[5:1], 1'b0};
+    model_inserted(RING, fresh);
+    return fresh;
+  endfunction
+
+  // ==========================================================================
+  // Slot checks
+  // ==========================================================================
+
+  function automatic void lose(slot_t slot);
+    if (!slot.valid) return;
+    entry_cycle.delete(flit_id(slot.flit));
+    node_flits.delete(flit_id(slot.flit));
+    drop(flit_id(slot.flit));
+  endfunction
+
+  // Compares the slot that left the stop with the one that entered it five
+  // cycles earlier (four register stages behind the input register).
+  function automatic void check_slot(slot_t entered, slot_t left, bit forced, bit lost, int state);
+    string name = $sformatf("ring %s", ring_name(RING));
+    int    coordinate = stop_coordinate(RING);
+    bit    candidate;
+    bit    inserted = 0;
+    bit    own_in;
+    bit    reply_kind;
+
+    // Reset
+    if (forced) begin
+      if (left != '0) error($sformatf("%s output not empty during core reset", name));
+      lose(entered);
+      return;
+    end
+    if (lost) begin
+      if (left.valid || left.slot_class != 0 || left.token != 0)
+        error($sformatf("%s output carries a slot that arrived during core reset", name));
+      lose(entered);
+      return;
+    end
+
+    if (!left.valid && (left.slot_class != 0 || left.token[0]))
+      error($sformatf("%s empty slot with class %0d token %02h", name, left.slot_class, left.token));
+
+    // Bench self-check: a flit for this stop comes back after exactly one lap
+    if (entered.valid && for_dut(entered.flit)) begin
+      if (entry_cycle.exists(flit_id(entered.flit)) && now - 5 - entry_cycle[flit_id(entered.flit)] != lap[RING])
+        error($sformatf("%s bench lap of %0d cycles, set to %0d", name, now - 5 - entry_cycle[flit_id(entered.flit)], lap[RING]));
+      entry_cycle[flit_id(entered.flit)] = now - 5;
+    end
+
+    // Disabled node
+    if (state == NODE_DISABLED) begin
+      if (left.valid != entered.valid || left.token != entered.token ||
+          (entered.valid && (left.slot_class != entered.slot_class || left.flit != entered.flit)))
+        error($sformatf("%s slot changed by a disabled node (in %0d/%02h, out %0d/%02h)", name,
+                        entered.valid, entered.token, left.valid, left.token));
+      return;
+    end
+
+    // Flit in the slot
+    candidate = entered.valid && for_dut(entered.flit);
+    if (entered.valid) begin
+      if (left.valid && flit_id(left.flit) == flit_id(entered.flit)) begin
+        if (left.flit != entered.flit || left.slot_class != entered.slot_class)
+          error($sformatf("%s flit %0d changed while passing", name, flit_id(entered.flit)));
+        if (state == NODE_ENABLED && left.token[0] != (entered.token[0] | candidate))
+          error($sformatf("%s flit %0d retry %0d, expected %0d", name, flit_id(entered.flit), left.token[0],
+                          entered.token[0] | candidate));
+        if (left.token[0] < entered.token[0])
+          error($sformatf("%s flit %0d lost its retry bit", name, flit_id(entered.flit)));
+        if (candidate) candidate_passes[RING]++;
+      end else begin
+        if (!candidate)
+          error($sformatf("%s flit %0d extracted by a stop that is not its destination", name, flit_id(entered.flit)));
+        else begin
+          node_flits.delete(flit_id(entered.flit));
+          entry_cycle.delete(flit_id(entered.flit));
+          dut_extracted(RING, entered);
+        end
+        inserted = left.valid;
+      end
+    end else begin
+      inserted = left.valid;
+    end
+
+    // Insertion rules
+    own_in = entered.token[2] && int'(entered.token[5:3]) == coordinate;
+    if (inserted) begin
+      if (left.token[0]) error($sformatf("%s inserted flit with retry set", name));
+      if (entered.token[2] && !own_in)
+        error($sformatf("%s flit %0d inserted into the reservation of stop %0d", name, flit_id(left.flit),
+                        entered.token[5:3]));
+      if ((entered.token[1] || left.token[1]) && !left.slot_class[0])
+        error($sformatf("%s request %0d inserted into the reply slot", name, flit_id(left.flit)));
+      if (!left.slot_class[0] && !reply_slot_passed[RING] && state == NODE_ENABLED)
+        error($sformatf("%s request %0d inserted before a reply slot passed the stop", name, flit_id(left.flit)));
+      if (own_in) begin
+        if (left.token[2]) error($sformatf("%s own reservation kept after insertion", name));
+        if (left.slot_class[0] != entered.token[1])
+          error($sformatf("%s reserved slot took class %0d", name, left.slot_class[0]));
+      end
+      dut_inserted(RING, left);
+    end
+
+    // Reply-slot mark
+    if (entered.token[1] && !left.token[1]) error($sformatf("%s reply-slot mark removed", name));
+    if (!entered.token[1] && left.token[1]) begin
+      dut_marks[RING]++;
+      if (coordinate != 0)
+        error($sformatf("%s reply slot marked by a stop at coordinate %0d", name, coordinate));
+      else if (!first_mark_allowed[RING] && now - 5 - last_mark_in < lap[RING])
+        error($sformatf("%s extra reply slot marked %0d cycles after the last mark passed", name, now - 5 - last_mark_in));
+      first_mark_allowed[RING] = 0;
+    end
+    if (entered.token[1]) last_mark_in = now - 5;
+    if (left.token[1]) reply_slot_passed[RING] = 1;
+    if (left.token[1]) last_mark_out[RING] = cycle;
+
+    // Reservations
+    reply_kind = left.token[1];
+    if (entered.token[2] && !own_in) begin
+      if (left.token[5:2] != entered.token[5:2])
+        error($sformatf("%s reservation of stop %0d changed to %02h", name, entered.token[5:3], left.token));
+    end else if (own_in) begin
+      if (left.token[2] && int'(left.token[5:3]) != coordinate)
+        error($sformatf("%s own reservation changed owner", name));
+      if (!left.token[2] && own_reservations[RING][reply_kind] > 0) own_reservations[RING][reply_kind]--;
+    end else if (left.token[2]) begin
+      if (int'(left.token[5:3]) != coordinate)
+        error($sformatf("%s reservation placed with owner %0d", name, left.token[5:3]));
+      if (strict_reservations[RING] && own_reservations[RING][reply_kind] > 0)
+        error($sformatf("%s second %s reservation placed", name, reply_kind ? "reply" : "request"));
+      own_reservations[RING][reply_kind]++;
+      dut_reservations[RING]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Ring loop
+  // ==========================================================================
+
+  always @(posedge clk) begin
+    slot_t left;
+    slot_t entering;
+    int    index;
+    int    state;
+    bit    lost;
+
+    index = int'(now % 8);
+    lost  = 0;
+
+    left.valid      = ring_out_valid;
+    left.slot_class = ring_out_class;
+    left.token      = ring_out_token;
+    left.flit       = ring_out_flit;
+
+    sent_reset[index] = reset_active;
+    sent_state[index] = node_state;
+
+    if (now >= 6) begin
+      state = sent_state[index];
+      for (int back = 1; back <= 5; back++) begin
+        if (sent_reset[(now - back) % 8]) lost = 1;
+        if (sent_state[(now - back) % 8] != state) state = NODE_CHANGING;
+      end
+      check_slot(sent[(now - 5) % 8], left, reset_active, lost, state);
+    end
+
+    entering = other_stops(left);
+    loop_slots.push_back(entering);
+    while (loop_slots.size() < lap[RING] - 5) loop_slots.push_front('0);
+    while (loop_slots.size() > lap[RING] - 5) lose(loop_slots.pop_front());
+    drive = loop_slots.pop_front();
+    sent[(now + 1) % 8] = drive;
+    node_inflight[RING] = node_flits.size();
+    now++;
+  end
+
+  // Inputs change on the falling edge, away from the stop's sampling edge
+  always @(negedge clk) begin
+    ring_in_valid <= drive.valid;
+    ring_in_class <= drive.slot_class;
+    ring_in_token <= drive.token;
+    ring_in_flit  <= drive.flit;
+  end
+
+endmodule

@@ -1,0 +1,1426 @@
+// ============================================================================
+// torus_tb.sv
+// Top-level testbench of the torus interface
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module torus_tb;
+
+  import torus_reference::*;
+  import tb_scoreboard::*;
+  import tb_ring_control::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  localparam real APB_PERIOD = 10.0;
+
+  real  core_period;
+  logic core_clk;
+  logic apb_clk;
+  logic core_rst_n;
+  logic apb_rst_n;
+  logic core_reset_stage1;
+  logic core_reset_stage2;
+  logic core_reset_active;
+
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // The APB clock starts off the core grid, as the two are asynchronous
+  initial begin
+    apb_clk = 0;
+    #(0.3);
+    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // Bench copy of the core reset synchronizer (release two edges after the port)
+  initial begin
+    core_reset_stage1 = 0;
+    core_reset_stage2 = 0;
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_reset_stage1 <= 0;
+      core_reset_stage2 <= 0;
+    end else begin
+      core_reset_stage1 <= 1;
+      core_reset_stage2 <= core_reset_stage1;
+    end
+  end
+
+  assign core_reset_active = !core_rst_n || !core_reset_stage2;
+
+  initial cycle = 0;
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         ring_in_valid  [4];
+  logic [1:0]   ring_in_class  [4];
+  logic [5:0]   ring_in_token  [4];
+  logic [239:0] ring_in_flit   [4];
+  logic         ring_out_valid [4];
+  logic [1:0]   ring_out_class [4];
+  logic [5:0]   ring_out_token [4];
+  logic [239:0] ring_out_flit  [4];
+
+  logic         agent_in_valid;
+  logic         agent_in_class;
+  logic [239:0] agent_in_flit;
+  logic [1:0]   agent_in_ready;
+  logic         agent_out_valid;
+  logic         agent_out_class;
+  logic         agent_out_error;
+  logic [239:0] agent_out_flit;
+  logic [1:0]   agent_out_ready;
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [15:0]  scan_out;
+
+  torus_interface dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .apb_clk           (apb_clk),
+    .apb_rst_n         (apb_rst_n),
+    .scan_en           (1'b0),
+    .scan_mode         (1'b0),
+    .scan_in           (16'h0),
+    .scan_out          (scan_out),
+    .ring_xp_in_valid  (ring_in_valid[0]),
+    .ring_xp_in_class  (ring_in_class[0]),
+    .ring_xp_in_token  (ring_in_token[0]),
+    .ring_xp_in_flit   (ring_in_flit[0]),
+    .ring_xp_out_valid (ring_out_valid[0]),
+    .ring_xp_out_class (ring_out_class[0]),
+    .ring_xp_out_token (ring_out_token[0]),
+    .ring_xp_out_flit  (ring_out_flit[0]),
+    .ring_xm_in_valid  (ring_in_valid[1]),
+    .ring_xm_in_class  (ring_in_class[1]),
+    .ring_xm_in_token  (ring_in_token[1]),
+    .ring_xm_in_flit   (ring_in_flit[1]),
+    .ring_xm_out_valid (ring_out_valid[1]),
+    .ring_xm_out_class (ring_out_class[1]),
+    .ring_xm_out_token (ring_out_token[1]),
+    .ring_xm_out_flit  (ring_out_flit[1]),
+    .ring_yp_in_valid  (ring_in_valid[2]),
+    .ring_yp_in_class  (ring_in_class[2]),
+    .ring_yp_in_token  (ring_in_token[2]),
+    .ring_yp_in_flit   (ring_in_flit[2]),
+    .ring_yp_out_valid (ring_out_valid[2]),
+    .ring_yp_out_class (ring_out_class[2]),
+    .ring_yp_out_token (ring_out_token[2]),
+    .ring_yp_out_flit  (ring_out_flit[2]),
+    .ring_ym_in_valid  (ring_in_valid[3]),
+    .ring_ym_in_class  (ring_in_class[3]),
+    .ring_ym_in_token  (ring_in_token[3]),
+    .ring_ym_in_flit   (ring_in_flit[3]),
+    .ring_ym_out_valid (ring_out_valid[3]),
+    .ring_ym_out_class (ring_out_class[3]),
+    .ring_ym_out_token (ring_out_token[3]),
+    .ring_ym_out_flit  (ring_out_flit[3]),
+    .agent_in_valid    (agent_in_valid),
+    .agent_in_class    (agent_in_class),
+    .agent_in_flit     (agent_in_flit),
+    .agent_in_ready    (agent_in_ready),
+    .agent_out_valid   (agent_out_valid),
+    .agent_out_class   (agent_out_class),
+    .agent_out_error   (agent_out_error),
+    .agent_out_flit    (agent_out_flit),
+    .agent_out_ready   (agent_out_ready),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_pstrb         (apb_pstrb),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Bench components
+  // ==========================================================================
+
+  tb_ring_model #(.RING(0)) ring_xp (
+    .clk            (core_clk),
+    .reset_active   (core_reset_active),
+    .ring_in_valid  (ring_in_valid[0]),
+    .ring_in_class  (ring_in_class[0]),
+    .ring_in_token  (ring_in_token[0]),
+    .ring_in_flit   (ring_in_flit[0]),
+    .ring_out_valid (ring_out_valid[0]),
+    .ring_out_class (ring_out_class[0]),
+    .ring_out_token (ring_out_token[0]),
+    .ring_out_flit  (ring_out_flit[0])
+  );
+
+  tb_ring_model #(.RING(1)) ring_xm (
+    .clk            (core_clk),
+    .reset_active   (core_reset_active),
+    .ring_in_valid  (ring_in_valid[1]),
+    .ring_in_class  (ring_in_class[1]),
+    .ring_in_token  (ring_in_token[1]),
+    .ring_in_flit   (ring_in_flit[1]),
+    .ring_out_valid (ring_out_valid[1]),
+    .ring_out_class (ring_out_class[1]),
+    .ring_out_token (ring_out_token[1]),
+    .ring_out_flit  (ring_out_flit[1])
+  );
+
+  tb_ring_model #(.RING(2)) ring_yp (
+    .clk            (core_clk),
+    .reset_active   (core_reset_active),
+    .ring_in_valid  (ring_in_valid[2]),
+    .ring_in_class  (ring_in_class[2]),
+    .ring_in_token  (ring_in_token[2]),
+    .ring_in_flit   (ring_in_flit[2]),
+    .ring_out_valid (ring_out_valid[2]),
+    .ring_out_class (ring_out_class[2]),
+    .ring_out_token (ring_out_token[2]),
+    .ring_out_flit  (ring_out_flit[2])
+  );
+
+  tb_ring_model #(.RING(3)) ring_ym (
+    .clk            (core_clk),
+    .reset_active   (core_reset_active),
+    .ring_in_valid  (ring_in_valid[3]),
+    .ring_in_class  (ring_in_class[3]),
+    .ring_in_token  (ring_in_token[3]),
+    .ring_in_flit   (ring_in_flit[3]),
+    .ring_out_valid (ring_out_valid[3]),
+    .ring_out_class (ring_out_class[3]),
+    .ring_out_token (ring_out_token[3]),
+    .ring_out_flit  (ring_out_flit[3])
+  );
+
+  tb_agent agent (
+    .clk             (core_clk),
+    .reset_active    (core_reset_active),
+    .agent_in_valid  (agent_in_valid),
+    .agent_in_class  (agent_in_class),
+    .agent_in_flit   (agent_in_flit),
+    .agent_in_ready  (agent_in_ready),
+    .agent_out_valid (agent_out_valid),
+    .agent_out_class (agent_out_class),
+    .agent_out_error (agent_out_error),
+    .agent_out_flit  (agent_out_flit),
+    .agent_out_ready (agent_out_ready)
+  );
+
+  tb_apb_driver apb (
+    .clk     (apb_clk),
+    .reset_n (apb_rst_n),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .pstrb   (apb_pstrb),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  longint max_cycles  = 40000;
+  longint stall_limit = 6000;
+
+  always @(posedge core_clk) begin
+    if (cycle > max_cycles) begin
+      error($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    if (records.size() > 0 && cycle - last_progress > stall_limit) begin
+      error($sformatf("watchdog: no flit moved for %0d cycles", stall_limit));
+      show_outstanding(8);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                              output bit [31:0] read_data, output bit slave_error);
+    int ticket;
+    ticket = apb.submit(write, address, data, strobe);
+    wait (apb.served > ticket);
+    read_data   = apb.served_data;
+    slave_error = apb.served_error;
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe = 4'hF);
+    apb_answer_t expected;
+    bit [31:0]   read_data;
+    bit          slave_error;
+    bit [31:0]   saved = image[word_index({address[11:2], 2'b00})];
+    expected = apb_access(1, address, data, strobe);
+    apb_transfer(1, address, data, strobe, read_data, slave_error);
+    if (expected.error_known && slave_error != expected.error) begin
+      error($sformatf("APB write %03h = %08h strobe %b: PSLVERR %0d, expected %0d", address, data, strobe,
+                      slave_error, expected.error));
+      if (slave_error) image[word_index({address[11:2], 2'b00})] = saved;
+      else if (is_mapped(address)) force_write(address, data, strobe);
+    end
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] value);
+    apb_answer_t expected;
+    bit          slave_error;
+    expected = apb_access(0, address, 32'h0, 4'h0);
+    apb_transfer(0, address, 32'h0, 4'h0, value, slave_error);
+    if (slave_error != expected.error)
+      error($sformatf("APB read %03h: PSLVERR %0d, expected %0d", address, slave_error, expected.error));
+    if (((value ^ expected.read_value) & expected.read_mask) != 0)
+      error($sformatf("APB read %03h = %08h, expected %08h (mask %08h)", address, value, expected.read_value,
+                      expected.read_mask));
+  endtask
+
+  task automatic reg_check(input bit [11:0] address);
+    bit [31:0] value;
+    reg_read(address, value);
+  endtask
+
+  // ==========================================================================
+  // Node setup
+  // ==========================================================================
+
+  int destinations_by_ring [4][$];
+  int remote_destinations [$];
+  int self_plus = 0;
+  int self_minus = 0;
+  int unrouted_node = 63;
+
+  function automatic bit [31:0] node_word(int node, int x, int y, int xs, int ys);
+    return {8'b0, 4'(ys), 4'(xs), 1'b0, 3'(y), 1'b0, 3'(x), 2'b0, 6'(node)};
+  endfunction
+
+  // Three entries for each ring, and two for the node itself (one per Y ring)
+  task automatic fill_table(int node);
+    int xs = x_size();
+    int ys = y_size();
+    int x;
+    int y;
+    int ring;
+    for (int index = 0; index < 4; index++) destinations_by_ring[index].delete();
+    remote_destinations.delete();
+    for (int entry = 0; entry < 60; entry++) begin
+      if (entry == node) continue;
+      x = entry % xs;
+      y = (entry / xs) % ys;
+      if (x != node_x()) ring = destinations_by_ring[RING_XP].size() <= destinations_by_ring[RING_XM].size() ? RING_XP : RING_XM;
+      else if (y != node_y()) ring = destinations_by_ring[RING_YP].size() <= destinations_by_ring[RING_YM].size() ? RING_YP : RING_YM;
+      else continue;
+      if (destinations_by_ring[ring].size() >= 3) continue;
+      reg_write(ADDR_TABLE + 12'(4 * entry), table_word(1, x, y, ring == RING_XM, ring == RING_YM || (ring < 2 && entry[1])));
+      destinations_by_ring[ring].push_back(entry);
+      remote_destinations.push_back(entry);
+    end
+    self_plus  = node;
+    self_minus = node == 62 ? 61 : 62;
+    reg_write(ADDR_TABLE + 12'(4 * self_plus), table_word(1, node_x(), node_y(), 0, 0));
+    reg_write(ADDR_TABLE + 12'(4 * self_minus), table_word(1, node_x(), node_y(), 1, 1));
+  endtask
+
+  task automatic configure(int x, int y, int xs, int ys, int x_length, int y_length, int starve);
+    int node = y * xs + x;
+    reg_write(ADDR_NODE, node_word(node, x, y, xs, ys));
+    reg_write(ADDR_RING_LEN, {16'b0, 8'(y_length), 8'(x_length)});
+    reg_write(ADDR_STARVE, 32'(starve));
+    lap[RING_XP] = x_length;
+    lap[RING_XM] = x_length;
+    lap[RING_YP] = y_length;
+    lap[RING_YM] = y_length;
+    fill_table(node);
+  endtask
+
+  // The reference mirror follows the answer of the design, so that one
+  // refused enable does not turn into a flood of slot errors
+  task automatic enable_node(bit [4:0] gate_force = 5'b0);
+    apb_answer_t expected;
+    bit [31:0]   data = {23'b0, gate_force, 3'b0, 1'b1};
+    bit [31:0]   saved = image[word_index(ADDR_CTRL)];
+    bit [31:0]   read_data;
+    bit          slave_error;
+    node_state = NODE_CHANGING;
+    allow_first_mark();
+    expected = apb_access(1, ADDR_CTRL, data, 4'hF);
+    apb_transfer(1, ADDR_CTRL, data, 4'hF, read_data, slave_error);
+    if (slave_error != expected.error) begin
+      error($sformatf("CTRL enable write: PSLVERR %0d, expected %0d", slave_error, expected.error));
+      image[word_index(ADDR_CTRL)] = slave_error ? saved : data;
+    end
+    wait_cycles(10);
+    node_state = enabled() ? NODE_ENABLED : NODE_DISABLED;
+  endtask
+
+  task automatic disable_node(bit [4:0] gate_force = 5'b0);
+    node_state = NODE_CHANGING;
+    reg_write(ADDR_CTRL, {23'b0, gate_force, 4'b0});
+    wait_cycles(10);
+    node_state = NODE_DISABLED;
+    forget_reservations();
+  endtask
+
+  task automatic start_node(int x, int y, int xs, int ys, int x_length, int y_length, int starve);
+    configure(x, y, xs, ys, x_length, y_length, starve);
+    enable_node();
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  task automatic traffic_off();
+    agent.inject_percent = 0;
+    agent.ready_mode[0]  = READY_ALWAYS;
+    agent.ready_mode[1]  = READY_ALWAYS;
+    for (int ring = 0; ring < 4; ring++) begin
+      node_backlog[ring]    = 0;
+      pass_percent[ring]    = 0;
+      reserve_percent[ring] = 0;
+      accept_percent[ring]  = 100;
+      node_stride[ring]     = 1;
+    end
+  endtask
+
+  task automatic mixed_traffic(int inject, int backlog, int turn, int pass, int reserve, int accept);
+    agent.destinations = remote_destinations;
+    agent.destinations.push_back(self_plus);
+    agent.destinations.push_back(self_minus);
+    agent.inject_percent = inject;
+    agent.reply_percent  = 50;
+    for (int ring = 0; ring < 4; ring++) begin
+      node_backlog[ring]       = backlog;
+      node_reply_percent[ring] = 50;
+      node_turn_percent[ring]  = turn;
+      pass_percent[ring]       = pass;
+      reserve_percent[ring]    = reserve;
+      accept_percent[ring]     = accept;
+    end
+  endtask
+
+  function automatic int directed_count();
+    int count = 0;
+    for (int ring = 0; ring < 4; ring++) count += directed[ring].size();
+    return count;
+  endfunction
+
+  task automatic drain(int limit);
+    int waited = 0;
+    traffic_off();
+    while ((outstanding() > 0 || agent.pending.size() > 0 || directed_count() > 0) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      error($sformatf("drain: %0d flits outstanding and %0d waiting at the agent after %0d cycles", outstanding(),
+                      agent.pending.size(), limit));
+      show_outstanding(8);
+    end
+  endtask
+
+  // For-node flit that a ring model places on its ring
+  function automatic slot_t node_flit(int ring, int destination, bit reply);
+    slot_t slot;
+    int    y = node_y();
+    bit    ydir = ring == RING_YM;
+    if (destination != DEST_EJECT) begin
+      y    = (node_y() + 1) % y_size();
+      ydir = destination == DEST_MINUS;
+    end
+    slot.valid      = 1;
+    slot.slot_class = {1'b0, reply};
+    slot.token      = 0;
+    slot.flit       = make_flit(new_id(), {reply ? 2'd2 : 2'd0, ydir, ring == RING_XM, 3'(y), 3'(node_x()), 6'b0});
+    return slot;
+  endfunction
+
+  task automatic wait_delivered(int unsigned ids [$], int limit, string what);
+    int  waited = 0;
+    bit  busy = 1;
+    while (busy && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      busy = agent.pending.size() > 0;
+      foreach (ids[index]) if (is_outstanding(ids[index])) busy = 1;
+    end
+    if (busy) begin
+      error($sformatf("%s: flits not delivered after %0d cycles", what, limit));
+      show_outstanding(8);
+    end
+  endtask
+
+  task automatic check_counter(bit [11:0] address, int low, int high, int base, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (int'(value) - base < low || int'(value) - base > high)
+      error($sformatf("%s counter rose by %0d, expected %0d..%0d", what, int'(value) - base, low, high));
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload and throughput figures
+  // ==========================================================================
+
+  task automatic test_workload();
+    int inserted [4];
+    int extracted [4];
+    int inserted_port [4];
+    int extracted_port [4];
+    int passed_port [4];
+    int injected;
+    int ejected;
+    int start;
+    int start_ejected;
+    int ring_figure;
+    int port_figure;
+
+    max_cycles = 30000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+
+    // Insertion into each ring
+    for (int ring = 0; ring < 4; ring++) begin
+      traffic_off();
+      agent.destinations   = destinations_by_ring[ring];
+      agent.reply_percent  = 50;
+      agent.inject_percent = 100;
+      wait_cycles(300);
+      start         = dut_inserts[ring];
+      start_ejected = agent_injections;
+      wait_cycles(1000);
+      inserted[ring] = dut_inserts[ring] - start;
+      note($sformatf("insertion phase, ring %s: %0d taken from the agent", ring_name(ring), agent_injections - start_ejected));
+      drain(3000);
+    end
+
+    // Extraction from each ring
+    for (int ring = 0; ring < 4; ring++) begin
+      traffic_off();
+      node_backlog[ring]       = lap[ring];
+      node_reply_percent[ring] = 50;
+      node_turn_percent[ring]  = 0;
+      wait_cycles(300);
+      start = dut_extracts[ring];
+      wait_cycles(1000);
+      extracted[ring] = dut_extracts[ring] - start;
+      drain(3000);
+    end
+
+    // Agent port both ways. Each ring offers its flits in every fourth slot,
+    // in its own phase, so that one candidate a cycle reaches the ejection
+    // arbiter. In one phase the four rings' flits would meet there in the
+    // same cycles, and the figure would measure the bench.
+    traffic_off();
+    agent.destinations   = remote_destinations;
+    agent.reply_percent  = 50;
+    agent.inject_percent = 100;
+    for (int ring = 0; ring < 4; ring++) begin
+      node_backlog[ring]       = lap[ring];
+      node_reply_percent[ring] = 50;
+      node_turn_percent[ring]  = 0;
+      node_stride[ring]        = 4;
+    end
+    wait_cycles(300);
+    start         = agent_injections;
+    start_ejected = agent_ejections;
+    for (int ring = 0; ring < 4; ring++) begin
+      inserted_port[ring]  = dut_inserts[ring];
+      extracted_port[ring] = dut_extracts[ring];
+      passed_port[ring]    = candidate_passes[ring];
+    end
+    wait_cycles(1000);
+    injected = agent_injections - start;
+    ejected  = agent_ejections - start_ejected;
+    for (int ring = 0; ring < 4; ring++)
+      note($sformatf("agent port phase, ring %s: %0d inserted, %0d extracted, %0d candidates passed", ring_name(ring),
+                     dut_inserts[ring] - inserted_port[ring], dut_extracts[ring] - extracted_port[ring], candidate_passes[ring] - passed_port[ring]));
+    drain(3000);
+
+    // Mixed traffic with turns, refusals and foreign reservations
+    mixed_traffic(60, 4, 40, 30, 3, 80);
+    agent.ready_mode[0]    = READY_RANDOM;
+    agent.ready_mode[1]    = READY_RANDOM;
+    agent.ready_percent[0] = 70;
+    agent.ready_percent[1] = 90;
+    wait_cycles(2500);
+    drain(4000);
+
+    ring_figure = inserted[0];
+    for (int ring = 0; ring < 4; ring++) begin
+      note($sformatf("ring %s: %0d inserted, %0d extracted per 1000 cycles", ring_name(ring), inserted[ring], extracted[ring]));
+      if (inserted[ring] < ring_figure) ring_figure = inserted[ring];
+      if (extracted[ring] < ring_figure) ring_figure = extracted[ring];
+    end
+    note($sformatf("agent port: %0d injected, %0d ejected per 1000 cycles", injected, ejected));
+    port_figure = injected < ejected ? injected : ejected;
+    $display("FIGURE ring_flits_per_kcycle %0d", ring_figure);
+    $display("FIGURE port_flits_per_kcycle %0d", port_figure);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  // ==========================================================================
+  // Run: agent refusing requests while waiting for a reply
+  // ==========================================================================
+
+  task automatic test_refuse();
+    int unsigned replies [$];
+    int unsigned own [$];
+    slot_t       slot;
+    int          waited = 0;
+
+    max_cycles = 20000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+
+    // Own request goes out first
+    own.push_back(agent.send(6'(destinations_by_ring[RING_XP][0]), 0, 2'd0));
+    wait_delivered(own, 500, "outgoing request");
+
+    // Requests to the node fill every ring while the agent refuses them
+    agent.requests_after_replies = 3;
+    agent.replies_received       = 0;
+    for (int ring = 0; ring < 4; ring++) begin
+      node_backlog[ring]       = lap[ring];
+      node_reply_percent[ring] = 0;
+      node_turn_percent[ring]  = 0;
+    end
+    wait_cycles(1500);
+    for (int ring = 0; ring < 4; ring++)
+      if (node_inflight[ring] < lap[ring] / 2)
+        error($sformatf("ring %s not saturated (%0d requests lapping)", ring_name(ring), node_inflight[ring]));
+    if (agent.replies_received != 0) error("reply seen before it was sent");
+
+    // The node's own reply must still find the reply slot
+    own.delete();
+    for (int index = 0; index < 3; index++) own.push_back(agent.send(6'(destinations_by_ring[RING_XM][0]), 1, 2'(index)));
+
+    // The awaited reply arrives on X+
+    for (int index = 0; index < 3; index++) begin
+      slot = node_flit(RING_XP, DEST_EJECT, 1);
+      slot.flit[15:14] = 2'(index);
+      replies.push_back(flit_id(slot.flit));
+      directed[RING_XP].push_back(slot);
+    end
+    while (agent.replies_received < 3 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (agent.replies_received < 3) error($sformatf("awaited reply not delivered, %0d of 3 flits", agent.replies_received));
+    else note($sformatf("awaited reply delivered after %0d cycles", waited));
+    wait_delivered(own, 3000, "own reply into a saturated ring");
+
+    agent.requests_after_replies = 0;
+    drain(8000);
+  endtask
+
+  // ==========================================================================
+  // Run: error injection into every buffer
+  // ==========================================================================
+
+  int ecc_counts [4] = '{default: 0};
+
+  task automatic read_counters(output int counts [4]);
+    bit [31:0] value;
+    for (int index = 0; index < 4; index++) begin
+      reg_read(ADDR_CNT_CORRECTED + 12'(4 * index), value);
+      counts[index] = int'(value);
+    end
+  endtask
+
+  // Destination whose path writes the given buffer
+  function automatic int ecc_destination(int buffer);
+    if (buffer < 4) return destinations_by_ring[buffer][0];
+    return self_plus;
+  endfunction
+
+  task automatic ecc_case(int buffer, bit word, bit double);
+    int          earlier [4];
+    int          later [4];
+    int          wait_limit = buffer == BUFFER_EJECTION ? 3 * lap[RING_YP] : 150;
+    int unsigned ids [$];
+    int unsigned id;
+    bit [31:0]   value;
+    string       what = $sformatf("buffer %0d code word %0d %s error", buffer, word, double ? "double" : "single");
+
+    earlier = ecc_counts;
+    reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, double, word, 1'b0, 3'(buffer)});
+    reg_read(ADDR_ECC_INJECT, value);
+    if (!value[8]) error($sformatf("%s: ECC_INJECT not pending after arming", what));
+
+    id = agent.send(6'(ecc_destination(buffer)), 0, 2'd0);
+    if (double && !word) plan(id, POISON_NO, POISON_NO, 1);
+    else if (double && buffer == BUFFER_EJECTION) plan(id, POISON_NO, POISON_YES, 0);
+    else if (double) plan(id, POISON_YES, POISON_YES, 0);
+    ids.push_back(id);
+    if (double && !word) begin
+      wait_cycles(wait_limit);
+      if (!is_outstanding(id)) error($sformatf("%s: flit lost its record", what));
+      retire(id);
+    end else begin
+      wait_delivered(ids, 3 * lap[RING_YP], what);
+    end
+
+    reg_read(ADDR_ECC_INJECT, value);
+    if (value[8]) error($sformatf("%s: injection still pending after the flit passed", what));
+    read_counters(later);
+    ecc_counts = later;
+    if (!double) begin
+      if (later[0] - earlier[0] != 1) error($sformatf("%s: CNT_CORRECTED rose by %0d", what, later[0] - earlier[0]));
+      if (later[1] != earlier[1] || later[2] != earlier[2]) error($sformatf("%s: poison or discard counted", what));
+    end else if (word) begin
+      if (later[1] - earlier[1] != 1)
+        error($sformatf("%s: CNT_POISONED rose by %0d", what, later[1] - earlier[1]));
+      if (later[0] != earlier[0] || later[2] != earlier[2]) error($sformatf("%s: correction or discard counted", what));
+    end else begin
+      if (later[2] - earlier[2] != 1) error($sformatf("%s: CNT_DISCARDED rose by %0d", what, later[2] - earlier[2]));
+      if (later[0] != earlier[0] || later[1] != earlier[1]) error($sformatf("%s: correction or poison counted", what));
+    end
+  endtask
+
+  task automatic test_ecc();
+    int unsigned ids [$];
+    int unsigned id;
+    bit [31:0]   value;
+
+    max_cycles = 40000;
+    start_node(5, 2, 8, 8, 40, 200, 64);
+    read_counters(ecc_counts);
+
+    for (int buffer = 0; buffer < 6; buffer++)
+      for (int kind = 0; kind < 4; kind++)
+        ecc_case(buffer, kind[0], kind[1]);
+
+    // Poisoned in the injection buffer, then a single error in the ejection buffer
+    reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, 1'b1, 1'b1, 1'b0, 3'(BUFFER_INJECTION)});
+    id = agent.send(6'(self_plus), 1, 2'd1);
+    plan(id, POISON_YES, POISON_YES, 0);
+    ids.push_back(id);
+    while (agent.pending.size() > 0) @(posedge core_clk);
+    reg_read(ADDR_ECC_INJECT, value);
+    if (value[8]) error("second injection: first one still pending");
+    reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, 1'b0, 1'b1, 1'b0, 3'(BUFFER_EJECTION)});
+    wait_delivered(ids, 1000, "poisoned flit with a later single error");
+    reg_read(ADDR_ECC_INJECT, value);
+    if (value[8]) error("second injection never applied");
+
+    // Counters clear on write
+    for (int index = 0; index < 4; index++) begin
+      reg_write(ADDR_CNT_CORRECTED + 12'(4 * index), 32'h0);
+      reg_read(ADDR_CNT_CORRECTED + 12'(4 * index), value);
+      if (value != 0) error($sformatf("counter %03h reads %0d after a write", ADDR_CNT_CORRECTED + 12'(4 * index), value));
+    end
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: links going idle and busy with clock gating
+  // ==========================================================================
+
+  task automatic test_idle();
+    bit [31:0] value;
+    bit [4:0]  gate_force = 5'b0;
+
+    max_cycles = 30000;
+    start_node(0, 2, 8, 8, 40, 40, 48);
+
+    for (int round = 0; round < 4; round++) begin
+      if (round == 3) begin
+        gate_force = 5'h1F;
+        reg_write(ADDR_CTRL, {23'b0, gate_force, 3'b0, 1'b1});
+      end
+
+      // Busy
+      mixed_traffic(60, 4, 40, 40, 5, 80);
+      wait_cycles(700);
+
+      // Idle links: only empty slots, still carrying reply marks and reservations
+      drain(3000);
+      for (int ring = 0; ring < 4; ring++) reserve_percent[ring] = 10;
+      wait_cycles(400);
+      reg_read(ADDR_STATUS, value);
+      if (!value[1]) error($sformatf("round %0d: STATUS.idle low on an idle node", round));
+      for (int ring = 0; ring < 4; ring++)
+        if (!mark_seen_recently(ring)) error($sformatf("ring %s: no reply slot passed the idle stop", ring_name(ring)));
+    end
+    drain(2000);
+  endtask
+
+  function automatic bit mark_seen_recently(int ring);
+    return cycle - last_mark_out[ring] <= 2 * lap[ring];
+  endfunction
+
+  task automatic check_idle(string when);
+    bit [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (!value[1]) error($sformatf("STATUS.idle low on a drained node %s", when));
+  endtask
+
+  // ==========================================================================
+  // Run: share reprogramming
+  // ==========================================================================
+
+  task automatic test_shares();
+    bit [31:0] value;
+
+    max_cycles = 30000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+
+    mixed_traffic(60, 4, 50, 30, 3, 80);
+    wait_cycles(1000);
+    drain(4000);
+
+    // Guarded registers refuse writes while enabled
+    reg_write(ADDR_SHARE, 32'h0404_0404);
+    reg_write(ADDR_SHARE + 12'h14, 32'h0000_0303);
+    reg_write(ADDR_INJ_SHARE_LO, 32'h0202_0202);
+    reg_write(ADDR_EJ_SHARE_HI, 32'h0505_0505);
+    reg_write(ADDR_NODE, node_word(0, 1, 1, 4, 4));
+    reg_write(ADDR_RING_LEN, 32'h0000_3030);
+    reg_write(ADDR_STARVE, 32'h0000_0010);
+    reg_check(ADDR_SHARE);
+    reg_check(ADDR_SHARE + 12'h14);
+    reg_check(ADDR_INJ_SHARE_LO);
+    reg_check(ADDR_EJ_SHARE_HI);
+    reg_check(ADDR_NODE);
+    reg_check(ADDR_RING_LEN);
+    reg_check(ADDR_STARVE);
+
+    disable_node();
+
+    // Enable refused while a buffer's shares overflow, with no effect
+    check_idle("after the disable");
+    reg_write(ADDR_SHARE + 12'h10, 32'h1010_1010);
+    reg_write(ADDR_SHARE + 12'h14, 32'h0000_0101);
+    check_idle("after an overflowing transfer-buffer share");
+    enable_node();
+    reg_check(ADDR_CTRL);
+    check_idle("after a refused enable");
+    reg_write(ADDR_SHARE + 12'h10, 32'h0203_0405);
+    reg_write(ADDR_SHARE + 12'h14, 32'h0000_0203);
+    reg_write(ADDR_INJ_SHARE_LO, 32'h1010_1010);
+    reg_write(ADDR_INJ_SHARE_HI, 32'h1010_1011);
+    check_idle("after an overflowing injection share");
+    enable_node();
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_INJ_SHARE_LO, 32'h0203_0203);
+    reg_write(ADDR_INJ_SHARE_HI, 32'h0203_0203);
+    reg_write(ADDR_EJ_SHARE_LO, 32'h2020_2020);
+    reg_write(ADDR_EJ_SHARE_HI, 32'h2020_2021);
+    check_idle("after an overflowing ejection share");
+    enable_node();
+    reg_check(ADDR_CTRL);
+
+    // New shares: X stops use only their injection regions
+    reg_write(ADDR_EJ_SHARE_LO, 32'h0405_0405);
+    reg_write(ADDR_EJ_SHARE_HI, 32'h0306_0306);
+    check_idle("after new ejection shares");
+    for (int stop = 0; stop < 2; stop++) begin
+      reg_write(ADDR_SHARE + 12'(8 * stop), 32'h0000_0506);
+      reg_write(ADDR_SHARE + 12'(8 * stop + 4), 32'h0000_0000);
+    end
+    check_idle("after new X stop shares");
+    for (int stop = 2; stop < 4; stop++) begin
+      reg_write(ADDR_SHARE + 12'(8 * stop), 32'h0203_0405);
+      reg_write(ADDR_SHARE + 12'(8 * stop + 4), 32'h0000_0203);
+    end
+    check_idle("after new Y stop shares");
+    enable_node();
+    reg_read(ADDR_CTRL, value);
+    if (!value[0]) error("enable refused with legal shares");
+
+    mixed_traffic(70, 5, 50, 30, 3, 70);
+    wait_cycles(1500);
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic core_reset_pulse(int length);
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    core_rst_n = 0;
+    node_state = NODE_DISABLED;
+    reset_registers();
+    forget_reservations();
+    wait_cycles(3);
+    drop_inside_node();
+    wait_cycles(length);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic test_core_reset();
+    bit [31:0] value;
+    bit        slave_error;
+    bit [31:0] first_node;
+
+    max_cycles = 30000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+    agent.perturb_period = 5;
+    mixed_traffic(60, 4, 40, 30, 3, 80);
+    wait_cycles(800);
+
+    // Reset with every kind of traffic under way, APB access while it is held
+    void'(agent.send(6'(remote_destinations[0]), 0, 2'd0));
+    fork
+      core_reset_pulse(200);
+      begin
+        wait_cycles(60);
+        apb.access(0, ADDR_NODE, 32'h0, 4'h0, value, slave_error);
+        if (!slave_error || value != 0)
+          error($sformatf("APB read during core reset: PSLVERR %0d data %08h, expected 1 and 0", slave_error, value));
+      end
+    join
+
+    // First cycle after the reset ends: agent flit presented, APB write issued
+    first_node = node_word(21, 5, 2, 8, 8);
+    fork
+      begin
+        @(posedge core_clk);
+        if (!agent_in_valid || agent_in_ready != 2'b00)
+          error($sformatf("first cycle after core reset: agent_in_valid %0d agent_in_ready %b", agent_in_valid, agent_in_ready));
+      end
+      apb.access(1, ADDR_NODE, first_node, 4'hF, value, slave_error);
+    join
+    if (!slave_error) begin
+      error("APB write in the first cycle after core reset accepted before the APB side saw the reset end");
+      void'(apb_access(1, ADDR_NODE, first_node, 4'hF));
+    end
+    wait_cycles(30);
+
+    // Configuration and table cleared
+    reg_check(ADDR_NODE);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_RING_LEN);
+    reg_check(ADDR_TABLE + 12'(4 * remote_destinations[0]));
+    reg_check(ADDR_TABLE + 12'(4 * self_plus));
+    reg_check(ADDR_CNT_UNROUTED);
+
+    // Passing traffic crosses the disabled node, then the node rejoins
+    wait_cycles(300);
+    start_node(5, 2, 8, 8, 40, 40, 64);
+    wait_cycles(800);
+
+    // Disabled with flits inside: guarded registers refuse writes, and the
+    // node resumes with its flits when enabled again
+    disable_node();
+    reg_read(ADDR_STATUS, value);
+    if (!value[1]) begin
+      node_busy = 1;
+      reg_write(ADDR_STARVE, 32'h0000_0020);
+      reg_write(ADDR_NODE, image[word_index(ADDR_NODE)]);
+      reg_check(ADDR_STARVE);
+      reg_check(ADDR_NODE);
+      node_busy = 0;
+    end else begin
+      note("node idle right after the disable, busy rules not exercised");
+    end
+    wait_cycles(200);
+    enable_node();
+    wait_cycles(600);
+
+    // Second reset, again under traffic
+    core_reset_pulse(40);
+    wait_cycles(20);
+    start_node(5, 2, 8, 8, 40, 40, 64);
+    mixed_traffic(60, 4, 40, 30, 3, 80);
+    wait_cycles(800);
+    drain(5000);
+  endtask
+
+  // ==========================================================================
+  // Run: APB reset alone in mid-traffic
+  // ==========================================================================
+
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    bit        slave_error;
+    int        inserted;
+    apb_answer_t expected;
+
+    max_cycles = 20000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+    mixed_traffic(60, 4, 40, 30, 3, 80);
+    wait_cycles(500);
+
+    // Reset lands in the middle of a read
+    inserted = dut_inserts[0] + dut_inserts[1] + dut_inserts[2] + dut_inserts[3];
+    fork
+      apb.access(0, ADDR_STARVE, 32'h0, 4'h0, value, slave_error);
+      begin
+        @(posedge apb_clk);
+        @(posedge apb_clk);
+        #(1.0);
+        apb_rst_n = 0;
+      end
+    join
+    repeat (5) @(posedge apb_clk);
+    #(1.0);
+    apb_rst_n = 1;
+    @(posedge apb_clk);
+    @(posedge apb_clk);
+
+    // First cycle after the reset ends
+    expected = apb_access(0, ADDR_NODE, 32'h0, 4'h0);
+    apb.access(0, ADDR_NODE, 32'h0, 4'h0, value, slave_error);
+    if (slave_error) error("APB read in the first cycle after APB reset answered with PSLVERR");
+    else if (value != expected.read_value)
+      error($sformatf("first APB read after APB reset: NODE %08h, expected %08h", value, expected.read_value));
+    if (dut_inserts[0] + dut_inserts[1] + dut_inserts[2] + dut_inserts[3] == inserted)
+      error("core stopped inserting during the APB reset");
+
+    // Core kept its configuration
+    reg_check(ADDR_NODE);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_RING_LEN);
+    reg_check(ADDR_STARVE);
+    reg_check(ADDR_SHARE);
+    reg_check(ADDR_EJ_SHARE_LO);
+    reg_check(ADDR_TABLE + 12'(4 * remote_destinations[0]));
+    reg_check(ADDR_TABLE + 12'(4 * self_minus));
+    wait_cycles(500);
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Run: register map
+  // ==========================================================================
+
+  task automatic test_registers();
+    bit [11:0] address;
+    bit [11:0] unmapped [$] = '{12'h00C, 12'h01C, 12'h054, 12'h05C, 12'h070, 12'h100, 12'h3FC, 12'h500, 12'hFFC};
+    bit [11:0] plain [$];
+    bit [31:0] value;
+
+    max_cycles = 30000;
+
+    // Reset values
+    for (int index = 0; index < 28; index++) begin
+      address = 12'(4 * index);
+      if (is_mapped(address)) reg_check(address);
+    end
+    reg_check(ADDR_TABLE);
+    reg_check(ADDR_TABLE + 12'h0FC);
+    reg_read(ADDR_STATUS, value);
+    if (value[2:0] != 3'b010) error($sformatf("STATUS after reset %08h, expected idle only", value));
+
+    // Unmapped addresses
+    foreach (unmapped[index]) begin
+      reg_check(unmapped[index]);
+      reg_write(unmapped[index], 32'hFFFF_FFFF);
+    end
+
+    // NODE range checks
+    reg_write(ADDR_NODE, node_word(3, 0, 0, 0, 4));
+    reg_write(ADDR_NODE, node_word(3, 0, 0, 4, 0));
+    reg_write(ADDR_NODE, node_word(3, 0, 0, 9, 4));
+    reg_write(ADDR_NODE, node_word(3, 0, 0, 4, 15));
+    reg_write(ADDR_NODE, node_word(3, 4, 0, 4, 4));
+    reg_write(ADDR_NODE, node_word(3, 0, 4, 4, 4));
+    reg_write(ADDR_NODE, node_word(3, 7, 2, 8, 3));
+    reg_check(ADDR_NODE);
+    reg_write(ADDR_NODE, node_word(9, 3, 2, 4, 3));
+    reg_check(ADDR_NODE);
+
+    // Table coordinates against the ring sizes
+    reg_write(ADDR_TABLE + 12'h020, table_word(1, 4, 0, 0, 0));
+    reg_write(ADDR_TABLE + 12'h020, table_word(1, 0, 3, 0, 0));
+    reg_write(ADDR_TABLE + 12'h020, table_word(1, 3, 2, 1, 0));
+    reg_write(ADDR_TABLE + 12'h024, table_word(0, 7, 7, 0, 1));
+    reg_write(ADDR_TABLE + 12'h024, table_word(1, 7, 1, 0, 1));
+    reg_check(ADDR_TABLE + 12'h020);
+    reg_check(ADDR_TABLE + 12'h024);
+
+    // Byte strobes
+    reg_write(ADDR_RING_LEN, 32'h0000_1234);
+    reg_write(ADDR_RING_LEN, 32'h0000_AB99, 4'b0010);
+    reg_check(ADDR_RING_LEN);
+    reg_write(ADDR_NODE, 32'hFFFF_FF00, 4'b0001);
+    reg_check(ADDR_NODE);
+    reg_write(ADDR_TABLE + 12'h010, 32'h8000_0000, 4'b0111);
+    reg_check(ADDR_TABLE + 12'h010);
+    reg_write(ADDR_TABLE + 12'h010, 32'h8000_0243, 4'b1001);
+    reg_check(ADDR_TABLE + 12'h010);
+
+    // Address bits 1:0 are ignored
+    reg_check(ADDR_ID + 12'h3);
+    reg_write(ADDR_STARVE + 12'h2, 32'h0000_0155);
+    reg_check(ADDR_STARVE);
+    reg_check(ADDR_STARVE + 12'h1);
+
+    // Read-only registers keep their value
+    reg_write(ADDR_ID, 32'h0);
+    reg_check(ADDR_ID);
+    reg_write(ADDR_STATUS, 32'h0);
+    reg_check(ADDR_STATUS);
+
+    // Enabled: guarded registers refuse writes, the others take them
+    for (int index = 0; index < 12; index++) begin
+      address = ADDR_SHARE + 12'(4 * index);
+      reg_write(address, reset_value(address));
+    end
+    reg_write(ADDR_RING_LEN, 32'h0000_2828);
+    reg_write(ADDR_ECC_INJECT, 32'h0);
+    enable_node();
+    reg_read(ADDR_STATUS, value);
+    if (value[1:0] != 2'b11) error($sformatf("STATUS %08h with the node enabled and idle", value));
+    reg_write(ADDR_NODE, node_word(1, 1, 1, 4, 3));
+    reg_write(ADDR_RING_LEN, 32'h0000_1010);
+    reg_write(ADDR_STARVE, 32'h0000_0001);
+    for (int stop = 0; stop < 8; stop++) reg_write(ADDR_SHARE + 12'(4 * stop), 32'h0101_0101);
+    reg_write(ADDR_INJ_SHARE_HI, 32'h0101_0101);
+    reg_write(ADDR_EJ_SHARE_LO, 32'h0101_0101);
+    reg_write(ADDR_TABLE + 12'h028, table_word(1, 2, 2, 1, 1));
+    reg_write(ADDR_CTRL, 32'h0000_01F1);
+    for (int index = 0; index < 28; index++) begin
+      address = 12'(4 * index);
+      if (is_mapped(address)) reg_check(address);
+    end
+    reg_check(ADDR_TABLE + 12'h028);
+    disable_node();
+
+    // Every writable field, both polarities
+    plain = '{ADDR_CTRL, ADDR_RING_LEN, ADDR_STARVE, ADDR_INJ_SHARE_LO, ADDR_INJ_SHARE_HI, ADDR_EJ_SHARE_LO,
+              ADDR_EJ_SHARE_HI, ADDR_ECC_INJECT};
+    for (int stop = 0; stop < 8; stop++) plain.push_back(ADDR_SHARE + 12'(4 * stop));
+    foreach (plain[index]) begin
+      reg_write(plain[index], plain[index] == ADDR_CTRL ? 32'hFFFF_FFFE : plain[index] == ADDR_ECC_INJECT ? 32'hFFFF_FEFF : 32'hFFFF_FFFF);
+      reg_check(plain[index]);
+      reg_write(plain[index], plain[index] == ADDR_ECC_INJECT ? 32'h5A5A_A4A4 : 32'h5A5A_A5A4);
+      reg_check(plain[index]);
+    end
+    reg_write(ADDR_NODE, node_word(45, 5, 6, 8, 7));
+    reg_check(ADDR_NODE);
+    reg_write(ADDR_EJ_SHARE_LO, 32'h1122_3344, 4'b0101);
+    reg_check(ADDR_EJ_SHARE_LO);
+    reg_write(ADDR_TABLE + 12'h0AC, 32'h8000_0366);
+    reg_check(ADDR_TABLE + 12'h0AC);
+    reg_write(ADDR_TABLE + 12'h0AC, 32'h7FFF_FC88);
+    reg_check(ADDR_TABLE + 12'h0AC);
+
+    for (int index = 0; index < 12; index++) begin
+      address = ADDR_SHARE + 12'(4 * index);
+      reg_write(address, reset_value(address));
+    end
+
+    // Enable refused on share overflow, one buffer at a time
+    reg_write(ADDR_SHARE + 12'h08, 32'h7F7F_7F7F);
+    enable_node();
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_SHARE + 12'h08, 32'h0808_1010);
+    reg_write(ADDR_INJ_SHARE_HI, 32'h7F7F_7F7F);
+    enable_node();
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_INJ_SHARE_HI, 32'h0808_0808);
+    reg_write(ADDR_EJ_SHARE_HI, 32'hFFFF_FFFF);
+    enable_node();
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_EJ_SHARE_HI, 32'h1010_1010);
+    enable_node();
+    reg_read(ADDR_CTRL, value);
+    if (!value[0]) error("enable refused after the shares were restored");
+
+    // A refused enable leaves gate_force alone
+    disable_node();
+    reg_write(ADDR_INJ_SHARE_LO, 32'h7F7F_7F7F);
+    reg_write(ADDR_CTRL, 32'h0000_01F1);
+    reg_check(ADDR_CTRL);
+    reg_write(ADDR_INJ_SHARE_LO, 32'h0808_0808);
+  endtask
+
+  // ==========================================================================
+  // Run: routes, reply slots and reservations
+  // ==========================================================================
+
+  task automatic test_routing();
+    bit          origin = $test$plusargs("origin");
+    int unsigned ids [$];
+    bit [31:0]   value;
+    int          marks [4];
+    longint      start;
+
+    max_cycles = 30000;
+    if (origin) start_node(0, 0, 8, 8, 40, 40, 24);
+    else start_node(5, 3, 6, 5, 40, 40, 24);
+    agent.perturb_period = 3;
+
+    // Reply slots: this node keeps them only at coordinate 0
+    wait_cycles(130);
+    for (int ring = 0; ring < 4; ring++) begin
+      if (!mark_seen_recently(ring)) error($sformatf("ring %s: no reply slot after enable", ring_name(ring)));
+      if (origin && dut_marks[ring] != 1)
+        error($sformatf("ring %s: node at coordinate 0 marked %0d reply slots", ring_name(ring), dut_marks[ring]));
+    end
+
+    // Every route and class
+    for (int ring = 0; ring < 4; ring++) begin
+      agent.send_message(6'(destinations_by_ring[ring][0]), 0);
+      agent.send_message(6'(destinations_by_ring[ring][1]), 1);
+      for (int reply = 0; reply < 2; reply++) begin
+        directed[ring].push_back(node_flit(ring, DEST_EJECT, reply[0]));
+        if (is_x_ring(ring)) begin
+          directed[ring].push_back(node_flit(ring, DEST_PLUS, reply[0]));
+          directed[ring].push_back(node_flit(ring, DEST_MINUS, reply[0]));
+        end
+      end
+    end
+    agent.send_message(6'(self_plus), 0);
+    agent.send_message(6'(self_plus), 1);
+    agent.send_message(6'(self_minus), 0);
+    agent.send_message(6'(self_minus), 1);
+    for (int index = 0; index < 4; index++) void'(agent.send(6'(unrouted_node), index[0], 2'd0));
+    drain(3000);
+    for (int ring = 0; ring < 4; ring++)
+      for (int destination = 0; destination < (is_x_ring(ring) ? 3 : 1); destination++)
+        for (int reply = 0; reply < 2; reply++)
+          if (route_seen[ring][destination][reply] == 0)
+            error($sformatf("ring %s: no class %0d flit taken to destination %0d", ring_name(ring), reply, destination));
+    reg_read(ADDR_CNT_UNROUTED, value);
+    if (value != 4) error($sformatf("CNT_UNROUTED %0d, expected 4", value));
+    if (unrouted_flits != 4) error($sformatf("bench sent %0d unrouted flits, expected 4", unrouted_flits));
+
+    // Foreign reservations on busy rings
+    mixed_traffic(70, 3, 50, 30, 25, 70);
+    wait_cycles(1500);
+    drain(4000);
+
+    // Saturated X+ and Y- rings: only reservations let the node insert
+    traffic_off();
+    pass_percent[RING_XP]       = 100;
+    pass_percent[RING_YM]       = 100;
+    pass_reply_percent[RING_XP] = 50;
+    pass_reply_percent[RING_YM] = 50;
+    wait_cycles(100);
+    start = cycle;
+    for (int index = 0; index < 4; index++) begin
+      ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][index % 3]), 0, 2'd0));
+      ids.push_back(agent.send(6'(destinations_by_ring[RING_YM][index % 3]), 0, 2'd0));
+      ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][index % 3]), 1, 2'd0));
+      ids.push_back(agent.send(6'(destinations_by_ring[RING_YM][index % 3]), 1, 2'd1));
+    end
+    wait_delivered(ids, 6000, "insertion into a saturated ring");
+    note($sformatf("saturated rings served in %0d cycles, reservations X+ %0d Y- %0d", cycle - start,
+                   dut_reservations[RING_XP], dut_reservations[RING_YM]));
+    if (dut_reservations[RING_XP] == 0 || dut_reservations[RING_YM] == 0) error("no reservation placed on a saturated ring");
+    drain(4000);
+
+    // A lost reply slot is marked again by the node at coordinate 0
+    if (origin) begin
+      for (int ring = 0; ring < 4; ring++) begin
+        marks[ring] = dut_marks[ring];
+        drop_reply_mark[ring] = 1;
+      end
+      wait_cycles(4 * 40);
+      for (int ring = 0; ring < 4; ring++)
+        if (dut_marks[ring] != marks[ring] + 1)
+          error($sformatf("ring %s: %0d reply slots marked after the mark was lost", ring_name(ring), dut_marks[ring] - marks[ring]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: lapping flit with credit hold
+  // ==========================================================================
+
+  task automatic test_lapping();
+    int unsigned waiting [$];
+    longint      start;
+    int          remaining;
+
+    max_cycles = 20000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+
+    // Every X+ slot holds a request for the node, the agent takes none
+    agent.ready_mode[0]               = READY_NEVER;
+    node_backlog[RING_XP]       = 40;
+    node_reply_percent[RING_XP] = 0;
+    node_turn_percent[RING_XP]  = 0;
+    wait_cycles(800);
+    foreach (records[id]) waiting.push_back(id);
+    note($sformatf("%0d flits waiting, %0d of them lapping", waiting.size(), node_inflight[RING_XP]));
+
+    // The agent accepts one request in eight cycles while the ring stays full
+    agent.ready_mode[0]   = READY_PERIODIC;
+    agent.ready_period[0] = 8;
+    // With a credit every eight cycles the hold serves one slot position per
+    // lap, so the last of 40 positions waits about 36 laps. 80 laps are allowed.
+    start = cycle;
+    while (cycle - start < 3200) begin
+      remaining = 0;
+      foreach (waiting[index]) if (is_outstanding(waiting[index])) remaining++;
+      if (remaining == 0) break;
+      @(posedge core_clk);
+    end
+    if (remaining > 0) begin
+      error($sformatf("%0d of %0d lapping flits still waiting 3200 cycles after the agent started", remaining, waiting.size()));
+      show_outstanding(4);
+    end else begin
+      note($sformatf("last waiting flit delivered %0d cycles after the agent started", cycle - start));
+    end
+    wait_cycles(500);
+    node_backlog[RING_XP] = 0;
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  // Each run is its own process, which keeps the generated code of any one
+  // process small enough to compile quickly.
+  string test_name;
+  int    seed = 0;
+  bit    bench_ready;
+  bit    run_done;
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refuse") begin
+      test_refuse();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "ecc") begin
+      test_ecc();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "idle") begin
+      test_idle();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "shares") begin
+      test_shares();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      test_registers();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "routing") begin
+      test_routing();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "lapping") begin
+      test_lapping();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    bench_ready = 0;
+    run_done    = 0;
+    core_rst_n  = 1;
+    apb_rst_n   = 1;
+    reset_registers();
+    clear_route_counts();
+    forget_reservations();
+    for (int ring = 0; ring < 4; ring++) strict_reservations[ring] = 1;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    #(0.1);
+    core_rst_n = 0;
+    apb_rst_n  = 0;
+    repeat (3) @(posedge apb_clk);
+    @(negedge apb_clk);
+    apb_rst_n = 1;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    repeat (3) @(posedge apb_clk);
+    if (!(test_name inside {"workload", "refuse", "ecc", "idle", "shares", "core_reset", "apb_reset", "registers",
+                            "routing", "lapping"})) begin
+      error($sformatf("unknown test %s", test_name));
+      run_done = 1;
+    end
+    bench_ready = 1;
+    wait (run_done);
+
+    if (outstanding() > 0) begin
+      error($sformatf("%0d flits never delivered", outstanding()));
+      show_outstanding(8);
+    end
+    note($sformatf("%0d cycles, %0d injected, %0d ejected, %0d dropped by reset, %0d unrouted", cycle,
+                   agent_injections, agent_ejections, dropped_flits, unrouted_flits));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  end
+
+endmodule

@@ -249,6 +249,13 @@ if there is one, else a waiting request. An inserted flit leaves with retry 0, i
 slot's reply-slot bit unchanged, and the slot's reservation cleared when it was the stop's
 own.
 
+An ordinary slot without a reservation takes a waiting request instead of a waiting reply
+when requests may be inserted (section 4.5), an empty reply slot that carries no other stop's
+reservation is among the three slots that follow it, and the stop has no more waiting replies
+than such reply slots (one reply and at least one slot, or two replies and two slots). The
+reply is then inserted into that reply slot at most three cycles later, so the reply slot is
+not lost to a stop that holds only requests.
+
 4.2 Reply slot
 --------------
 
@@ -277,11 +284,17 @@ A flit that cannot be stored when it passes its destination stop, for lack of a 
 because another source won the write port, starts a credit hold for its destination, unless
 one is active there. The next credit that returns for the flit's share is kept for it, and the
 flit requests the write port at retry priority when it comes round RING_LEN cycles later.
-Every other request is at the ordinary priority. A grant ends the hold. If the flit is still
-without a credit or loses again, the hold lasts another lap. This keeps a flit from missing
-every returned credit on every lap. RING_LEN must equal the number of slots on the ring. The
-node port's injection request that lost once is repeated at retry priority until it is
-granted.
+Every other request is at the ordinary priority. A grant ends the hold, unless the hold is
+passed on as described below. If the flit is still without a credit or loses again, the hold
+lasts another lap. This keeps a flit from missing every returned credit on every lap.
+RING_LEN must equal the number of slots on the ring. The node port's injection request that
+lost once is repeated at retry priority until it is granted.
+
+A grant passes the hold on when one of the two flits directly behind the held flit was
+refused a credit for the same destination on this pass. The nearer of them is held for its
+next lap, so successive holds move along the ring one flit at a time instead of returning to
+the same positions. Otherwise the hold ends, and the next flit refused at that destination
+starts a new one.
 
 4.5 Reply slot before requests
 ------------------------------

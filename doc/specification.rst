@@ -203,15 +203,44 @@ request ends the hold. A slot that is no longer a candidate at the counter's exp
 a wrong RING_LEN can cause, ends it too. The root gate stays open while a hold is active,
 because the counter must run while the held slot is away.
 
+A granted hold is handed on when a slot close behind the held slot missed a credit for the
+same destination. While the held request moves from R1 to R3, the stop records the first slot
+behind it that misses a credit at R1. The grant at R3 then passes the hold, with that slot's
+class, to the slot recorded in the cycle before, whose counter starts one cycle short because
+it has already passed R1, or else to a slot that misses a credit at R1 in the grant cycle,
+whose counter starts at RING_LEN. If neither slot missed, the hold ends and the next miss
+starts a new one. Without the hand-off each new hold would start at the next miss, a few
+slots behind the last held slot. When the ring length is a multiple of the credit interval,
+the holds would then visit the same positions on every lap, and flits in the other positions
+would never be held. With the hand-off the holds move along the ring one slot at a time.
+
+The lap lengths and the compares that set the due flag are loaded from cfg_ring_len at reset
+and at every configuration load, in the same registers as the credit loads. The
+configuration input and its subtractors are therefore not on the counter's paths. Holds are
+cleared in the load cycle, so none starts before the registers are loaded.
+
 3.5 Slot-grab decision
 ----------------------
 
 The decision between R3 and R4 takes one cycle because the ring moves every cycle. It uses
 only registered inputs: the decoded candidate and its destination, the registered grant, the
-slot's token, flags computed a cycle earlier from the credit counters and the staging, and the
-two staging heads. In that cycle it extracts, inserts into the freed or empty slot, and
-updates the token, the credit and the starvation counters. The insertion and reservation
-rules are those of the interface chapter, section 4.
+slot's token, flags computed a cycle earlier from the credit counters, the staging and the
+tokens behind the slot, and the two staging heads. In that cycle it extracts, inserts into the
+freed or empty slot, and updates the token, the credit and the starvation counters. The
+insertion and reservation rules are those of the interface chapter, section 4.
+
+A reply slot that passes while the staging holds only requests is lost to the stop, because
+replies otherwise take the first ordinary slot. The stop sees a reply slot in R0, R1 and R2
+before it reaches R3, so an ordinary slot at R3 takes the request head instead of the reply
+head when a reply slot is coming and enough replies will wait for it. The flags for this rule
+are registered one stage early. From the ring input, R0 and R1 the pipeline registers whether
+one or two empty reply slots without another stop's reservation will be in R0 to R2, and the
+staging registers whether it will hold exactly one or exactly two replies. The request is
+chosen only when the slot at R3 is an ordinary slot without a reservation of this stop, a
+request may be inserted, and the waiting replies are no more than the reply slots coming. An
+empty slot is not changed before R3 and the deferred reply stays at the head of its class, so
+it leaves in its reply slot at most three cycles later. The reply-slot and reservation rules
+are unchanged, and a deferred reply counts towards its class's starvation count.
 
 3.6 Reservations and reply slot
 -------------------------------

@@ -1,0 +1,145 @@
+# ==============================================================================
+# flow.mk
+# Make rules for the partition flows
+# ==============================================================================
+
+FLOW_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK       ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES      ?= 4
+FLOW_PARTITIONS  = ring_stop node_port
+
+# Four threads a run, so that two runs share eight and results repeat
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+              WORK_HOME=$(FLOW_WORK) \
+              NUM_CORES=$(FLOW_CORES)
+
+flow_results = $(FLOW_WORK)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# A stage reruns only when its inputs changed. To restart from a stage after a
+# script change, clean it first, for example:
+#   make flow-ring_stop FLOW_TARGET="clean_place place"
+define partition_rules
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1)
+
+synth-$(1):
+	$$(call flow_make,$(1)) synth
+
+floorplan-$(1):
+	$$(call flow_make,$(1)) floorplan
+
+place-$(1):
+	$$(call flow_make,$(1)) place
+
+cts-$(1):
+	$$(call flow_make,$(1)) cts
+
+route-$(1):
+	$$(call flow_make,$(1)) route
+
+finish-$(1):
+	$$(call flow_make,$(1)) finish
+
+flow-$(1):
+	$$(call flow_make,$(1)) $$(FLOW_TARGET)
+
+# Abstract for the top from the placed database as it stands (place-$(1)
+# rebuilds it): one LEF, and one Liberty view a corner, each written in a
+# session of its own. The SDC is read again without drivers, which
+# write_timing_model would count into every arc.
+abstract-$(1):
+	test -f $$(call flow_results,$(1))/3_place.odb
+	cp $$(call flow_results,$(1))/3_place.odb $$(call flow_results,$(1))/3_abstract.odb
+	echo "source $(FLOW_ROOT)/constraints/$(1).sdc" > $$(call flow_results,$(1))/3_abstract.sdc
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=slow
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=fast
+	ls -l $$(call flow_results,$(1))/$(1).lef $$(call flow_results,$(1))/$(1)_slow.lib \
+	      $$(call flow_results,$(1))/$(1)_fast.lib
+endef
+
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+# ------------------------------------------------------------------------------
+# CI check
+# ------------------------------------------------------------------------------
+
+# The ring stop from scratch through global placement, in a variant of its
+# own, then a check of that database. Placement is neither timing nor
+# routability driven here, which the check doesn't need.
+define place_check
+source $$::env(SCRIPTS_DIR)/load.tcl
+source $$::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $$::env(RESULTS_DIR)/3_3_place_gp.odb
+set block [ord::get_db_block]
+set failures {}
+
+# The committed SDC alone, read on the stitched netlist
+sta::redirect_string_begin
+read_sdc $$::env(CONSTRAINTS_SDC)
+check_setup -unconstrained_endpoints -no_input_delay -no_output_delay -verbose
+set report [sta::redirect_string_end]
+puts $$report
+foreach pattern {{not found} {unconstrained endpoint} {set_input_delay} {set_output_delay}} {
+    if {[string match "*$$pattern*" $$report]} {
+        lappend failures "constraints: $$pattern"
+    }
+}
+
+# Macros fixed, upright, inside the core and apart
+set core [$$block getCoreArea]
+set boxes {}
+foreach inst [$$block getInsts] {
+    if {![[$$inst getMaster] isBlock]} continue
+    set box [$$inst getBBox]
+    if {[$$inst getPlacementStatus] ni {FIRM LOCKED COVER} ||
+        [$$inst getOrient] ni {R0 MY} ||
+        [$$box xMin] < [$$core xMin] || [$$box yMin] < [$$core yMin] ||
+        [$$box xMax] > [$$core xMax] || [$$box yMax] > [$$core yMax]} {
+        lappend failures "macro [$$inst getName]: [$$inst getPlacementStatus] [$$inst getOrient] outside or loose"
+    }
+    foreach other $$boxes {
+        lassign $$other name x0 y0 x1 y1
+        if {[$$box xMin] < $$x1 && $$x0 < [$$box xMax] && [$$box yMin] < $$y1 && $$y0 < [$$box yMax]} {
+            lappend failures "macro [$$inst getName] overlaps $$name"
+        }
+    }
+    lappend boxes [list [$$inst getName] [$$box xMin] [$$box yMin] [$$box xMax] [$$box yMax]]
+}
+
+# Supplies on every instance, each net's grid in one piece
+foreach inst [$$block getInsts] {
+    foreach iterm [$$inst getITerms] {
+        if {[$$iterm getSigType] in {POWER GROUND} && [$$iterm getNet] eq "NULL"} {
+            lappend failures "supply [$$inst getName]/[[$$iterm getMTerm] getName] unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $$net -floorplanning} message]} {
+        lappend failures "grid $$net: $$message"
+    }
+}
+
+foreach failure $$failures {
+    puts "FAIL $$failure"
+}
+if {[llength $$failures]} {
+    exit 1
+}
+puts "PASS placed ring_stop"
+endef
+export place_check
+
+CI_RESULTS = $(FLOW_WORK)/objects/asap7/ring_stop/ci
+
+.PHONY: ci-place-ring_stop
+ci-place-ring_stop:
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/ring_stop/ci)
+	$(call flow_make,ring_stop) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 3_3_place_gp
+	mkdir -p $(CI_RESULTS)
+	printf '%s\n' "$$place_check" > $(CI_RESULTS)/place_check.tcl
+	$(call flow_make,ring_stop) FLOW_VARIANT=ci run RUN_SCRIPT=$(CI_RESULTS)/place_check.tcl RUN_LOG_NAME_STEM=place_check

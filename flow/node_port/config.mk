@@ -1,0 +1,75 @@
+# ==============================================================================
+# config.mk
+# Node port partition settings
+# ==============================================================================
+
+export DESIGN_NAME     = node_port
+export DESIGN_NICKNAME = node_port
+export MACRO_NAMES     = fakeregfile_64x64 fakeregfile_128x64
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                         node_port.v \
+                         port_landing.v \
+                         port_route_table.v \
+                         port_send.v \
+                         port_send_pool.v \
+                         port_region_arbiter.v \
+                         port_receive.v \
+                         port_eject_output.v \
+                         port_eject_fifo.v \
+                         port_event_merge.v \
+                         flit_store.v \
+                         write_arbiter.v \
+                         secded_encode.v \
+                         secded_decode.v \
+                         sram_64x64.v \
+                         sram_128x64.v \
+                         clock_gate.v)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/node_port.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline from the first synthesis (35,025 cells): 5,154 um2 of cells, 565
+# more once the 7,751 flops are scan flops, 2,060 of macros and about 60 of
+# taps, 7,840 um2 in all. At 53 % that takes 14,793 um2 of core, which the
+# 51.84 um of rows in the 54 um band give at 285.552 um (1,322 x 0.216 um).
+export DIE_AREA  = 0 0 287.712 54.0
+export CORE_AREA = 1.08 1.08 286.632 52.92
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/partition_floorplan.tcl
+export MACRO_PAIR_ORDER    = fakeregfile_64x64 fakeregfile_128x64
+export MACRO_STRIP_WIDTH   = 12.0
+export MACRO_EAST_SETBACK  = 20.0
+
+# The macros are fixed before the flow's macro placer runs, which then only
+# checks that each fits the core with this halo around it
+export MACRO_PLACE_HALO    = 2 2
+
+# The agent bus leaves east. Everything else faces the middle band on the
+# north side, which carries about 1,500 pins on M5.
+export PINS_EAST   = agent_*
+export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_CHAINS = 0 core_clk 1 core_clk
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+export MAX_ROUTING_LAYER = M6

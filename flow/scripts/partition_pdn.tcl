@@ -1,0 +1,53 @@
+# ==============================================================================
+# partition_pdn.tcl
+# Partition power grid on M1 to M6
+# ==============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Standard cell grid
+# ------------------------------------------------------------------------------
+
+# The M6 straps are the partition's supply pins, where the top's grid lands
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ------------------------------------------------------------------------------
+# Macro grid
+# ------------------------------------------------------------------------------
+
+# The fakeregfiles' supply pins are M4 bars across the whole macro. The core
+# grid's M5 straps pass over them and take them up to M6.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY MX R180} \
+    -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+# ------------------------------------------------------------------------------
+# Supply check
+# ------------------------------------------------------------------------------
+
+# The flow runs pdngen after this script, which fails on a macro that no
+# strap reaches. Here every instance, macros and taps included, must at
+# least be on both nets.
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    utl::error FLW 931 "partition_pdn: [llength $unconnected] supply pins unconnected, such as [lindex $unconnected 0]"
+}

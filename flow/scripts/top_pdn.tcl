@@ -1,0 +1,62 @@
+# ============================================================================
+# top_pdn.tcl
+# Top level power grid, M1 to M9
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-3
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-3
+
+# ----------------------------------------------------------------------------
+# Top grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps feed the top's own cells in the channels and the
+# centre column. M7 to M9 run over the partitions as well.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 8.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen packs V6 cuts 34 nm apart and the deck wants 45 nm
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+# The default V8 arrays fail the GDS wire check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+# Each partition brings its supply straps out on M6. The top's M7 straps land
+# on them where they cross.
+set partition_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [lsearch $partition_masters [$master getName]] < 0} {
+        lappend partition_masters [$master getName]
+    }
+}
+
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+    -cells $partition_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -1,0 +1,64 @@
+# ==============================================================================
+# top.mk
+# Make rules for the top level
+# ==============================================================================
+
+TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TOP_CONFIG  := $(TOP_ROOT)/flow/torus_interface/config.mk
+TOP_WORK    ?= $(TOP_ROOT)/build/flow_top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/torus_interface/base
+TOP_CORES   ?= 4
+
+ifndef FLOW_DONT_USE_CELLS
+include $(TOP_ROOT)/flow/common.mk
+endif
+
+# The platform assigns DONT_USE_CELLS itself, so the list goes on the command line
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(TOP_CONFIG) \
+             WORK_HOME=$(TOP_WORK) \
+             NUM_CORES=$(TOP_CORES) \
+             DONT_USE_CELLS="$(FLOW_DONT_USE_CELLS)"
+
+# ------------------------------------------------------------------------------
+# Flow stages
+# ------------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+
+top-synth:
+	$(TOP_FLOW) synth
+
+top-floorplan:
+	$(TOP_FLOW) floorplan
+
+top-place:
+	$(TOP_FLOW) place
+
+top-cts:
+	$(TOP_FLOW) cts
+
+top-grt:
+	$(TOP_FLOW) grt
+
+top-route:
+	$(TOP_FLOW) route
+
+top-final:
+	$(TOP_FLOW) finish
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+.PHONY: top-check-floorplan top-early
+
+# Floorplan and scan targets on the placed database (CHECK_ODB to pick another)
+top-check-floorplan:
+	$(TOP_FLOW) run \
+	  RUN_SCRIPT=$(TOP_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
+
+top-early:
+	cd $(TOP_ROOT) && signoff run signoff/torus_interface.toml --early $(TOP_RESULTS)/3_place.odb

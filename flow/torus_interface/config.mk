@@ -1,0 +1,92 @@
+# ==============================================================================
+# config.mk
+# Flow settings for the top level, torus_interface
+# ==============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME     = torus_interface
+export DESIGN_NICKNAME = torus_interface
+
+# ------------------------------------------------------------------------------
+# Partitions
+# ------------------------------------------------------------------------------
+
+# Abstracts of the placed partitions: LEF and one Liberty view per corner
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7
+RING_STOP_VIEWS ?= $(PARTITION_VIEWS)/ring_stop/base
+NODE_PORT_VIEWS ?= $(PARTITION_VIEWS)/node_port/base
+
+export ADDITIONAL_LEFS = $(RING_STOP_VIEWS)/ring_stop.lef \
+                         $(NODE_PORT_VIEWS)/node_port.lef
+export ADDITIONAL_LIBS = $(RING_STOP_VIEWS)/ring_stop_slow.lib \
+                         $(NODE_PORT_VIEWS)/node_port_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) \
+                         $(RING_STOP_VIEWS)/ring_stop_slow.lib \
+                         $(NODE_PORT_VIEWS)/node_port_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
+                         $(RING_STOP_VIEWS)/ring_stop_fast.lib \
+                         $(NODE_PORT_VIEWS)/node_port_fast.lib
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# The partitions are left out, so yosys takes them from their Liberty views
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                         torus_interface.v \
+                         reset_sync.v \
+                         sync_2ff.v \
+                         clock_gate.v \
+                         top_crossbar.v \
+                         top_crossbar_port.v \
+                         apb_slave.v \
+                         top_registers.v \
+                         top_share_check.v \
+                         top_statistics.v \
+                         top_counter.v)
+
+# The flow closes the ring ports at 500 ps, 100 ps inside the base budget,
+# because the ECO raises them to 500 ps with the clock tree frozen
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/torus_interface.func.sdc
+export RING_PORT_BUDGET = 500
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Three bands of 54 um partitions, two 11.88 um channels, an 11.88 um south
+# margin for the agent bus and a 10.26 um north margin give 207.9 um. Two
+# 9.99 um strips, two 136.944 um ring stops and a 49.14 um centre column give
+# 343.008 um. The south band then holds a 20.088 um APB strip, the 287.712 um
+# node port and a 35.208 um corridor. top_floorplan.tcl stops if the
+# partition outlines no longer fit these figures.
+export DIE_AREA  = 0 0 343.008 207.9
+export CORE_AREA = 1.08 1.08 341.928 206.82
+
+export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL           = $(FLOW_DIR)/scripts/top_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Chains 0 to 13 run through the partitions. The top's own flops form chain
+# 14 (core_clk) and chain 15 (apb_clk).
+export SCAN_CHAINS = 14 core_clk 15 apb_clk
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Top wires cross the partitions only on M7, and M8 and M9 carry the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -172,18 +172,9 @@ set_output_delay {*}$outside -min 0 [concat $agent_outputs $extract_outputs $req
 # ------------------------------------------------------------------------------
 
 # rst_n forces agent_in_ready and agent_out_valid low. Both registers behind the
-# gate are reset to 0, so the rise of rst_n changes neither output.
+# gate are 0 from the second edge in reset, which assertions in the RTL check,
+# so the rise of rst_n changes neither output.
 # Its fall is the asynchronous assertion of the top's reset synchronizer, so
 # neither edge is a timed event at these pins.
 set forced_outputs [concat [port_group agent_in_ready*] [port_group agent_out_valid]]
 set_false_path -from $reset_input -to $forced_outputs
-
-# Coordinates, shares, limits and credit loads change only while the node is
-# disabled and empty, because the register block refuses such writes
-# otherwise. The enable is set by a later APB access many core cycles on, so
-# paths from them get two cycles.
-set static_config [concat [port_group cfg_node_id*] [port_group cfg_x*] \
-    [port_group cfg_y*] [port_group cfg_inject_share*] \
-    [port_group cfg_eject_share*] [port_group cfg_inject_credit*]]
-set_multicycle_path 2 -setup -from $static_config
-set_multicycle_path 1 -hold  -from $static_config

@@ -166,19 +166,8 @@ set_output_delay {*}$outside -min 0 [concat $ring_outputs $extract_outputs $requ
 # Exceptions
 # ------------------------------------------------------------------------------
 
-# rst_n forces ring_out to an empty slot. R4's valid, class and token are reset
-# to 0, so the rise of rst_n changes only flit bits of an empty slot.
-# Its fall is the asynchronous assertion of the top's reset synchronizer, so
-# neither edge is a timed event at these pins.
+# rst_n forces ring_out to an empty slot. Every R4 register is reset to 0 from
+# the first edge in reset, which an assertion in the RTL checks, so the rise of
+# rst_n changes no output. Its fall is the asynchronous assertion of the top's
+# reset synchronizer, so neither edge is a timed event at these pins.
 set_false_path -from $reset_input -to $ring_outputs
-
-# Coordinates, shares, limits and credit loads change only while the node is
-# disabled and empty, because the register block refuses such writes
-# otherwise. The enable is set by a later APB access many core cycles on, so
-# paths from them get two cycles.
-set static_config [concat [port_group cfg_dim] [port_group cfg_coord*] \
-    [port_group cfg_cross_coord*] [port_group cfg_ring_len*] \
-    [port_group cfg_starve_limit*] [port_group cfg_share*] \
-    [port_group cfg_credit_*]]
-set_multicycle_path 2 -setup -from $static_config
-set_multicycle_path 1 -hold  -from $static_config

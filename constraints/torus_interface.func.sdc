@@ -109,6 +109,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}
 # Asynchronous assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
+# The synchronized core reset forces the ring outputs, agent_in_ready and
+# agent_out_valid inside the partitions. The registers behind them are 0 from
+# the second edge in reset, which assertions in the RTL check, so the release
+# changes none of these outputs, and the assertion is asynchronous.
+set_false_path -through [get_pins {u_stop_xp/rst_n u_stop_xm/rst_n u_stop_yp/rst_n u_stop_ym/rst_n u_node_port/rst_n}] \
+    -to [get_ports {ring_*_out_* agent_in_ready* agent_out_valid}]
+
 # ----------------------------------------------------------------------------
 # APB and core crossings
 # ----------------------------------------------------------------------------

@@ -396,7 +396,189 @@ through the node port, one through the top's core registers and one through the 
 Clock gates are ICGx1_ASAP7_75t_R behind the clock_gate wrapper, whose test enable is scan_en.
 scan_mode releases the internal resets.
 
-7 Verification
+7 Floorplan
+===========
+
+7.1 Partition outlines
+----------------------
+
+Each partition is a band 54 um high, the height at which two 28 um register-file macros
+cannot stack, so the macros stand upright in mirrored pairs (MY on the west, R0 on the east)
+with their pin edges (M4) facing a 12 um logic strip. The pairs are set back 20 um from the
+east side, where the ring output and crossbar logic sits. The width of each outline was set by
+53% starting utilization at the first synthesis, counting the flops as scan flops, the macros
+and the taps, as the following table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Partition
+     - Cells at first synthesis
+     - Cell area with scan (um2)
+     - Macros and taps (um2)
+     - Core needed at 53% (um2)
+     - Outline (um)
+   * - ring_stop
+     - 15,097
+     - 2,726
+     - 976
+     - 6,986
+     - 136.944 x 54.0
+   * - node_port
+     - 35,025
+     - 5,719
+     - 2,120
+     - 14,793
+     - 287.712 x 54.0
+
+The node port came out 60% wider than the first estimate of 180 um, because its synthesized
+size is 1.75 times the planned 20,000 cells.
+
+7.2 Pins of a partition
+-----------------------
+
+A ring stop takes its ring input on the west side and drives its ring output, crossbar,
+request, grant and credit pins from the east side. In all four placements (R0, MY, MX and
+R180) that side faces the die's centre column, so the crossbar buses never run along a channel
+between the bands. Configuration, status, clock, reset and scan pins stand on the north side.
+The pins use M4 alone on the east and west sides, so that the mirrored copies keep every pin
+on a routing track. The node port has its agent pins on its east side, facing the corridor to
+the east edge that the ECO uses, and its crossbar pins on its north side between 95 and 215 um,
+opposite the centre column.
+
+7.3 Die and bands
+-----------------
+
+The die is 343.008 x 207.9 um (71,311 um2, aspect 1.65), in three bands. The heights add up
+from an 11.88 um south margin for the agent bus, the node port band, an 11.88 um channel, the
+X stop band, a second 11.88 um channel, the Y stop band and a 10.26 um north margin. The
+widths add up from a 9.99 um strip at each end of the north band, which carries the Y ring
+inputs, two ring stops and a 49.14 um centre column for the crossbar registers and the clock
+trunk. The south band holds a 20.088 um APB and scan strip at the west end, the node port and a
+35.2 um corridor to the east edge. The placements are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+     - Band
+   * - u_stop_xp
+     - R0
+     - 10.03, 77.76
+     - middle, west
+   * - u_stop_xm
+     - MY
+     - 196.10, 77.76
+     - middle, east
+   * - u_stop_yp
+     - MX
+     - 10.03, 143.59
+     - north, west
+   * - u_stop_ym
+     - R180
+     - 196.10, 143.59
+     - north, east
+   * - u_node_port
+     - R0
+     - 20.11, 11.90
+     - south, after the APB strip
+
+7.4 Layers and power
+--------------------
+
+Partitions route on M1 to M6 and bring their supply pins out on M6. The top routes on M2 to
+M7, so top wires cross a partition only on M7, and M8 and M9 carry the top's grid. The static
+IR-drop limit of 2.5% per rail is shared as 2.0% for the top and 0.5% for each partition, with
+3 mW for each register-file macro.
+
+8 Budgets
+=========
+
+8.1 Timing across levels
+------------------------
+
+A path between two partitions has 1000 ps less 30 ps of uncertainty, the setup time and the
+skew between the partitions' trees. Port budgets count from the mean clock arrival at the
+registers, so insertion delay cancels between levels. The partitions' budgets follow the data
+flow of section 3.2 and are listed in the following table as the delay outside the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Ports
+     - Outside (ps)
+     - Path
+   * - ring_in, ring_out
+     - 650
+     - 500 ps at the die's edge in the implementation constraints, 150 ps of top wire
+   * - recv
+     - 400
+     - from the top's crossbar register
+   * - extract
+     - 600
+     - to the top's crossbar register through the AND-OR merge
+   * - arb_req_out, arb_retry_out
+     - 800
+     - top wire, the destination's arbiter, top wire and grant register
+   * - arb_req_in, arb_retry_in to arb_gnt_out
+     - 350 and 350
+     - the arbiter keeps 300 ps inside the destination
+   * - arb_gnt_in
+     - 800
+     - from the source's request register through both wires and the arbiter
+   * - credit_out, credit_in
+     - 750, 500
+     - register to register across the top
+   * - agent ports (node port)
+     - 600
+     - 450 ps at the die's edge and the wire from the south edge
+   * - cfg, stat
+     - 400, 500
+     - from and to the register block at the west end
+
+8.2 ECO provision
+-----------------
+
+The ECO raises the ring port budgets from 400 to 500 ps with the clock tree frozen and at most
+8% of the top's instances changed, which leaves no room to repair ring paths. The implementation
+constraints of the top therefore close the ring ports at 500 ps while the base signs off at
+400 ps. The agent ports keep slack for the ECO's longer route to the east edge, which runs
+straight through the corridor from the node port's east side.
+
+8.3 Cell counts
+---------------
+
+The cell counts at the first synthesis are compared with the plan's estimates in the following
+table. STAGING_DEPTH was then set to 8, which brings ring_stop nearest its estimate. Nothing
+else was changed to reach a count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - Estimate
+     - First synthesis
+     - Ratio
+   * - ring_stop (STAGING_DEPTH 8)
+     - 19,000
+     - 15,097
+     - 0.79
+   * - node_port
+     - 20,000
+     - 35,025
+     - 1.75
+   * - torus_interface (own logic)
+     - 10,000
+     - 13,798
+     - 1.38
+
+9 Verification
 ==============
 
 The ring protocol is model-checked in Murphi before the ring stop's RTL (protocol model

@@ -57,8 +57,12 @@ abstract-$(1):
 	echo "source $(FLOW_ROOT)/constraints/$(1).sdc" > $$(call flow_results,$(1))/3_abstract.sdc
 	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=slow
 	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=fast
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS= CORNER=TC
+	for corner in slow fast typ; do \
+	    sed -i "1s/^library ($(1))/library ($(1)_$$$${corner})/" $$(call flow_results,$(1))/$(1)_$$$${corner}.lib; \
+	done
 	ls -l $$(call flow_results,$(1))/$(1).lef $$(call flow_results,$(1))/$(1)_slow.lib \
-	      $$(call flow_results,$(1))/$(1)_fast.lib
+	      $$(call flow_results,$(1))/$(1)_fast.lib $$(call flow_results,$(1))/$(1)_typ.lib
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_rules,$(partition))))
@@ -143,3 +147,32 @@ ci-place-ring_stop:
 	mkdir -p $(CI_RESULTS)
 	printf '%s\n' "$$place_check" > $(CI_RESULTS)/place_check.tcl
 	$(call flow_make,ring_stop) FLOW_VARIANT=ci run RUN_SCRIPT=$(CI_RESULTS)/place_check.tcl RUN_LOG_NAME_STEM=place_check
+
+# Floorplan and scan targets on the CI placement
+.PHONY: ci-floorplan-ring_stop
+ci-floorplan-ring_stop:
+	$(call flow_make,ring_stop) FLOW_VARIANT=ci run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_partition.tcl RUN_LOG_NAME_STEM=check_partition \
+	  CHECK_ODB=$(call flow_results,ring_stop)/../ci/3_3_place_gp.odb \
+	  CHECK_FLOORPLAN_ODB=$(call flow_results,ring_stop)/../ci/2_1_floorplan.odb
+
+# Floorplan and scan targets on any placed partition database
+define partition_check
+.PHONY: check-partition-$(1)
+check-partition-$(1):
+	$$(call flow_make,$(1)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_partition.tcl RUN_LOG_NAME_STEM=check_partition \
+	  CHECK_ODB=$$(or $$(CHECK_ODB),$$(call flow_results,$(1))/3_place.odb) \
+	  CHECK_FLOORPLAN_ODB=$$(or $$(CHECK_FLOORPLAN_ODB),$$(call flow_results,$(1))/2_1_floorplan.odb)
+endef
+
+$(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_check,$(partition))))
+
+# Synthesis alone, for the early checks of the levels that CI does not place
+.PHONY: ci-synth-node_port ci-synth-torus_interface
+ci-synth-node_port:
+	rm -rf $(foreach folder,results logs reports objects,$(FLOW_WORK)/$(folder)/asap7/node_port/ci)
+	$(call flow_make,node_port) FLOW_VARIANT=ci synth
+
+ci-synth-torus_interface:
+	OUT=$(FLOW_ROOT)/build/ci_top/torus_interface.v yosys -q -c $(FLOW_ROOT)/scripts/synth_blackbox.ys.tcl

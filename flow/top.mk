@@ -60,5 +60,6 @@ top-check-floorplan:
 	  RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(or $(CHECK_ODB),$(TOP_RESULTS)/3_place.odb)
 
+# TOP_EARLY_ARGS="-D views=none" judges the top before the partitions have views
 top-early:
-	cd $(TOP_ROOT) && signoff run signoff/torus_interface.toml --early $(TOP_RESULTS)/3_place.odb
+	cd $(TOP_ROOT) && signoff run signoff/torus_interface.toml $(TOP_EARLY_ARGS) --early $(TOP_RESULTS)/3_place.odb

@@ -79,13 +79,93 @@ module node_port (
     assign scan_out = 2'b00;
 
     // ------------------------------------------------------------------------
+    // Gate reset copies
+    // ------------------------------------------------------------------------
+
+    // Every clock gate is held open from one cycle after rst_n falls until
+    // one cycle after it rises. rst_n lasts two cycles or more, so every
+    // register still sees an edge in reset. The copies are registered to keep
+    // the late reset input off the gate enables, and each group of gates has
+    // its own flop. keep stops synthesis from merging the copies.
+    reg root_gate_reset;
+    reg table_gate_reset;
+    reg landing_gate_reset;
+    reg send_gate_reset;
+    reg receive_gate_reset;
+    reg eject_gate_reset;
+
+    (* keep *)
+    always @(posedge clk) begin
+        root_gate_reset <= ~rst_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        table_gate_reset <= ~rst_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        landing_gate_reset <= ~rst_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        send_gate_reset <= ~rst_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        receive_gate_reset <= ~rst_n;
+    end
+
+    (* keep *)
+    always @(posedge clk) begin
+        eject_gate_reset <= ~rst_n;
+    end
+
+    // ------------------------------------------------------------------------
+    // Input capture
+    // ------------------------------------------------------------------------
+
+    // Partition inputs reach no clock gate enable. cfg_load, the injection
+    // arm, cfg_gate_force and credit_in are registered here and act one cycle
+    // later. The injection fields are registered beside the arm to stay
+    // aligned with it.
+    reg       load;
+    reg       gate_force;
+    reg       arm;
+    reg       arm_buffer;
+    reg       arm_word;
+    reg       arm_double;
+    reg [7:0] credit_return;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            load          <= 1'b0;
+            gate_force    <= 1'b0;
+            arm           <= 1'b0;
+            credit_return <= 8'd0;
+        end else begin
+            load          <= cfg_load;
+            gate_force    <= cfg_gate_force;
+            arm           <= cfg_inject_arm;
+            credit_return <= credit_in;
+        end
+    end
+
+    always @(posedge clk) begin
+        arm_buffer <= cfg_inject_buffer;
+        arm_word   <= cfg_inject_word;
+        arm_double <= cfg_inject_double;
+    end
+
+    // ------------------------------------------------------------------------
     // Root clock gate
     // ------------------------------------------------------------------------
 
-    // Inputs reach the root enable only from configuration registers. Agent,
-    // crossbar, credit and request inputs are taken by registers or gates
-    // ahead of the root gate, because they arrive too late for its early
-    // clock.
+    // Only flops drive the root enable, because the root gate takes an early
+    // clock and every input arrives too late for it
     wire root_clk;
     wire root_enable;
 
@@ -126,6 +206,7 @@ module node_port (
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
+        .gate_reset       (table_gate_reset),
         .node_x           (node_x),
         .cfg_table_we     (cfg_table_we),
         .cfg_table_addr   (cfg_table_addr),
@@ -153,8 +234,9 @@ module node_port (
         .root_clk         (root_clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
+        .gate_reset       (landing_gate_reset),
         .cfg_enable       (cfg_enable),
-        .cfg_load         (cfg_load),
+        .load             (load),
         .cfg_inject_share (cfg_inject_share),
         .agent_in_valid   (agent_in_valid),
         .agent_in_class   (agent_in_class),
@@ -201,9 +283,9 @@ module node_port (
         .write_valid       (inject_write_valid),
         .write_region      (inject_write_region),
         .write_flit        (inject_write_flit),
-        .inject_arm        (cfg_inject_arm & ~cfg_inject_buffer),
-        .inject_word       (cfg_inject_word),
-        .inject_double     (cfg_inject_double),
+        .inject_arm        (arm & ~arm_buffer),
+        .inject_word       (arm_word),
+        .inject_double     (arm_double),
         .inject_pending    (inject_pending),
         .region_empty      (inject_region_empty),
         .empty             (inject_empty),
@@ -233,10 +315,11 @@ module node_port (
         .root_clk          (root_clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
+        .gate_reset        (send_gate_reset),
         .root_enable       (root_enable),
-        .cfg_load          (cfg_load),
+        .load              (load),
         .cfg_inject_credit (cfg_inject_credit),
-        .credit_in         (credit_in),
+        .credit_return     (credit_return),
         .region_empty      (inject_region_empty),
         .read_valid        (inject_read_valid),
         .read_region       (inject_read_region),
@@ -291,6 +374,7 @@ module node_port (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
+        .gate_reset   (receive_gate_reset),
         .recv_valid   (recv_valid),
         .recv_source  (recv_source),
         .recv_class   (recv_class),
@@ -330,9 +414,9 @@ module node_port (
         .write_valid       (eject_write_valid),
         .write_region      (eject_write_region),
         .write_flit        (eject_write_flit),
-        .inject_arm        (cfg_inject_arm & cfg_inject_buffer),
-        .inject_word       (cfg_inject_word),
-        .inject_double     (cfg_inject_double),
+        .inject_arm        (arm & arm_buffer),
+        .inject_word       (arm_word),
+        .inject_double     (arm_double),
         .inject_pending    (eject_pending),
         .region_empty      (eject_region_empty),
         .empty             (eject_empty),
@@ -357,6 +441,7 @@ module node_port (
         .clk               (root_clk),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
+        .gate_reset        (eject_gate_reset),
         .node_id           (node_id),
         .region_empty      (eject_region_empty),
         .read_valid        (eject_read_valid),
@@ -419,7 +504,7 @@ module node_port (
     // The root gate stays open while the node is disabled. The buffers
     // take a new layout only while their clock runs, and the shares change
     // only in that time.
-    assign root_enable = ~rst_n | ~enabled | cfg_gate_force | cfg_load | cfg_inject_arm | work;
+    assign root_enable = root_gate_reset | ~enabled | gate_force | load | arm | work;
 
     wire events_pending = corrected_pending | poisoned_pending | discarded_pending;
 
@@ -429,7 +514,8 @@ module node_port (
             stat_inject_pending <= 1'b0;
         end else begin
             stat_idle           <= ~work & ~events_pending & credits_home;
-            stat_inject_pending <= inject_pending | eject_pending;
+            // An arm still in its input flop already counts as pending
+            stat_inject_pending <= inject_pending | eject_pending | arm;
         end
     end
 

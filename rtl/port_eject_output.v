@@ -7,6 +7,7 @@ module port_eject_output (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         gate_reset,
 
     input  wire [5:0]   node_id,
 
@@ -30,136 +31,272 @@ module port_eject_output (
 );
 
     // ------------------------------------------------------------------------
-    // Sources
+    // Queues
     // ------------------------------------------------------------------------
 
-    reg          out_valid;
-    reg          parked_valid;
-    reg  [234:0] parked_flit;
-
+    // Queues, next registers and the parked register keep a flit without
+    // its destination field, as {flit[239:6], poison}
     wire         arrival_valid = read_data_valid & ~read_data_discard;
-    wire [1:0]   arrive = {arrival_valid & read_data_class, arrival_valid & ~read_data_class};
+    wire [1:0]   arrive        = {arrival_valid & read_data_class, arrival_valid & ~read_data_class};
+    wire [234:0] arrival_flit  = {read_data_flit[239:6], read_data_flit[0]};
 
     wire [1:0]   request_count;
-    wire [239:0] request_head;
+    wire [234:0] request_head;
     wire [1:0]   reply_count;
-    wire [239:0] reply_head;
+    wire [234:0] reply_head;
 
     wire request_queued = |request_count;
     wire reply_queued   = |reply_count;
 
-    // A reply comes first, then a parked request, then the request queue
-    wire has_reply   = reply_queued | arrive[1];
-    wire has_request = parked_valid | request_queued | arrive[0];
+    wire [1:0] pop;
 
-    wire select_reply_head   = has_reply & reply_queued;
-    wire select_parked       = ~has_reply & parked_valid;
-    wire select_request_head = ~has_reply & ~parked_valid & request_queued;
-    wire select_new          = (has_reply & ~reply_queued)
-                             | (~has_reply & ~parked_valid & ~request_queued & arrive[0]);
+    port_eject_fifo u_request_fifo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .gate_reset (gate_reset),
+        .push       (arrive[0]),
+        .push_flit  (arrival_flit),
+        .pop        (pop[0]),
+        .count      (request_count),
+        .head_flit  (request_head)
+    );
 
-    wire [239:0] parked_view = {parked_flit[234:1], 5'b00000, parked_flit[0]};
-
-    wire [239:0] shown = (reply_head     & {240{select_reply_head}})
-                       | (parked_view    & {240{select_parked}})
-                       | (request_head   & {240{select_request_head}})
-                       | (read_data_flit & {240{select_new}});
+    port_eject_fifo u_reply_fifo (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .scan_en    (scan_en),
+        .gate_reset (gate_reset),
+        .push       (arrive[1]),
+        .push_flit  (arrival_flit),
+        .pop        (pop[1]),
+        .count      (reply_count),
+        .head_flit  (reply_head)
+    );
 
     // ------------------------------------------------------------------------
     // Presentation
     // ------------------------------------------------------------------------
 
-    // The output register owns the presented flit. A presented reply stays
-    // until it moves. A presented request that a reply displaces is parked
-    // and presented again before the queued requests. agent_out_ready only
-    // reaches clock gate enables and the queue pointers, because it arrives
-    // late in the cycle.
-    wire move = out_valid & (agent_out_class ? agent_out_ready[1] : agent_out_ready[0]);
-    wire park = out_valid & ~agent_out_class & ~move & has_reply;
-    wire load = (~out_valid & has_request) | (~out_valid & has_reply) | move | park;
+    reg          present_request;
+    reg          present_reply;
+    reg          next_reply_valid;
+    reg          next_request_valid;
+    reg          parked_valid;
+    reg  [234:0] next_reply_flit;
+    reg  [234:0] next_request_flit;
+    reg  [234:0] parked_flit;
 
-    wire [1:0] pop;
-    wire [1:0] push;
+    // Next source, replies first, then the parked request
+    wire take_reply   = next_reply_valid;
+    wire take_parked  = ~next_reply_valid & parked_valid;
+    wire take_request = ~next_reply_valid & ~parked_valid & next_request_valid;
+    wire next_any     = next_reply_valid | parked_valid | next_request_valid;
 
-    assign pop[1]  = load & select_reply_head;
-    assign pop[0]  = load & select_request_head;
-    assign push[1] = arrive[1] & ~(load & has_reply & ~reply_queued);
-    assign push[0] = arrive[0] & ~(load & select_new & ~has_reply);
-
-    port_eject_fifo u_request_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (push[0]),
-        .push_flit (read_data_flit),
-        .pop       (pop[0]),
-        .count     (request_count),
-        .head_flit (request_head)
-    );
-
-    port_eject_fifo u_reply_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .push      (push[1]),
-        .push_flit (read_data_flit),
-        .pop       (pop[1]),
-        .count     (reply_count),
-        .head_flit (reply_head)
-    );
+    wire [234:0] next_flit = (next_reply_flit   & {235{take_reply}})
+                           | (parked_flit       & {235{take_parked}})
+                           | (next_request_flit & {235{take_request}});
 
     // ------------------------------------------------------------------------
-    // Output and parked registers
+    // Control state
+    // ------------------------------------------------------------------------
+
+    // Returns the next {present_request, present_reply, next_reply_valid,
+    // next_request_valid, parked_valid} for a given move. A request displaced
+    // by a reply is parked. No request is presented while one is parked, so
+    // the parked register is always free then.
+    function [4:0] control_next;
+        input       move;
+        input [4:0] state;
+        input       reply_pending;
+        input       request_pending;
+        reg         presented_request;
+        reg         presented_reply;
+        reg         reply_valid;
+        reg         request_valid;
+        reg         parked;
+        reg         loading;
+        reg         request_taken;
+        begin
+            {presented_request, presented_reply, reply_valid, request_valid, parked} = state;
+            request_taken = ~reply_valid & ~parked & request_valid;
+            loading = move
+                    | (~presented_request & ~presented_reply & (reply_valid | parked | request_valid))
+                    | (presented_request & reply_valid);
+            control_next[4] = loading ? (~reply_valid & (parked | request_valid)) : presented_request;
+            control_next[3] = loading ? reply_valid : presented_reply;
+            control_next[2] = (~reply_valid | loading) ? reply_pending : reply_valid;
+            control_next[1] = (~request_valid | (loading & request_taken)) ? request_pending : request_valid;
+            control_next[0] = (presented_request & reply_valid & ~move) | (parked & ~(loading & ~reply_valid));
+        end
+    endfunction
+
+    // Returns {loading, reply_open, request_open, request_after_request,
+    // request_after_reply} as seen before the move of that cycle
+    function [4:0] control_early;
+        input [4:0] state;
+        reg         presented_request;
+        reg         presented_reply;
+        reg         reply_valid;
+        reg         request_valid;
+        reg         parked;
+        reg         loading;
+        reg         request_taken;
+        begin
+            {presented_request, presented_reply, reply_valid, request_valid, parked} = state;
+            request_taken = ~reply_valid & ~parked & request_valid;
+            loading = (~presented_request & ~presented_reply & (reply_valid | parked | request_valid))
+                    | (presented_request & reply_valid);
+            control_early = {loading,
+                             ~reply_valid | loading,
+                             ~request_valid | (loading & request_taken),
+                             presented_request & request_taken,
+                             presented_reply & request_taken};
+        end
+    endfunction
+
+    wire reply_ready   = reply_queued | arrive[1];
+    wire request_ready = request_queued | arrive[0];
+
+    wire [4:0] control = {present_request, present_reply, next_reply_valid,
+                          next_request_valid, parked_valid};
+
+    wire [4:0] control_moved = control_next(1'b1, control, reply_ready, request_ready);
+    wire [4:0] control_held  = control_next(1'b0, control, reply_ready, request_ready);
+
+    // ------------------------------------------------------------------------
+    // Moves
+    // ------------------------------------------------------------------------
+
+    // agent_out_ready is late. The early terms are kept in flops one cycle
+    // ahead, so every select below is one AND-OR of the ready bits with
+    // flops, and the data it picks already sits in registers.
+    reg load_early;
+    reg reply_early;
+    reg request_early;
+    reg request_after_request;
+    reg request_after_reply;
+
+    wire moved = (agent_out_ready[0] & present_request) | (agent_out_ready[1] & present_reply);
+
+    wire load         = moved | load_early;
+    wire reply_open   = moved | reply_early;
+    wire request_open = (agent_out_ready[0] & request_after_request)
+                      | (agent_out_ready[1] & request_after_reply)
+                      | request_early;
+
+    assign pop[1] = reply_open & reply_ready;
+    assign pop[0] = request_open & request_ready;
+
+    wire [234:0] reply_candidate   = reply_queued ? reply_head : arrival_flit;
+    wire [234:0] request_candidate = request_queued ? request_head : arrival_flit;
+
+    // ------------------------------------------------------------------------
+    // Valid flags
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            {present_request, present_reply, next_reply_valid, next_request_valid, parked_valid} <= 5'b00000;
+            {load_early, reply_early, request_early, request_after_request, request_after_reply} <= 5'b01100;
+        end else if (moved) begin
+            {present_request, present_reply, next_reply_valid, next_request_valid, parked_valid} <= control_moved;
+            {load_early, reply_early, request_early, request_after_request, request_after_reply} <= control_early(control_moved);
+        end else begin
+            {present_request, present_reply, next_reply_valid, next_request_valid, parked_valid} <= control_held;
+            {load_early, reply_early, request_early, request_after_request, request_after_reply} <= control_early(control_held);
+        end
+    end
+
+    // Forced low as the reset asserts, and 0 from the first edge in reset
+    assign agent_out_valid = (present_request | present_reply) & rst_n;
+
+    // Two edges in reset, so gates that open a cycle late have acted
+    reg [1:0] reset_seen;
+
+    always @(posedge clk) begin
+        reset_seen <= {reset_seen[0], ~rst_n};
+        if (reset_seen[1] & ~rst_n) begin
+            assert (~present_request & ~present_reply);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Flit registers
     // ------------------------------------------------------------------------
 
     wire out_clk;
+    wire reply_clk;
+    wire request_clk;
     wire parked_clk;
 
     clock_gate u_out_gate (
         .clk         (clk),
-        .enable      (load | ~rst_n),
+        .enable      (next_any | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (out_clk)
     );
 
+    clock_gate u_reply_gate (
+        .clk         (clk),
+        .enable      (reply_ready | gate_reset),
+        .test_enable (scan_en),
+        .gated_clk   (reply_clk)
+    );
+
+    clock_gate u_request_gate (
+        .clk         (clk),
+        .enable      (request_ready | gate_reset),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    // The parked register loads whenever a reply waits behind a presented
+    // request. Its valid flag alone tells whether the request moved instead.
     clock_gate u_parked_gate (
         .clk         (clk),
-        .enable      (park | ~rst_n),
+        .enable      ((present_request & next_reply_valid) | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (parked_clk)
     );
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            out_valid    <= 1'b0;
-            parked_valid <= 1'b0;
-        end else begin
-            out_valid    <= load ? (has_reply | has_request) : out_valid;
-            parked_valid <= park | (parked_valid & ~(load & select_parked));
+    // Class and error are cleared in reset because the outputs must be known
+    // then. The flit field restores this node's number.
+    always @(posedge out_clk) begin
+        if (gate_reset) begin
+            agent_out_class <= 1'b0;
+            agent_out_error <= 1'b0;
+        end else if (load) begin
+            agent_out_class <= next_reply_valid;
+            agent_out_error <= next_flit[0];
+        end
+        if (load) begin
+            agent_out_flit <= {next_flit[234:1], node_id};
         end
     end
 
-    // The destination node field goes back to this node's number, and the
-    // poison flag in bit 0 becomes the error output
-    always @(posedge out_clk) begin
-        agent_out_class <= has_reply;
-        agent_out_error <= shown[0];
-        agent_out_flit  <= {shown[239:6], node_id};
+    always @(posedge reply_clk) begin
+        if (reply_open) begin
+            next_reply_flit <= reply_candidate;
+        end
+    end
+
+    always @(posedge request_clk) begin
+        if (request_open) begin
+            next_request_flit <= request_candidate;
+        end
     end
 
     always @(posedge parked_clk) begin
         parked_flit <= {agent_out_flit[239:6], agent_out_error};
     end
 
-    assign agent_out_valid = out_valid & rst_n;
-
     // ------------------------------------------------------------------------
     // Read issue
     // ------------------------------------------------------------------------
 
     // A class takes a read while its queue, with the reads in flight, stays
-    // within three entries and all its flits, the presented and parked ones
-    // included, within four. Moves are not counted ahead because
+    // within three entries. Moves are not counted ahead because
     // agent_out_ready arrives late in the cycle.
     reg        issued_valid;
     reg        issued_class;
@@ -172,11 +309,8 @@ module port_eject_output (
     wire [2:0] request_queue = {1'b0, request_count} + {1'b0, request_flight};
     wire [2:0] reply_queue   = {1'b0, reply_count} + {1'b0, reply_flight};
 
-    wire [1:0] request_held = {1'b0, out_valid & ~agent_out_class} + {1'b0, parked_valid};
-    wire [1:0] reply_held   = {1'b0, out_valid & agent_out_class};
-
-    wire request_room = (request_queue < 3'd3) & ((request_queue + {1'b0, request_held}) < 3'd4);
-    wire reply_room   = (reply_queue < 3'd3) & ((reply_queue + {1'b0, reply_held}) < 3'd4);
+    wire request_room = request_queue < 3'd3;
+    wire reply_room   = reply_queue < 3'd3;
 
     port_region_arbiter u_read_arbiter (
         .clk      (clk),
@@ -203,7 +337,8 @@ module port_eject_output (
     // Activity
     // ------------------------------------------------------------------------
 
-    assign busy = out_valid | parked_valid | request_queued | reply_queued
+    assign busy = present_request | present_reply | next_reply_valid | next_request_valid
+                | parked_valid | request_queued | reply_queued
                 | issued_valid | read_data_valid | (|credit_out);
 
 endmodule

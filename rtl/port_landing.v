@@ -8,9 +8,10 @@ module port_landing (
     input  wire         root_clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         gate_reset,
 
     input  wire         cfg_enable,
-    input  wire         cfg_load,
+    input  wire         load,
     input  wire [55:0]  cfg_inject_share,
 
     input  wire         agent_in_valid,
@@ -49,21 +50,33 @@ module port_landing (
     wire         request_clk;
     wire         reply_clk;
 
+    // Forced low as the reset asserts. ready itself is 0 from the first edge in
+    // reset, so the release changes nothing here.
     assign agent_in_ready = ready & {2{rst_n}};
+
+    // Two edges in reset, so gates that open a cycle late have acted
+    reg [1:0] reset_seen;
+
+    always @(posedge clk) begin
+        reset_seen <= {reset_seen[0], ~rst_n};
+        if (reset_seen[1] & ~rst_n) begin
+            assert (ready == 2'b00);
+        end
+    end
 
     assign accept[0] = agent_in_valid & agent_in_ready[0] & ~agent_in_class;
     assign accept[1] = agent_in_valid & agent_in_ready[1] & agent_in_class;
 
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (accept[0] | ~rst_n),
+        .enable      (accept[0] | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     clock_gate u_reply_gate (
         .clk         (clk),
-        .enable      (accept[1] | ~rst_n),
+        .enable      (accept[1] | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (reply_clk)
     );
@@ -90,7 +103,7 @@ module port_landing (
 
     clock_gate u_size_gate (
         .clk         (root_clk),
-        .enable      (cfg_load | ~rst_n),
+        .enable      (load | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (size_clk)
     );
@@ -129,7 +142,7 @@ module port_landing (
             assign clear_reserved[r] = ~active[r] | (freed ? room[r] : pair);
 
             always @(posedge root_clk) begin
-                if (!rst_n || cfg_load) begin
+                if (!rst_n || load) begin
                     occupancy <= 7'd0;
                 end else if (written && !freed) begin
                     occupancy <= occupancy + 7'd1;
@@ -204,7 +217,7 @@ module port_landing (
 
     clock_gate u_write_gate (
         .clk         (root_clk),
-        .enable      (move | ~rst_n),
+        .enable      (move | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
@@ -237,17 +250,24 @@ module port_landing (
     wire request_room = request_stays & (~(drain[0] & request_routed) | clear_reserved[request_region]);
     wire reply_room   = reply_stays & (~(drain[1] & reply_routed) | clear_reserved[reply_region]);
 
+    // landing_valid[1] selects the whole write-stage payload, so busy takes
+    // its own copy of the landing state to keep that load off the root
+    // enable
+    reg landing_held;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             landing_valid <= 2'b00;
+            landing_held  <= 1'b0;
             ready         <= 2'b00;
         end else begin
             landing_valid <= landing_next;
+            landing_held  <= |landing_next;
             ready[1]      <= cfg_enable & (~landing_next[1] | reply_room);
             ready[0]      <= cfg_enable & (~landing_next[0] | (request_room & ~landing_next[1]));
         end
     end
 
-    assign busy = (|landing_valid) | write_valid | unrouted;
+    assign busy = landing_held | write_valid | unrouted;
 
 endmodule

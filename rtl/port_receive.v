@@ -7,6 +7,7 @@ module port_receive (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         gate_reset,
 
     input  wire         recv_valid,
     input  wire [1:0]   recv_source,
@@ -23,7 +24,7 @@ module port_receive (
 
     clock_gate u_data_gate (
         .clk         (clk),
-        .enable      (recv_valid | ~rst_n),
+        .enable      (recv_valid | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );

@@ -7,6 +7,7 @@ module port_route_table (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
+    input  wire        gate_reset,
 
     input  wire [2:0]  node_x,
     input  wire        cfg_table_we,
@@ -24,10 +25,29 @@ module port_route_table (
     // Entries
     // ------------------------------------------------------------------------
 
+    // Writes are registered first and land one cycle later, so the table
+    // inputs reach no gate enable. The gates' reset term writes zero.
+    reg         write_enable;
+    reg  [5:0]  write_address;
+    reg  [8:0]  write_data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_enable <= 1'b0;
+        end else begin
+            write_enable <= cfg_table_we;
+        end
+    end
+
+    always @(posedge clk) begin
+        write_address <= cfg_table_addr;
+        write_data    <= cfg_table_wdata;
+    end
+
     // Entry format {valid, ydir, xdir, y[2:0], x[2:0]}
     wire [575:0] entries;
     wire [703:0] routes;
-    wire [8:0]   write_value = rst_n ? cfg_table_wdata : 9'd0;
+    wire [8:0]   write_value = gate_reset ? 9'd0 : write_data;
 
     genvar e;
     generate
@@ -37,7 +57,7 @@ module port_route_table (
 
             clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      (~rst_n | (cfg_table_we & (cfg_table_addr == e))),
+                .enable      (gate_reset | (write_enable & (write_address == e))),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );

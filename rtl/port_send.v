@@ -8,11 +8,12 @@ module port_send (
     input  wire         root_clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         gate_reset,
     input  wire         root_enable,
 
-    input  wire         cfg_load,
+    input  wire         load,
     input  wire [55:0]  cfg_inject_credit,
-    input  wire [7:0]   credit_in,
+    input  wire [7:0]   credit_return,
 
     input  wire [7:0]   region_empty,
     output wire         read_valid,
@@ -83,7 +84,7 @@ module port_send (
 
     clock_gate u_credit_gate (
         .clk         (clk),
-        .enable      (root_enable | (|credit_in)),
+        .enable      (root_enable | (|credit_return)),
         .test_enable (scan_en),
         .gated_clk   (credit_clk)
     );
@@ -96,7 +97,7 @@ module port_send (
 
     clock_gate u_loaded_gate (
         .clk         (root_clk),
-        .enable      (cfg_load | ~rst_n),
+        .enable      (load | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (loaded_clk)
     );
@@ -126,17 +127,17 @@ module port_send (
             assign at_home[r]     = credit == loaded_credit[7*r +: 7];
 
             always @(posedge credit_clk) begin
-                if (!rst_n || cfg_load) begin
+                if (!rst_n || load) begin
                     credit <= initial_credit;
                     budget <= initial_credit;
                 end else begin
-                    credit <= credit + {6'd0, credit_in[r]} + {6'd0, lost_now[r]} - {6'd0, request[r]};
-                    budget <= budget + {6'd0, credit_in[r]} + {6'd0, dropped} - {6'd0, issue[r]};
+                    credit <= credit + {6'd0, credit_return[r]} + {6'd0, lost_now[r]} - {6'd0, request[r]};
+                    budget <= budget + {6'd0, credit_return[r]} + {6'd0, dropped} - {6'd0, issue[r]};
                 end
             end
 
             always @(posedge root_clk) begin
-                if (!rst_n || cfg_load) begin
+                if (!rst_n || load) begin
                     waiting <= 3'd0;
                     retry   <= 1'b0;
                 end else begin
@@ -199,6 +200,7 @@ module port_send (
         .clk         (root_clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
+        .gate_reset  (gate_reset),
         .write_valid (arrival_valid & ~read_data_region[0]),
         .write_stop  (read_data_region[2:1]),
         .write_flit  (read_data_flit),
@@ -212,6 +214,7 @@ module port_send (
         .clk         (root_clk),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
+        .gate_reset  (gate_reset),
         .write_valid (arrival_valid & read_data_region[0]),
         .write_stop  (read_data_region[2:1]),
         .write_flit  (read_data_flit),
@@ -298,7 +301,7 @@ module port_send (
 
             clock_gate u_send_gate (
                 .clk         (root_clk),
-                .enable      (granted[s] | ~rst_n),
+                .enable      (granted[s] | gate_reset),
                 .test_enable (scan_en),
                 .gated_clk   (send_clk)
             );

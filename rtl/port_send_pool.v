@@ -7,6 +7,7 @@ module port_send_pool (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         gate_reset,
 
     input  wire         write_valid,
     input  wire [1:0]   write_stop,
@@ -80,7 +81,7 @@ module port_send_pool (
 
             clock_gate u_entry_gate (
                 .clk         (clk),
-                .enable      (allocate[i] | ~rst_n),
+                .enable      (allocate[i] | gate_reset),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );

@@ -26,18 +26,18 @@ module ring_stop #(
     input  wire [1:0]   recv_class,
     input  wire [239:0] recv_flit,
 
-    output wire [2:0]   extract_valid,
+    output reg  [2:0]   extract_valid,
     output wire [1:0]   extract_class,
     output wire [239:0] extract_flit,
 
     input  wire [2:0]   arb_req_in,
     input  wire [2:0]   arb_retry_in,
     output wire [2:0]   arb_gnt_out,
-    output wire [2:0]   arb_req_out,
-    output wire [2:0]   arb_retry_out,
+    output reg  [2:0]   arb_req_out,
+    output reg  [2:0]   arb_retry_out,
     input  wire [2:0]   arb_gnt_in,
 
-    output wire [5:0]   credit_out,
+    output reg  [5:0]   credit_out,
     input  wire [5:0]   credit_in,
 
     input  wire         cfg_enable,
@@ -57,7 +57,7 @@ module ring_stop #(
     input  wire         cfg_inject_double,
 
     output reg          stat_idle,
-    output wire         stat_inject_pending,
+    output reg          stat_inject_pending,
     output reg          stat_corrected,
     output reg          stat_poisoned,
     output reg          stat_discarded
@@ -70,32 +70,73 @@ module ring_stop #(
     // Input registers
     // ------------------------------------------------------------------------
 
-    // Enable, reload, arm, gate force and credit returns are taken on the
-    // free clock and used one cycle later, so no input reaches the root gate
-    // enable.
+    // Enable, reload, arm and credit returns are taken on the free clock and
+    // used one cycle later. The injection word and type pass through one flop
+    // as well, so they line up with the registered arm pulse.
     reg       enabled;
     reg       reload;
-    reg [1:0] reload_tail;
+    reg       reload_delayed;
     reg       inject_arm;
-    reg       gate_force;
+    reg       inject_word;
+    reg       inject_double;
     reg [5:0] credit_return;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             enabled <= 1'b0;
             reload <= 1'b0;
-            reload_tail <= 2'b00;
+            reload_delayed <= 1'b0;
             inject_arm <= 1'b0;
-            gate_force <= 1'b0;
             credit_return <= 6'b000000;
         end else begin
             enabled <= cfg_enable;
             reload <= cfg_load;
-            reload_tail <= {reload_tail[0], reload};
+            reload_delayed <= reload;
             inject_arm <= cfg_inject_arm;
-            gate_force <= cfg_gate_force;
             credit_return <= credit_in;
         end
+    end
+
+    always @(posedge clk) begin
+        inject_word <= cfg_inject_word;
+        inject_double <= cfg_inject_double;
+    end
+
+    // ------------------------------------------------------------------------
+    // Configuration copies
+    // ------------------------------------------------------------------------
+
+    // Static settings are copied while the node is disabled and held while it
+    // is enabled. Software writes them only on a disabled, idle node, many
+    // cycles ahead of the enable, so the copies have settled when cfg_load
+    // arrives and no path from these inputs needs a second cycle. cfg_share
+    // goes straight to the size register of the transfer buffer.
+    wire        config_clk;
+    reg         dim;
+    reg  [2:0]  coord;
+    reg  [2:0]  cross_coord;
+    reg  [7:0]  ring_len;
+    reg  [9:0]  starve_limit;
+    reg  [15:0] credit_eject;
+    reg  [13:0] credit_plus;
+    reg  [13:0] credit_minus;
+
+    clock_gate u_config_gate (
+        .clk         (clk),
+        .enable      (~enabled | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    always @(posedge config_clk) begin
+        dim <= cfg_dim;
+        coord <= cfg_coord;
+        cross_coord <= cfg_cross_coord;
+        ring_len <= cfg_ring_len;
+        starve_limit <= cfg_starve_limit;
+        credit_eject <= cfg_credit_eject;
+        credit_plus <= cfg_credit_plus;
+        credit_minus <= cfg_credit_minus;
     end
 
     // ------------------------------------------------------------------------
@@ -128,7 +169,8 @@ module ring_stop #(
     wire         r3_blank;
     wire         r3_open_empty;
     wire         r3_open_full;
-    wire         pipeline_valid;
+    wire [1:0]   reply_window;
+    wire         upstream_valid;
 
     wire         next_valid;
     wire [1:0]   next_class;
@@ -141,7 +183,7 @@ module ring_stop #(
         .rst_n                  (rst_n),
         .scan_en                (scan_en),
         .enabled                (enabled),
-        .cfg_coord              (cfg_coord),
+        .coord                  (coord),
         .ring_in_valid          (ring_in_valid),
         .ring_in_class          (ring_in_class),
         .ring_in_token          (ring_in_token),
@@ -158,6 +200,7 @@ module ring_stop #(
         .r3_blank               (r3_blank),
         .r3_open_empty          (r3_open_empty),
         .r3_open_full           (r3_open_full),
+        .reply_window           (reply_window),
         .next_valid             (next_valid),
         .next_class             (next_class),
         .next_token             (next_token),
@@ -167,7 +210,7 @@ module ring_stop #(
         .ring_out_class         (ring_out_class),
         .ring_out_token         (ring_out_token),
         .ring_out_flit          (ring_out_flit),
-        .any_valid              (pipeline_valid)
+        .upstream_valid         (upstream_valid)
     );
 
     // ------------------------------------------------------------------------
@@ -181,9 +224,9 @@ module ring_stop #(
         .clk             (root_clk),
         .rst_n           (rst_n),
         .enabled         (enabled),
-        .cfg_dim         (cfg_dim),
-        .cfg_coord       (cfg_coord),
-        .cfg_cross_coord (cfg_cross_coord),
+        .dim             (dim),
+        .coord           (coord),
+        .cross_coord     (cross_coord),
         .r0_valid        (r0_valid),
         .r0_coordinates  (r0_coordinates),
         .r0_y_minus      (r0_y_minus),
@@ -195,6 +238,9 @@ module ring_stop #(
     // Credits and requests
     // ------------------------------------------------------------------------
 
+    wire [2:0] request_next;
+    wire [2:0] retry_next;
+    wire [2:0] requested;
     wire [2:0] r3_request;
     wire       r3_granted;
     wire       credits_away;
@@ -206,17 +252,18 @@ module ring_stop #(
         .scan_en          (scan_en),
         .enabled          (enabled),
         .reload           (reload),
-        .cfg_credit_eject (cfg_credit_eject),
-        .cfg_credit_plus  (cfg_credit_plus),
-        .cfg_credit_minus (cfg_credit_minus),
-        .cfg_ring_len     (cfg_ring_len),
+        .credit_eject     (credit_eject),
+        .credit_plus      (credit_plus),
+        .credit_minus     (credit_minus),
+        .ring_len         (ring_len),
         .r1_destination   (r1_destination),
         .r1_class         (r1_reply),
         .r3_class         (r3_class[0]),
         .credit_return    (credit_return),
         .arb_gnt_in       (arb_gnt_in),
-        .arb_req_out      (arb_req_out),
-        .arb_retry_out    (arb_retry_out),
+        .request_next     (request_next),
+        .retry_next       (retry_next),
+        .requested        (requested),
         .r3_request       (r3_request),
         .r3_granted       (r3_granted),
         .credits_away     (credits_away),
@@ -235,8 +282,8 @@ module ring_stop #(
         .rst_n         (rst_n),
         .enabled       (enabled),
         .reload        (reload),
-        .cfg_coord     (cfg_coord),
-        .cfg_ring_len  (cfg_ring_len),
+        .coord         (coord),
+        .ring_len      (ring_len),
         .r3_blank      (r3_blank),
         .r3_reply_slot (r3_token[1]),
         .mark          (reply_mark),
@@ -248,6 +295,8 @@ module ring_stop #(
     // ------------------------------------------------------------------------
 
     wire         reply_head_valid;
+    wire         reply_single;
+    wire         reply_double;
     wire [239:0] reply_head_flit;
     wire         request_head_valid;
     wire [239:0] request_head_flit;
@@ -256,13 +305,15 @@ module ring_stop #(
     wire [1:0]   insert;
     wire [1:0]   reserve_mark;
     wire [1:0]   release_mark;
+    wire [2:0]   extract_next;
+    wire [2:0]   extracted;
 
     stop_slot_grab u_slot_grab (
         .clk                    (root_clk),
         .rst_n                  (rst_n),
         .scan_en                (scan_en),
         .enabled                (enabled),
-        .cfg_coord              (cfg_coord),
+        .coord                  (coord),
         .r3_valid               (r3_valid),
         .r3_class               (r3_class),
         .r3_token               (r3_token),
@@ -276,6 +327,9 @@ module ring_stop #(
         .reply_mark             (reply_mark),
         .reply_seen             (reply_seen),
         .reply_head_valid       (reply_head_valid),
+        .reply_single           (reply_single),
+        .reply_double           (reply_double),
+        .reply_window           (reply_window),
         .reply_head_flit        (reply_head_flit),
         .request_head_valid     (request_head_valid),
         .request_head_flit      (request_head_flit),
@@ -289,7 +343,8 @@ module ring_stop #(
         .insert                 (insert),
         .mark                   (reserve_mark),
         .release_mark           (release_mark),
-        .extract_valid          (extract_valid),
+        .extract_next           (extract_next),
+        .extracted              (extracted),
         .extract_class          (extract_class),
         .extract_flit           (extract_flit)
     );
@@ -303,7 +358,7 @@ module ring_stop #(
         .rst_n            (rst_n),
         .enabled          (enabled),
         .reload           (reload),
-        .cfg_starve_limit (cfg_starve_limit),
+        .starve_limit     (starve_limit),
         .head_valid       ({reply_head_valid, request_head_valid & reply_seen}),
         .insert           (insert),
         .mark             (reserve_mark),
@@ -359,6 +414,7 @@ module ring_stop #(
     wire         store_corrected;
     wire         store_poisoned;
     wire         store_discarded;
+    wire         inject_pending;
 
     flit_store u_flit_store (
         .clk               (root_clk),
@@ -369,9 +425,9 @@ module ring_stop #(
         .write_region      (write_region),
         .write_flit        (write_flit),
         .inject_arm        (inject_arm),
-        .inject_word       (cfg_inject_word),
-        .inject_double     (cfg_inject_double),
-        .inject_pending    (stat_inject_pending),
+        .inject_word       (inject_word),
+        .inject_double     (inject_double),
+        .inject_pending    (inject_pending),
         .region_empty      (region_empty),
         .empty             (store_empty),
         .read_valid        (read_valid),
@@ -389,7 +445,9 @@ module ring_stop #(
     // Read staging
     // ------------------------------------------------------------------------
 
-    wire staging_busy;
+    wire       staging_busy;
+    wire [5:0] credit_next;
+    wire [5:0] credit_sent;
 
     stop_read_staging #(
         .STAGING_DEPTH (STAGING_DEPTH)
@@ -407,10 +465,13 @@ module ring_stop #(
         .pop_reply          (insert[1]),
         .pop_request        (insert[0]),
         .reply_head_valid   (reply_head_valid),
+        .reply_single       (reply_single),
+        .reply_double       (reply_double),
         .request_head_valid (request_head_valid),
         .reply_head_flit    (reply_head_flit),
         .request_head_flit  (request_head_flit),
-        .credit_out         (credit_out),
+        .credit_next        (credit_next),
+        .credit_sent        (credit_sent),
         .busy               (staging_busy)
     );
 
@@ -431,19 +492,57 @@ module ring_stop #(
     // Status
     // ------------------------------------------------------------------------
 
-    wire requests_busy = (|arb_req_out) | (|r3_request);
+    wire requests_busy = (|requested) | (|r3_request);
 
     wire idle = store_empty & ~write_valid & ~staging_busy & ~credits_away & ~holding
-              & ~requests_busy & ~(|extract_valid) & ~(|outstanding);
+              & ~requests_busy & ~(|extracted) & ~(|outstanding);
+
+    reg stopped;
+    reg corrected;
+    reg poisoned;
+    reg discarded;
 
     always @(posedge root_clk) begin
         if (!rst_n) begin
+            stopped <= 1'b1;
+            corrected <= 1'b0;
+            poisoned <= 1'b0;
+            discarded <= 1'b0;
+        end else begin
+            stopped <= idle;
+            corrected <= store_corrected;
+            poisoned <= store_poisoned;
+            discarded <= store_discarded;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output port registers
+    // ------------------------------------------------------------------------
+
+    // Each of these drives only its pin, so it can be placed at the pin while
+    // the internal copy stays with its loads. They run on the free clock,
+    // which also keeps synthesis from merging them with the root-gated
+    // copies. Their inputs are quiet whenever the root gate is closed, so
+    // both copies always agree.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            arb_req_out <= 3'b000;
+            arb_retry_out <= 3'b000;
+            extract_valid <= 3'b000;
+            credit_out <= 6'b000000;
             stat_idle <= 1'b1;
+            stat_inject_pending <= 1'b0;
             stat_corrected <= 1'b0;
             stat_poisoned <= 1'b0;
             stat_discarded <= 1'b0;
         end else begin
+            arb_req_out <= request_next;
+            arb_retry_out <= retry_next;
+            extract_valid <= extract_next;
+            credit_out <= credit_next;
             stat_idle <= idle;
+            stat_inject_pending <= inject_arm | (stat_inject_pending & ~write_valid);
             stat_corrected <= store_corrected;
             stat_poisoned <= store_poisoned;
             stat_discarded <= store_discarded;
@@ -454,17 +553,38 @@ module ring_stop #(
     // Root gate enable
     // ------------------------------------------------------------------------
 
-    // The transfer buffer takes new region sizes through three register
-    // stages, so the gate stays open for three cycles from a reload.
-    wire arriving = write_valid | (|credit_return) | reload | (|reload_tail) | inject_arm;
+    // The enable comes from two flops. wake takes the input pulses at the
+    // same edge as the input registers, and busy takes the internal terms,
+    // with slots counted as they enter R1 to R4. A root-clocked term can only
+    // rise from a term in these sets, so the gate opens in time and closes
+    // one cycle after the last term clears. The transfer buffer takes new
+    // region sizes through three register stages, so the gate stays open for
+    // three cycles from a reload.
+    reg wake;
+    reg busy;
 
-    wire working = pipeline_valid | ~store_empty | staging_busy
-                 | stat_inject_pending | credits_away | holding | requests_busy
-                 | (|outstanding);
+    wire wake_next = ring_in_valid | recv_valid | (|credit_in) | (|arb_req_in)
+                   | cfg_load | cfg_inject_arm | cfg_gate_force;
 
-    wire outputs_busy = (|extract_valid) | (|credit_out) | stat_corrected | stat_poisoned
-                      | stat_discarded | ~stat_idle;
+    wire arriving = upstream_valid | next_valid | write_valid | (|credit_return) | inject_arm
+                  | reload | reload_delayed;
 
-    assign root_enable = ~rst_n | gate_force | arriving | working | outputs_busy;
+    wire working = ~store_empty | staging_busy | inject_pending | credits_away | holding
+                 | requests_busy | (|outstanding);
+
+    wire outputs_busy = (|extracted) | (|credit_sent) | corrected | poisoned | discarded
+                      | ~stopped;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            wake <= 1'b1;
+            busy <= 1'b1;
+        end else begin
+            wake <= wake_next;
+            busy <= arriving | working | outputs_busy;
+        end
+    end
+
+    assign root_enable = ~rst_n | wake | busy;
 
 endmodule

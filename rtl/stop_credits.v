@@ -9,10 +9,10 @@ module stop_credits (
     input  wire        scan_en,
     input  wire        enabled,
     input  wire        reload,
-    input  wire [15:0] cfg_credit_eject,
-    input  wire [13:0] cfg_credit_plus,
-    input  wire [13:0] cfg_credit_minus,
-    input  wire [7:0]  cfg_ring_len,
+    input  wire [15:0] credit_eject,
+    input  wire [13:0] credit_plus,
+    input  wire [13:0] credit_minus,
+    input  wire [7:0]  ring_len,
 
     input  wire [2:0]  r1_destination,
     input  wire        r1_class,
@@ -20,8 +20,9 @@ module stop_credits (
 
     input  wire [5:0]  credit_return,
     input  wire [2:0]  arb_gnt_in,
-    output reg  [2:0]  arb_req_out,
-    output reg  [2:0]  arb_retry_out,
+    output wire [2:0]  request_next,
+    output wire [2:0]  retry_next,
+    output reg  [2:0]  requested,
 
     output reg  [2:0]  r3_request,
     output reg         r3_granted,
@@ -36,12 +37,12 @@ module stop_credits (
 
     // The turn counters are 7 bits wide. Bit 7 of their next value is forced
     // to 0, so synthesis removes those flops.
-    wire [47:0] initial_credit = {1'b0, cfg_credit_minus[13:7],
-                                  1'b0, cfg_credit_minus[6:0],
-                                  1'b0, cfg_credit_plus[13:7],
-                                  1'b0, cfg_credit_plus[6:0],
-                                  cfg_credit_eject[15:8],
-                                  cfg_credit_eject[7:0]};
+    wire [47:0] initial_credit = {1'b0, credit_minus[13:7],
+                                  1'b0, credit_minus[6:0],
+                                  1'b0, credit_plus[13:7],
+                                  1'b0, credit_plus[6:0],
+                                  credit_eject[15:8],
+                                  credit_eject[7:0]};
 
     wire [5:0] select;
     wire [5:0] take;
@@ -79,16 +80,14 @@ module stop_credits (
 
     // A hold started by a missed grant is taken at R3, two stages after R1,
     // so its first lap is two cycles shorter. A hold handed on at R3 to a
-    // slot that missed at R2 time is one cycle shorter.
-    wire [7:0] lap_from_r1 = cfg_ring_len;
-    wire [7:0] lap_from_r2 = cfg_ring_len - 8'd1;
-    wire [7:0] lap_from_r3 = cfg_ring_len - 8'd2;
-
-    // The due flag is decoded from these compares rather than from the
-    // countdown's next value, which keeps the subtractors off that path.
-    wire ring_len_one   = (cfg_ring_len == 8'd1);
-    wire ring_len_two   = (cfg_ring_len == 8'd2);
-    wire ring_len_three = (cfg_ring_len == 8'd3);
+    // slot that missed at R2 time is one cycle shorter. The lap lengths and
+    // the compares for the due flag are loaded values, defined below.
+    reg  [7:0] lap_from_r1;
+    reg  [7:0] lap_from_r2;
+    reg  [7:0] lap_from_r3;
+    reg        ring_len_one;
+    reg        ring_len_two;
+    reg        ring_len_three;
 
     reg  [2:0] r2_held;
     reg  [2:0] r3_held;
@@ -174,9 +173,12 @@ module stop_credits (
     // Loaded values
     // ------------------------------------------------------------------------
 
-    // Software may rewrite cfg_credit_* while the node is disabled, so the
-    // credits-home check compares against the values taken at reset and at
-    // the last reload. The gate is open in reset, so no reset term is needed.
+    // The configuration copies follow software while the node is disabled,
+    // so the credits-home check compares against the values taken at reset
+    // and at the last reload. The gate is open in reset, so no reset term is
+    // needed. The lap lengths are taken at the same edges, which keeps the
+    // subtractors off the countdown and due paths. Holds are cleared during
+    // the reload cycle, so none starts before these values are loaded.
     wire        loaded_clk;
     reg  [47:0] loaded_credit;
 
@@ -189,6 +191,12 @@ module stop_credits (
 
     always @(posedge loaded_clk) begin
         loaded_credit <= initial_credit;
+        lap_from_r1 <= ring_len;
+        lap_from_r2 <= ring_len - 8'd1;
+        lap_from_r3 <= ring_len - 8'd2;
+        ring_len_one <= (ring_len == 8'd1);
+        ring_len_two <= (ring_len == 8'd2);
+        ring_len_three <= (ring_len == 8'd3);
     end
 
     // ------------------------------------------------------------------------
@@ -248,26 +256,25 @@ module stop_credits (
     // Request and grant registers
     // ------------------------------------------------------------------------
 
-    wire [2:0] request;
-
-    assign request[0] = take[0] | take[1];
-    assign request[1] = take[2] | take[3];
-    assign request[2] = take[4] | take[5];
+    // The pin registers sit in ring_stop and load request_next and
+    // retry_next. requested and r2_held are the internal copies.
+    assign request_next[0] = take[0] | take[1];
+    assign request_next[1] = take[2] | take[3];
+    assign request_next[2] = take[4] | take[5];
+    assign retry_next = held_request;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            arb_req_out <= 3'b000;
-            arb_retry_out <= 3'b000;
+            requested <= 3'b000;
             r2_held <= 3'b000;
             r3_request <= 3'b000;
             r3_granted <= 1'b0;
             r3_held <= 3'b000;
         end else begin
-            arb_req_out <= request;
-            arb_retry_out <= held_request;
+            requested <= request_next;
             r2_held <= held_request;
-            r3_request <= arb_req_out;
-            r3_granted <= |(arb_gnt_in & arb_req_out);
+            r3_request <= requested;
+            r3_granted <= |(arb_gnt_in & requested);
             r3_held <= r2_held;
         end
     end

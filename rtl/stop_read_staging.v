@@ -21,11 +21,14 @@ module stop_read_staging #(
     input  wire         pop_reply,
     input  wire         pop_request,
     output reg          reply_head_valid,
+    output reg          reply_single,
+    output reg          reply_double,
     output reg          request_head_valid,
     output reg  [239:0] reply_head_flit,
     output reg  [239:0] request_head_flit,
 
-    output reg  [5:0]   credit_out,
+    output wire [5:0]   credit_next,
+    output reg  [5:0]   credit_sent,
     output wire         busy
 );
 
@@ -116,16 +119,17 @@ module stop_read_staging #(
 
     assign read_valid = room & (reply_ready | (either_class & request_ready));
     assign read_region = either_class ? region_any : region_reply;
+    assign credit_next = pick;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             rotate_mask <= 6'b111111;
-            credit_out <= 6'b000000;
+            credit_sent <= 6'b000000;
         end else begin
             if (read_valid) begin
                 rotate_mask <= after_pick;
             end
-            credit_out <= pick;
+            credit_sent <= pick;
         end
     end
 
@@ -231,6 +235,8 @@ module stop_read_staging #(
             reply_order <= {REPLY_BITS{1'b0}};
             reply_count <= 4'd0;
             reply_head_valid <= 1'b0;
+            reply_single <= 1'b0;
+            reply_double <= 1'b0;
         end else begin
             for (m = 0; m < STAGING_DEPTH; m = m + 1) begin
                 if (push_reply && reply_position == m[3:0]) begin
@@ -241,6 +247,8 @@ module stop_read_staging #(
             end
             reply_count <= reply_count_next;
             reply_head_valid <= (reply_count_next != 4'd0);
+            reply_single <= (reply_count_next == 4'd1);
+            reply_double <= (reply_count_next == 4'd2);
         end
     end
 

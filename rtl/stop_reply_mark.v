@@ -8,8 +8,8 @@ module stop_reply_mark (
     input  wire       rst_n,
     input  wire       enabled,
     input  wire       reload,
-    input  wire [2:0] cfg_coord,
-    input  wire [7:0] cfg_ring_len,
+    input  wire [2:0] coord,
+    input  wire [7:0] ring_len,
 
     input  wire       r3_blank,
     input  wire       r3_reply_slot,
@@ -24,7 +24,7 @@ module stop_reply_mark (
 
     // Runs on the free clock, so a lost reply slot is replaced while the rest
     // of the stop is gated.
-    wire active = enabled & (cfg_coord == 3'd0);
+    wire active = enabled & (coord == 3'd0);
 
     reg  [7:0] since_mark;
     reg        was_active;
@@ -35,7 +35,7 @@ module stop_reply_mark (
     assign mark = armed & r3_blank;
 
     wire passed = r3_reply_slot | mark;
-    wire lost = (since_mark == cfg_ring_len);
+    wire lost = (since_mark == ring_len);
 
     always @(posedge clk) begin
         if (!rst_n) begin

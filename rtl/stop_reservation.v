@@ -8,7 +8,7 @@ module stop_reservation (
     input  wire       rst_n,
     input  wire       enabled,
     input  wire       reload,
-    input  wire [9:0] cfg_starve_limit,
+    input  wire [9:0] starve_limit,
 
     input  wire [1:0] head_valid,
     input  wire [1:0] insert,
@@ -19,7 +19,17 @@ module stop_reservation (
     output wire [1:0] outstanding
 );
 
-    wire limit_set = (cfg_starve_limit != 10'd0);
+    // Registered, so that the limit reaches only the wait compare. The counts
+    // are cleared while the limit settles after a reload.
+    reg limit_set;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            limit_set <= 1'b0;
+        end else begin
+            limit_set <= (starve_limit != 10'd0);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Per class, 0 request and 1 reply
@@ -47,7 +57,7 @@ module stop_reservation (
                     pending <= 1'b0;
                 end else begin
                     wait_count <= wait_count_next;
-                    starve <= limit_set & (wait_count_next == cfg_starve_limit);
+                    starve <= limit_set & (wait_count_next == starve_limit);
                     pending <= mark[c] | (pending & ~release_mark[c]);
                 end
             end

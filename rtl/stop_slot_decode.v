@@ -7,9 +7,9 @@ module stop_slot_decode (
     input  wire       clk,
     input  wire       rst_n,
     input  wire       enabled,
-    input  wire       cfg_dim,
-    input  wire [2:0] cfg_coord,
-    input  wire [2:0] cfg_cross_coord,
+    input  wire       dim,
+    input  wire [2:0] coord,
+    input  wire [2:0] cross_coord,
 
     input  wire       r0_valid,
     input  wire [5:0] r0_coordinates,
@@ -30,12 +30,12 @@ module stop_slot_decode (
     // Candidate and destination
     // ------------------------------------------------------------------------
 
-    wire x_match     = (destination_x == cfg_coord);
-    wire y_match     = (destination_y == cfg_coord);
-    wire cross_match = (destination_y == cfg_cross_coord);
+    wire x_match     = (destination_x == coord);
+    wire y_match     = (destination_y == coord);
+    wire cross_match = (destination_y == cross_coord);
 
-    wire candidate = r0_valid & enabled & (cfg_dim ? y_match : x_match);
-    wire eject     = cfg_dim | cross_match;
+    wire candidate = r0_valid & enabled & (dim ? y_match : x_match);
+    wire eject     = dim | cross_match;
 
     wire [2:0] destination;
 

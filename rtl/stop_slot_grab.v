@@ -8,7 +8,7 @@ module stop_slot_grab (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         enabled,
-    input  wire [2:0]   cfg_coord,
+    input  wire [2:0]   coord,
 
     input  wire         r3_valid,
     input  wire [1:0]   r3_class,
@@ -24,6 +24,9 @@ module stop_slot_grab (
     input  wire         reply_seen,
 
     input  wire         reply_head_valid,
+    input  wire         reply_single,
+    input  wire         reply_double,
+    input  wire [1:0]   reply_window,
     input  wire [239:0] reply_head_flit,
     input  wire         request_head_valid,
     input  wire [239:0] request_head_flit,
@@ -40,7 +43,8 @@ module stop_slot_grab (
     output wire [1:0]   mark,
     output wire [1:0]   release_mark,
 
-    output reg  [2:0]   extract_valid,
+    output wire [2:0]   extract_next,
+    output reg  [2:0]   extracted,
     output reg  [1:0]   extract_class,
     output reg  [239:0] extract_flit
 );
@@ -63,9 +67,17 @@ module stop_slot_grab (
     wire reply_slot = r3_token[1] | reply_mark;
     wire open_slot = r3_open_empty | (r3_open_full & extract);
 
+    // An ordinary slot takes a request instead of the reply head when no more
+    // replies are staged than empty reply slots are in R0 to R2. The reply
+    // then leaves in its reply slot at most three cycles later, and the
+    // reply slot is not lost to a staging that holds only requests.
+    wire reply_coming = (reply_window[0] & reply_single) | (reply_window[1] & reply_double);
+    wire request_ready = request_head_valid & reply_seen;
+    wire defer_reply = reply_coming & request_ready & ~reply_slot & ~r3_own_reservation;
+
     // An own reservation takes only its class, which the reply-slot bit gives.
-    wire insert_reply = open_slot & reply_head_valid & (reply_slot | ~r3_own_reservation);
-    wire insert_request = open_slot & request_head_valid & reply_seen & ~reply_slot & (r3_own_reservation | ~reply_head_valid);
+    wire insert_reply = open_slot & reply_head_valid & (reply_slot | ~r3_own_reservation) & ~defer_reply;
+    wire insert_request = open_slot & request_ready & ~reply_slot & (r3_own_reservation | ~reply_head_valid | reply_coming);
     wire inserting = insert_reply | insert_request;
 
     assign insert = {insert_reply, insert_request};
@@ -101,7 +113,7 @@ module stop_slot_grab (
     assign next_token[0] = retry;
     assign next_token[1] = reply_slot;
     assign next_token[2] = reserve | (r3_token[2] & ~release_own);
-    assign next_token[5:3] = reserve ? cfg_coord :
+    assign next_token[5:3] = reserve ? coord :
                              release_own ? 3'd0 :
                              r3_token[5:3];
 
@@ -124,11 +136,14 @@ module stop_slot_grab (
         .gated_clk   (extract_clk)
     );
 
+    // extracted is the internal copy, the pin register loads extract_next
+    assign extract_next = {3{extract}} & r3_request;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            extract_valid <= 3'b000;
+            extracted <= 3'b000;
         end else begin
-            extract_valid <= {3{extract}} & r3_request;
+            extracted <= extract_next;
         end
     end
 

@@ -8,7 +8,7 @@ module stop_slot_pipeline (
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         enabled,
-    input  wire [2:0]   cfg_coord,
+    input  wire [2:0]   coord,
 
     input  wire         ring_in_valid,
     input  wire [1:0]   ring_in_class,
@@ -27,6 +27,7 @@ module stop_slot_pipeline (
     output reg          r3_blank,
     output reg          r3_open_empty,
     output reg          r3_open_full,
+    output reg  [1:0]   reply_window,
 
     input  wire         next_valid,
     input  wire [1:0]   next_class,
@@ -39,7 +40,7 @@ module stop_slot_pipeline (
     output wire [5:0]   ring_out_token,
     output wire [239:0] ring_out_flit,
 
-    output wire         any_valid
+    output wire         upstream_valid
 );
 
     // ------------------------------------------------------------------------
@@ -100,7 +101,7 @@ module stop_slot_pipeline (
 
     // Taken from R2 so that the decision at R3 starts from flops. They sit on
     // the free clock with the tokens they are derived from.
-    wire r2_owner_match = (r2_token[5:3] == cfg_coord);
+    wire r2_owner_match = (r2_token[5:3] == coord);
     wire r2_open = enabled & ~(r2_token[2] & ~r2_owner_match);
 
     always @(posedge clk) begin
@@ -114,6 +115,33 @@ module stop_slot_pipeline (
             r3_blank <= ~r2_valid & ~r2_token[1] & ~r2_token[2];
             r3_open_empty <= r2_open & ~r2_valid;
             r3_open_full <= r2_open & r2_valid;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reply slots in R0 to R2
+    // ------------------------------------------------------------------------
+
+    // An empty reply slot that no other stop has reserved stays open to this
+    // stop until R3. reply_window[0] is set when at least one such slot is in
+    // R0 to R2, reply_window[1] when two or more are. Both are taken a stage
+    // early so that the slot grab reads flops only.
+    wire in_owner_match = (ring_in_token[5:3] == coord);
+    wire in_free_reply = ring_in_token[1] & ~ring_in_valid & ~(ring_in_token[2] & ~in_owner_match);
+
+    reg r0_free_reply;
+    reg r1_free_reply;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            r0_free_reply <= 1'b0;
+            r1_free_reply <= 1'b0;
+            reply_window <= 2'b00;
+        end else begin
+            r0_free_reply <= in_free_reply;
+            r1_free_reply <= r0_free_reply;
+            reply_window[0] <= in_free_reply | r0_free_reply | r1_free_reply;
+            reply_window[1] <= (in_free_reply & r0_free_reply) | (in_free_reply & r1_free_reply) | (r0_free_reply & r1_free_reply);
         end
     end
 
@@ -185,7 +213,11 @@ module stop_slot_pipeline (
     end
 
     always @(posedge r4_flit_clk) begin
-        r4_flit <= next_flit;
+        if (!rst_n) begin
+            r4_flit <= 240'd0;
+        end else begin
+            r4_flit <= next_flit;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -201,12 +233,26 @@ module stop_slot_pipeline (
     // ------------------------------------------------------------------------
 
     // The synchronized reset asserts without a clock, so the empty slot is
-    // forced here rather than waiting for the R4 reset.
+    // forced here rather than waiting for the R4 reset. R4 is all zeros from
+    // the first edge in reset, so the release changes no output, which the
+    // top's constraints rely on.
     assign ring_out_valid = r4_valid & rst_n;
     assign ring_out_class = r4_class & {2{rst_n}};
     assign ring_out_token = r4_token & {6{rst_n}};
     assign ring_out_flit  = r4_flit & {240{rst_n}};
 
-    assign any_valid = r0_valid | r1_valid | r2_valid | r3_valid | r4_valid;
+    // Two edges in reset, so gates that open a cycle late have acted
+    reg [1:0] reset_seen;
+
+    always @(posedge clk) begin
+        reset_seen <= {reset_seen[0], ~rst_n};
+        if (reset_seen[1] & ~rst_n) begin
+            assert (~r4_valid & ~|r4_class & ~|r4_token & ~|r4_flit);
+        end
+    end
+
+    // R4 is left out, so r4_valid drives only its pin. The root gate counts
+    // the slot entering R4 instead.
+    assign upstream_valid = r0_valid | r1_valid | r2_valid | r3_valid;
 
 endmodule

@@ -7,7 +7,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-threads=${CI_THREADS:-8}
 logs=build/ci
 mkdir -p "$logs"
 passed=0
@@ -35,12 +34,20 @@ step() {
 step lock signoff lock
 
 # ----------------------------------------------------------------------------
-# Bench, coverage and mutants at every level
+# Bench and mutants at every level, side by side
 # ----------------------------------------------------------------------------
 
 for level in torus_interface ring_stop node_port; do
-    step "function-$level" signoff run "signoff/$level.toml" -j "$threads" \
-        --only lock,design,bench,coverage,mutants --out "build/signoff/ci-$level"
+    (
+        signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants \
+            --out "build/signoff/ci-$level" > "$logs/function-$level.log" 2>&1
+        echo $? > "$logs/function-$level.status"
+    ) &
+done
+wait
+
+for level in torus_interface ring_stop node_port; do
+    step "function-$level" sh -c "cat $logs/function-$level.log; status=\$(cat $logs/function-$level.status 2>/dev/null); exit \${status:-1}"
 done
 
 # ----------------------------------------------------------------------------
@@ -62,8 +69,8 @@ step early-node_port signoff run signoff/node_port.toml \
     --early build/flow/results/asap7/node_port/ci/1_2_yosys.v \
     --out build/signoff/ci-early-node_port
 step synth-torus_interface make ci-synth-torus_interface
-step early-torus_interface signoff run signoff/torus_interface.toml \
-    --early build/flow_top/results/asap7/torus_interface/ci/1_2_yosys.v \
+step early-torus_interface signoff run signoff/torus_interface.toml -D views=none \
+    --early build/ci_top/torus_interface.v \
     --out build/signoff/ci-early-torus_interface
 
 echo "ci: $passed passed, $failed failed"

@@ -39,164 +39,169 @@ reason = "scan flops are swapped in after floorplan and chained after global pla
 
 [[timing.port]]
 name     = "agent_in_valid"
-modes    = ["func"]
 input_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_in_class"
-modes    = ["func"]
 input_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_in_flit*"
-modes    = ["func"]
 input_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_in_ready*"
-modes    = ["func"]
 output_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_out_valid"
-modes    = ["func"]
 output_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_out_class"
-modes    = ["func"]
 output_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_out_error"
-modes    = ["func"]
 output_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_out_flit*"
-modes    = ["func"]
 output_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "agent_out_ready*"
-modes    = ["func"]
 input_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "recv_*"
-modes    = ["func"]
 input_ns = [0.0, 0.4]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "extract_*"
-modes    = ["func"]
 output_ns = [0.0, 0.6]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_req_out*"
-modes    = ["func"]
 output_ns = [0.0, 0.8]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_retry_out*"
-modes    = ["func"]
 output_ns = [0.0, 0.8]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_req_in*"
-modes    = ["func"]
 input_ns = [0.0, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_retry_in*"
-modes    = ["func"]
 input_ns = [0.0, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_gnt_out*"
-modes    = ["func"]
 output_ns = [0.0, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_gnt_in*"
-modes    = ["func"]
 input_ns = [0.0, 0.8]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "credit_out*"
-modes    = ["func"]
 output_ns = [0.0, 0.75]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "credit_in*"
-modes    = ["func"]
 input_ns = [0.0, 0.5]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "cfg_*"
-modes    = ["func"]
 input_ns = [0.0, 0.4]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "stat_*"
-modes    = ["func"]
 output_ns = [0.0, 0.5]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "rst_n"
-modes    = ["func"]
 input_ns = [0.0, 0.3]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "scan_en"
-modes    = ["func"]
 input_ns = [0.0, 0.3]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["func"]
+input_ns = [0.0, 0.5]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name     = "scan_in*"
+modes    = ["shift"]
+input_ns = [0.0, 3.0]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
 
 [[timing.port]]
 name     = "*"

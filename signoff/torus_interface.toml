@@ -3,9 +3,14 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/torus_interface.limits.toml"
-design  = "design.json"
+include  = ["signoff/torus_interface.limits.toml", "signoff/partition_views_$views.toml"]
+design   = "design.json"
 patience = 4
+
+# Partition views: "placed" for the full run, "none" for early checks of the
+# top before any partition is placed
+[vars]
+views = "placed"
 
 [files]
 synth = "build/flow_top/results/asap7/torus_interface/base/1_2_yosys.v"
@@ -15,18 +20,6 @@ gds   = "build/flow_top/results/asap7/torus_interface/base/6_final.gds"
 # ----------------------------------------------------------------------------
 # Hardened partitions and memories
 # ----------------------------------------------------------------------------
-
-[[macro]]
-name = "ring_stop"
-lef  = "build/flow/results/asap7/ring_stop/base/ring_stop.lef"
-gds  = "build/flow/results/asap7/ring_stop/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/ring_stop/base/ring_stop_slow.lib", fast = "build/flow/results/asap7/ring_stop/base/ring_stop_fast.lib" }
-
-[[macro]]
-name = "node_port"
-lef  = "build/flow/results/asap7/node_port/base/node_port.lef"
-gds  = "build/flow/results/asap7/node_port/base/6_final.gds"
-lib  = { slow = "build/flow/results/asap7/node_port/base/node_port_slow.lib", fast = "build/flow/results/asap7/node_port/base/node_port_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
@@ -63,3 +56,31 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through reset_sync"
+
+# ----------------------------------------------------------------------------
+# Port budgets the specification leaves to the implementation
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode only carry the chains' idle values
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# In scan shift every port is timed at half the 10 ns period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5

@@ -40,12 +40,36 @@ package tb_ring_control;
   int     candidate_passes    [4] = '{default: 0};
   int     node_inflight       [4] = '{default: 0};
 
+  // Passes of watched flits at their destination stop
+  int     watched_passes [int unsigned];
+
+  // Credit holds, checked while a test guarantees a credit every lap
+  bit     hold_check     [4] = '{default: 0};
+  int     hold_handoffs  [4] = '{default: 0};
+
+  // Cycles from an insertion to the next reservation of that class, per
+  // ring and class
+  int     reserve_delays [4][2][$];
+  bit     reserve_exact  [4][2][$];
+  bit     insert_stale   [4] = '{default: 0};
+  int     dut_class_reservations [4][2];
+
   function automatic void forget_reservations();
     for (int ring = 0; ring < 4; ring++) begin
       own_reservations[ring][0] = 0;
       own_reservations[ring][1] = 0;
       strict_reservations[ring] = 0;
     end
+  endfunction
+
+  function automatic void clear_reserve_delays();
+    for (int ring = 0; ring < 4; ring++)
+      for (int kind = 0; kind < 2; kind++) begin
+        reserve_delays[ring][kind].delete();
+        reserve_exact[ring][kind].delete();
+        dut_class_reservations[ring][kind] = 0;
+        insert_stale[ring] = 1;
+      end
   endfunction
 
   // Called at every enable: the node may mark one reply slot at once, and
@@ -94,6 +118,12 @@ module tb_ring_model #(
   longint last_mark_in;
   longint last_mark_model;
 
+  bit          hold_active  [3];
+  int unsigned held_flit    [3];
+  int          handoff_left [3];
+  longint      own_insert   [2];
+  bit          previous_eligible [2];
+
   initial begin
     drive = '0;
     for (int index = 0; index < 8; index++) begin
@@ -104,7 +134,17 @@ module tb_ring_model #(
     now                 = 0;
     last_mark_in        = -100000;
     last_mark_model     = -100000;
+    clear_holds();
+    own_insert[0] = -1;
+    own_insert[1] = -1;
   end
+
+  function automatic void clear_holds();
+    for (int destination = 0; destination < 3; destination++) begin
+      hold_active[destination]  = 0;
+      handoff_left[destination] = 0;
+    end
+  endfunction
 
   // ==========================================================================
   // Flit generation
@@ -226,6 +266,44 @@ module tb_ring_model #(
     drop(flit_id(slot.flit));
   endfunction
 
+  // Bench copy of the credit hold of each destination. A candidate refused
+  // while no hold is active is held. When the held flit is extracted, the
+  // nearer of the next two slots that was refused for the same destination
+  // takes the hold over.
+  function automatic void follow_holds(slot_t entered, bit candidate, bit refused);
+    string       name = $sformatf("ring %s", ring_name(RING));
+    int          destination = candidate ? stop_destination(RING, entered.flit) : DEST_NONE;
+    int unsigned id = flit_id(entered.flit);
+    bit          mine;
+
+    for (int index = 0; index < 3; index++) begin
+      mine = candidate && destination == index;
+
+      // Hand-off window behind an extracted held flit
+      if (handoff_left[index] > 0) begin
+        handoff_left[index]--;
+        if (mine && refused) begin
+          held_flit[index]     = id;
+          handoff_left[index]  = 0;
+          hold_handoffs[RING]++;
+        end else if (handoff_left[index] == 0) begin
+          hold_active[index] = 0;
+        end
+        continue;
+      end
+      if (!mine) continue;
+
+      if (hold_active[index] && id == held_flit[index]) begin
+        if (!refused) handoff_left[index] = 2;
+        else if (hold_check[RING])
+          error($sformatf("%s held flit %0d passed its stop again one lap after it was held", name, id));
+      end else if (refused && !hold_active[index]) begin
+        hold_active[index] = 1;
+        held_flit[index]   = id;
+      end
+    end
+  endfunction
+
   // Compares the slot that left the stop with the one that entered it five
   // cycles earlier (four register stages behind the input register).
   function automatic void check_slot(slot_t entered, slot_t left, bit forced, bit lost, int state);
@@ -236,10 +314,17 @@ module tb_ring_model #(
     bit    own_in;
     bit    reply_kind;
 
+    if (insert_stale[RING]) begin
+      own_insert[0]      = -1;
+      own_insert[1]      = -1;
+      insert_stale[RING] = 0;
+    end
+
     // Reset
     if (forced) begin
       if (left != '0) error($sformatf("%s output not empty during core reset", name));
       lose(entered);
+      clear_holds();
       return;
     end
     if (lost) begin
@@ -258,6 +343,8 @@ module tb_ring_model #(
         error($sformatf("%s bench lap of %0d cycles, set to %0d", name, now - 5 - entry_cycle[flit_id(entered.flit)], lap[RING]));
       entry_cycle[flit_id(entered.flit)] = now - 5;
     end
+
+    if (state != NODE_ENABLED) clear_holds();
 
     // Disabled node
     if (state == NODE_DISABLED) begin
@@ -279,7 +366,10 @@ module tb_ring_model #(
                           entered.token[0] | candidate));
         if (left.token[0] < entered.token[0])
           error($sformatf("%s flit %0d lost its retry bit", name, flit_id(entered.flit)));
-        if (candidate) candidate_passes[RING]++;
+        if (candidate) begin
+          candidate_passes[RING]++;
+          if (watched_passes.exists(flit_id(entered.flit))) watched_passes[flit_id(entered.flit)]++;
+        end
       end else begin
         if (!candidate)
           error($sformatf("%s flit %0d extracted by a stop that is not its destination", name, flit_id(entered.flit)));
@@ -293,6 +383,7 @@ module tb_ring_model #(
     end else begin
       inserted = left.valid;
     end
+    if (state == NODE_ENABLED) follow_holds(entered, candidate, candidate && !extracted_here(entered, left));
 
     // Insertion rules
     own_in = entered.token[2] && int'(entered.token[5:3]) == coordinate;
@@ -310,6 +401,7 @@ module tb_ring_model #(
         if (left.slot_class[0] != entered.token[1])
           error($sformatf("%s reserved slot took class %0d", name, left.slot_class[0]));
       end
+      own_insert[left.slot_class[0]] = now;
       dut_inserted(RING, left);
     end
 
@@ -343,7 +435,22 @@ module tb_ring_model #(
         error($sformatf("%s second %s reservation placed", name, reply_kind ? "reply" : "request"));
       own_reservations[RING][reply_kind]++;
       dut_reservations[RING]++;
+      dut_class_reservations[RING][reply_kind]++;
+      if (own_insert[reply_kind] >= 0) begin
+        reserve_delays[RING][reply_kind].push_back(int'(now - own_insert[reply_kind]));
+        reserve_exact[RING][reply_kind].push_back(previous_eligible[reply_kind]);
+      end
+      own_insert[reply_kind] = -1;
     end
+
+    // A slot passed over for a reservation delays the mark, so a delay
+    // counts as exact only when the slot before the marked one was eligible
+    previous_eligible[0] = !entered.token[1] && !entered.token[2];
+    previous_eligible[1] = entered.token[1] && !entered.token[2];
+  endfunction
+
+  function automatic bit extracted_here(slot_t entered, slot_t left);
+    return !(left.valid && flit_id(left.flit) == flit_id(entered.flit));
   endfunction
 
   // ==========================================================================

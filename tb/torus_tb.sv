@@ -582,6 +582,14 @@ module torus_tb;
     end
     note($sformatf("agent port: %0d injected, %0d ejected per 1000 cycles", injected, ejected));
     port_figure = injected < ejected ? injected : ejected;
+
+    // Lower bound only. The goal of 995 is reported with the figures, while
+    // a stop that holds back its requests falls far below 950.
+    for (int ring = 0; ring < 4; ring++)
+      if (inserted[ring] < 950 || extracted[ring] < 950)
+        error($sformatf("ring %s: %0d inserted and %0d extracted per 1000 cycles, expected at least 950",
+                        ring_name(ring), inserted[ring], extracted[ring]));
+    if (port_figure < 950) error($sformatf("agent port: %0d flits per 1000 cycles, expected at least 950", port_figure));
     $display("FIGURE ring_flits_per_kcycle %0d", ring_figure);
     $display("FIGURE port_flits_per_kcycle %0d", port_figure);
     $display("FIGURE cycles %0d", cycle);
@@ -1015,6 +1023,77 @@ module torus_tb;
   endtask
 
   // ==========================================================================
+  // Share sums at the buffer depth
+  // ==========================================================================
+
+  // Buffers 0 to 3 are the stops' transfer buffers, 4 the injection buffer
+  // and 5 the ejection buffer
+  function automatic bit [11:0] low_address(int buffer);
+    if (buffer < 4) return ADDR_SHARE + 12'(8 * buffer);
+    return buffer == 4 ? ADDR_INJ_SHARE_LO : ADDR_EJ_SHARE_LO;
+  endfunction
+
+  task automatic try_shares(int buffer, int shares [8]);
+    bit [31:0] low = {8'(shares[3]), 8'(shares[2]), 8'(shares[1]), 8'(shares[0])};
+    bit [31:0] high = {8'(shares[7]), 8'(shares[6]), 8'(shares[5]), 8'(shares[4])};
+
+    reg_write(low_address(buffer), low);
+    reg_write(low_address(buffer) + 12'h4, buffer < 4 ? {16'b0, high[15:0]} : high);
+    enable_node();
+    if (enabled()) disable_node();
+  endtask
+
+  // Each region pair at the depth and one above, every low bit of a pair
+  // sum above the depth, the shares spread evenly, and totals past 255
+  task automatic share_boundaries();
+    int shares [8];
+    int regions;
+    int depth;
+    int widest;
+
+    for (int buffer = 0; buffer < 6; buffer++) begin
+      regions = buffer < 4 ? 6 : 8;
+      depth   = buffer < 5 ? 64 : 128;
+      widest  = buffer < 5 ? 127 : 255;
+
+      for (int pair = 0; pair < regions / 2; pair++) begin
+        shares = '{default: 0};
+        shares[2 * pair] = depth;
+        try_shares(buffer, shares);
+        shares = '{default: 0};
+        shares[2 * pair + 1] = depth + 1;
+        try_shares(buffer, shares);
+      end
+
+      for (int bit_index = 1; (1 << bit_index) < depth; bit_index++) begin
+        shares = '{default: 0};
+        shares[0] = depth / 2;
+        shares[1] = depth / 2 + (1 << bit_index);
+        try_shares(buffer, shares);
+      end
+
+      for (int extra = 0; extra < 2; extra++) begin
+        shares = '{default: 0};
+        for (int region = 0; region < regions; region++) shares[region] = depth / regions + (region < depth % regions);
+        shares[regions - 1] += extra;
+        try_shares(buffer, shares);
+      end
+
+      shares = '{default: 0};
+      shares[0] = widest;
+      shares[1] = widest;
+      shares[2] = 2;
+      try_shares(buffer, shares);
+      shares = '{default: widest};
+      try_shares(buffer, shares);
+
+      // Back to the reset shares
+      reg_write(low_address(buffer), reset_value(low_address(buffer)));
+      reg_write(low_address(buffer) + 12'h4, reset_value(low_address(buffer) + 12'h4));
+    end
+  endtask
+
+  // ==========================================================================
   // Run: register map
   // ==========================================================================
 
@@ -1024,7 +1103,7 @@ module torus_tb;
     bit [11:0] plain [$];
     bit [31:0] value;
 
-    max_cycles = 30000;
+    max_cycles = 90000;
 
     // Reset values
     for (int index = 0; index < 28; index++) begin
@@ -1158,6 +1237,138 @@ module torus_tb;
     reg_write(ADDR_CTRL, 32'h0000_01F1);
     reg_check(ADDR_CTRL);
     reg_write(ADDR_INJ_SHARE_LO, 32'h0808_0808);
+
+    // Share sums at the depth of every buffer
+    share_boundaries();
+    for (int index = 0; index < 12; index++) reg_check(ADDR_SHARE + 12'(4 * index));
+  endtask
+
+  // ==========================================================================
+  // Retried request against ordinary ones
+  // ==========================================================================
+
+  function automatic int unsigned watch(slot_t slot);
+    watched_passes[flit_id(slot.flit)] = 0;
+    return flit_id(slot.flit);
+  endfunction
+
+  // Flits from X+ and X- meet at one write port, and the loser is held. It
+  // comes back at retry priority together with a fresh X+ flit and must win.
+  // A lone X- flit ahead of each meeting turns the round robin of the
+  // ordinary level towards X+, so that a lost priority shows.
+  task automatic retry_race(int destination);
+    slot_t       slot;
+    int unsigned pair [2];
+    int unsigned lone [2];
+    int unsigned fresh;
+    int unsigned ids [$];
+    string       what = $sformatf("retry race to destination %0d", destination);
+
+    @(negedge core_clk);
+    slot    = node_flit(RING_XM, destination, 1);
+    lone[0] = watch(slot);
+    directed[RING_XM].push_back(slot);
+    repeat (lap[RING_XP]) @(negedge core_clk);
+
+    slot    = node_flit(RING_XP, destination, 1);
+    pair[0] = watch(slot);
+    directed[RING_XP].push_back(slot);
+    slot    = node_flit(RING_XM, destination, 1);
+    pair[1] = watch(slot);
+    directed[RING_XM].push_back(slot);
+    repeat (10) @(negedge core_clk);
+
+    slot    = node_flit(RING_XM, destination, 1);
+    lone[1] = watch(slot);
+    directed[RING_XM].push_back(slot);
+    repeat (lap[RING_XP] - 10) @(negedge core_clk);
+
+    // Arrives with the held flit, one lap after the meeting
+    slot  = node_flit(RING_XP, destination, 1);
+    fresh = watch(slot);
+    directed[RING_XP].push_back(slot);
+
+    ids = '{lone[0], pair[0], pair[1], lone[1], fresh};
+    wait_delivered(ids, 8 * lap[RING_XP], what);
+    if (watched_passes[pair[0]] + watched_passes[pair[1]] == 0)
+      error($sformatf("%s: flits %0d and %0d both taken at one write port", what, pair[0], pair[1]));
+    foreach (pair[index])
+      if (watched_passes[pair[index]] > 1)
+        error($sformatf("%s: held flit %0d passed %0d times, lost to an ordinary request", what, pair[index],
+                        watched_passes[pair[index]]));
+    foreach (lone[index])
+      if (watched_passes[lone[index]] != 0)
+        error($sformatf("%s: lone flit %0d passed %0d times", what, lone[index], watched_passes[lone[index]]));
+    note($sformatf("%s: passes %0d and %0d at the meeting, %0d for the fresh flit", what, watched_passes[pair[0]],
+                   watched_passes[pair[1]], watched_passes[fresh]));
+    foreach (ids[index]) watched_passes.delete(ids[index]);
+  endtask
+
+  // ==========================================================================
+  // Reservations on rings full of replies
+  // ==========================================================================
+
+  // Every slot of every ring carries another node's reply, the reply slot
+  // included, so the node inserts only into its own reservations. Returns the
+  // request reservation delay less the limit, or -1 when none was exact.
+  task automatic starved_rings(output int offset);
+    int unsigned ids [$];
+    int          limit = starve_limit();
+    int          delay;
+
+    traffic_off();
+    clear_reserve_delays();
+    for (int ring = 0; ring < 4; ring++) begin
+      pass_percent[ring]       = 100;
+      pass_reply_percent[ring] = 100;
+    end
+    wait_cycles(100);
+    for (int index = 0; index < 6; index++)
+      for (int ring = 0; ring < 4; ring++)
+        ids.push_back(agent.send(6'(destinations_by_ring[ring][index % 3]), 0, 2'd0));
+    for (int index = 0; index < 2; index++)
+      for (int ring = 0; ring < 4; ring++)
+        ids.push_back(agent.send(6'(destinations_by_ring[ring][index]), 1, 2'(index)));
+    wait_delivered(ids, 8000, $sformatf("insertion into rings full of replies, limit %0d", limit));
+
+    offset = -1;
+    for (int ring = 0; ring < 4; ring++) begin
+      note($sformatf("limit %0d: ring %s took %0d request and %0d reply reservations", limit, ring_name(ring),
+                     dut_class_reservations[ring][0], dut_class_reservations[ring][1]));
+      if (dut_class_reservations[ring][0] == 0 || dut_class_reservations[ring][1] == 0)
+        error($sformatf("ring %s: a class without reservations on a ring full of replies", ring_name(ring)));
+      for (int kind = 0; kind < 2; kind++)
+        foreach (reserve_delays[ring][kind][sample]) begin
+          delay = reserve_delays[ring][kind][sample];
+          if (delay < limit)
+            error($sformatf("ring %s: %s reservation %0d cycles after the last insertion, limit %0d", ring_name(ring),
+                            kind ? "reply" : "request", delay, limit));
+          if (kind == 0 && reserve_exact[ring][kind][sample]) begin
+            if (offset < 0) offset = delay - limit;
+            else if (delay - limit != offset)
+              error($sformatf("ring %s: request reservation %0d cycles after the last insertion, earlier %0d, limit %0d",
+                              ring_name(ring), delay, offset + limit, limit));
+          end
+        end
+    end
+    drain(4000);
+  endtask
+
+  // Every table entry but the unrouted one, each used by one request
+  task automatic whole_table();
+    int unsigned ids [$];
+    int          x;
+    int          y;
+
+    for (int entry = 0; entry < 64; entry++) begin
+      if (entry == unrouted_node) continue;
+      x = entry % x_size();
+      y = (entry / x_size()) % y_size();
+      reg_write(ADDR_TABLE + 12'(4 * entry), table_word(1, x, y, entry[0], entry[1]));
+    end
+    for (int entry = 0; entry < 64; entry++)
+      if (entry != unrouted_node) ids.push_back(agent.send(6'(entry), 0, 2'd0));
+    wait_delivered(ids, 6000, "one request through every table entry");
   endtask
 
   // ==========================================================================
@@ -1169,9 +1380,10 @@ module torus_tb;
     int unsigned ids [$];
     bit [31:0]   value;
     int          marks [4];
+    int          offsets [2];
     longint      start;
 
-    max_cycles = 30000;
+    max_cycles = 40000;
     if (origin) start_node(0, 0, 8, 8, 40, 40, 24);
     else start_node(5, 3, 6, 5, 40, 40, 24);
     agent.perturb_period = 3;
@@ -1211,6 +1423,9 @@ module torus_tb;
     if (value != 4) error($sformatf("CNT_UNROUTED %0d, expected 4", value));
     if (unrouted_flits != 4) error($sformatf("bench sent %0d unrouted flits, expected 4", unrouted_flits));
 
+    // Retried requests at the ejection and turn write ports
+    for (int destination = 0; destination < 3; destination++) retry_race(destination);
+
     // Foreign reservations on busy rings
     mixed_traffic(70, 3, 50, 30, 25, 70);
     wait_cycles(1500);
@@ -1247,50 +1462,78 @@ module torus_tb;
         if (dut_marks[ring] != marks[ring] + 1)
           error($sformatf("ring %s: %0d reply slots marked after the mark was lost", ring_name(ring), dut_marks[ring] - marks[ring]));
     end
+
+    // Reservation timing at two limits
+    starved_rings(offsets[0]);
+    disable_node();
+    reg_write(ADDR_STARVE, origin ? 32'd90 : 32'd45);
+    enable_node();
+    wait_cycles(2 * lap[RING_XP]);
+    starved_rings(offsets[1]);
+    if (offsets[0] < 0 || offsets[1] < 0) error("no request reservation timed from an insertion");
+    else if (offsets[0] != offsets[1])
+      error($sformatf("request reservation %0d cycles past the limit at limit 24, %0d at limit %0d", offsets[0], offsets[1],
+                      starve_limit()));
+
+    whole_table();
+    drain(4000);
   endtask
 
   // ==========================================================================
   // Run: lapping flit with credit hold
   // ==========================================================================
 
-  task automatic test_lapping();
+  task automatic lapping_phase(int ring);
     int unsigned waiting [$];
     longint      start;
     int          remaining;
+    int          handoffs;
 
-    max_cycles = 20000;
-    start_node(5, 2, 8, 8, 40, 40, 64);
-
-    // Every X+ slot holds a request for the node, the agent takes none
-    agent.ready_mode[0]               = READY_NEVER;
-    node_backlog[RING_XP]       = 40;
-    node_reply_percent[RING_XP] = 0;
-    node_turn_percent[RING_XP]  = 0;
+    // Every slot holds a request for the node, the agent takes none
+    agent.ready_mode[0]      = READY_NEVER;
+    node_backlog[ring]       = lap[ring];
+    node_reply_percent[ring] = 0;
+    node_turn_percent[ring]  = 0;
     wait_cycles(800);
     foreach (records[id]) waiting.push_back(id);
-    note($sformatf("%0d flits waiting, %0d of them lapping", waiting.size(), node_inflight[RING_XP]));
+    note($sformatf("ring %s: %0d flits waiting, %0d of them lapping", ring_name(ring), waiting.size(), node_inflight[ring]));
 
     // The agent accepts one request in eight cycles while the ring stays full
     agent.ready_mode[0]   = READY_PERIODIC;
     agent.ready_period[0] = 8;
     // With a credit every eight cycles the hold serves one slot position per
     // lap, so the last of 40 positions waits about 36 laps. 80 laps are allowed.
-    start = cycle;
+    start    = cycle;
+    handoffs = hold_handoffs[ring];
     while (cycle - start < 3200) begin
       remaining = 0;
       foreach (waiting[index]) if (is_outstanding(waiting[index])) remaining++;
       if (remaining == 0) break;
+      // Credits return five times a lap from here on, so every held flit
+      // must be taken when it comes round
+      if (cycle - start == 2 * lap[ring]) hold_check[ring] = 1;
       @(posedge core_clk);
     end
+    hold_check[ring] = 0;
     if (remaining > 0) begin
-      error($sformatf("%0d of %0d lapping flits still waiting 3200 cycles after the agent started", remaining, waiting.size()));
+      error($sformatf("ring %s: %0d of %0d lapping flits still waiting 3200 cycles after the agent started", ring_name(ring),
+                      remaining, waiting.size()));
       show_outstanding(4);
     end else begin
-      note($sformatf("last waiting flit delivered %0d cycles after the agent started", cycle - start));
+      note($sformatf("ring %s: last waiting flit delivered %0d cycles after the agent started, %0d holds handed on",
+                     ring_name(ring), cycle - start, hold_handoffs[ring] - handoffs));
     end
+    if (hold_handoffs[ring] == handoffs) error($sformatf("ring %s: no credit hold handed on", ring_name(ring)));
     wait_cycles(500);
-    node_backlog[RING_XP] = 0;
+    node_backlog[ring] = 0;
     drain(4000);
+  endtask
+
+  task automatic test_lapping();
+    max_cycles = 30000;
+    start_node(5, 2, 8, 8, 40, 40, 64);
+    lapping_phase(RING_XP);
+    lapping_phase(RING_XM);
   endtask
 
   // ==========================================================================

@@ -57,7 +57,10 @@ export MACRO_PLACE_HALO    = 2 2
 # north side, which carries about 1,500 pins on M5.
 export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
-export IO_PLACER_H = M4 M6
+# The crossbar buses stand opposite the top's centre column (x 171.5 on the
+# die, 151.4 here), so that they do not run sideways through the channel
+export PIN_SPANS   = extract_* 95 215 recv_* 95 215 arb_* 95 215 credit_* 95 215
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl

@@ -57,7 +57,8 @@ export MACRO_PLACE_HALO    = 2 2
 export PINS_WEST  = ring_in_*
 export PINS_EAST  = ring_out_* recv_* extract_* arb_* credit_*
 export PINS_NORTH = cfg_* stat_* clk rst_n scan_*
-export IO_PLACER_H = M4 M6
+# One horizontal layer, so that mirrored copies keep every pin on track
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl

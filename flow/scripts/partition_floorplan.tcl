@@ -115,6 +115,24 @@ foreach {side variable} {left PINS_WEST right PINS_EAST top PINS_NORTH bottom PI
     }
 }
 
+# PIN_SPANS holds triples of pattern, start and end in microns along the side,
+# for buses that must stand opposite a channel of the top
+set span_of {}
+if {[info exists ::env(PIN_SPANS)]} {
+    foreach {pattern start end} $::env(PIN_SPANS) {
+        set found 0
+        foreach port [$block getBTerms] {
+            if {[string match $pattern [$port getName]]} {
+                dict set span_of [$port getName] "$start-$end"
+                incr found
+            }
+        }
+        if {!$found} {
+            utl::error FLW 930 "partition_floorplan: no port matches span pattern $pattern"
+        }
+    }
+}
+
 set ports_of_side {}
 foreach port [$block getBTerms] {
     set name [$port getName]
@@ -122,12 +140,16 @@ foreach port [$block getBTerms] {
     if {![dict exists $side_of $name]} {
         utl::error FLW 928 "partition_floorplan: port $name has no side"
     }
-    dict lappend ports_of_side [dict get $side_of $name] $name
+    set range "*"
+    if {[dict exists $span_of $name]} {
+        set range [dict get $span_of $name]
+    }
+    dict lappend ports_of_side "[dict get $side_of $name]:$range" $name
 }
 
-dict for {side names} $ports_of_side {
-    set_io_pin_constraint -pin_names $names -region $side:*
-    utl::info FLW 929 "partition_floorplan: [llength $names] pins on side $side"
+dict for {region names} $ports_of_side {
+    set_io_pin_constraint -pin_names $names -region $region
+    utl::info FLW 929 "partition_floorplan: [llength $names] pins on $region"
 }
 
 # The clock pin sits at the middle of its side, nearest on average to every sink

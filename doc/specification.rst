@@ -444,7 +444,7 @@ R180) that side faces the die's centre column, so the crossbar buses never run a
 between the bands. Configuration, status, clock, reset and scan pins stand on the north side.
 The pins use M4 alone on the east and west sides, so that the mirrored copies keep every pin
 on a routing track. The node port has its agent pins on its east side, facing the corridor to
-the east edge that the ECO uses, and its crossbar pins on its north side between 95 and 215 um,
+the east edge that the ECO uses, and its crossbar pins on its north side between 60 and 240 um,
 opposite the centre column.
 
 7.3 Die and bands

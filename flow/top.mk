@@ -63,3 +63,10 @@ top-check-floorplan:
 # TOP_EARLY_ARGS="-D views=none" judges the top before the partitions have views
 top-early:
 	cd $(TOP_ROOT) && signoff run signoff/torus_interface.toml $(TOP_EARLY_ARGS) --early $(TOP_RESULTS)/3_place.odb
+
+# Congestion and timing of the placed top after a short global route
+.PHONY: top-congestion
+top-congestion:
+	$(TOP_FLOW) run \
+	  RUN_SCRIPT=$(TOP_ROOT)/scripts/place_congestion.tcl \
+	  RUN_LOG_NAME_STEM=place_congestion

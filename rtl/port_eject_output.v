@@ -24,7 +24,7 @@ module port_eject_output (
     output wire         agent_out_valid,
     output reg          agent_out_class,
     output reg          agent_out_error,
-    output reg  [239:0] agent_out_flit,
+    output wire [239:0] agent_out_flit,
     input  wire [1:0]   agent_out_ready,
 
     output wire         busy
@@ -83,8 +83,8 @@ module port_eject_output (
     reg          next_reply_valid;
     reg          next_request_valid;
     reg          parked_valid;
-    reg  [234:0] next_reply_flit;
-    reg  [234:0] next_request_flit;
+    wire [234:0] next_reply_flit;
+    wire [234:0] next_request_flit;
     reg  [234:0] parked_flit;
 
     // Next source, replies first, then the parked request
@@ -168,9 +168,9 @@ module port_eject_output (
     // Moves
     // ------------------------------------------------------------------------
 
-    // agent_out_ready is late. The early terms are kept in flops one cycle
-    // ahead, so every select below is one AND-OR of the ready bits with
-    // flops, and the data it picks already sits in registers.
+    // agent_out_ready is late. It reaches only the control flops and the
+    // enables of the flit register clock gates, never a data select. The
+    // early terms are kept in flops one cycle ahead for that reason.
     reg load_early;
     reg reply_early;
     reg request_early;
@@ -179,7 +179,6 @@ module port_eject_output (
 
     wire moved = (agent_out_ready[0] & present_request) | (agent_out_ready[1] & present_reply);
 
-    wire load         = moved | load_early;
     wire reply_open   = moved | reply_early;
     wire request_open = (agent_out_ready[0] & request_after_request)
                       | (agent_out_ready[1] & request_after_reply)
@@ -225,31 +224,72 @@ module port_eject_output (
     // Flit registers
     // ------------------------------------------------------------------------
 
-    wire out_clk;
-    wire reply_clk;
-    wire request_clk;
-    wire parked_clk;
+    // Every flit register takes its next value without a hold mux, and its
+    // clock gates open only on a load. Each register is split over four gates
+    // to keep the load on each enable and gated clock small.
+    wire out_load = (agent_out_ready[0] & present_request & next_any)
+                  | (agent_out_ready[1] & present_reply & next_any)
+                  | load_early
+                  | gate_reset;
 
-    clock_gate u_out_gate (
-        .clk         (clk),
-        .enable      (next_any | gate_reset),
-        .test_enable (scan_en),
-        .gated_clk   (out_clk)
-    );
+    wire reply_load   = pop[1] | gate_reset;
+    wire request_load = pop[0] | gate_reset;
 
-    clock_gate u_reply_gate (
-        .clk         (clk),
-        .enable      (reply_ready | gate_reset),
-        .test_enable (scan_en),
-        .gated_clk   (reply_clk)
-    );
+    wire [239:0] out_flit = {next_flit[234:1], node_id};
 
-    clock_gate u_request_gate (
-        .clk         (clk),
-        .enable      (request_ready | gate_reset),
-        .test_enable (scan_en),
-        .gated_clk   (request_clk)
-    );
+    wire [3:0] out_clk;
+    wire [3:0] reply_clk;
+    wire [3:0] request_clk;
+    wire       parked_clk;
+
+    genvar slice;
+    generate
+        for (slice = 0; slice < 4; slice = slice + 1) begin : flit_slice
+            localparam LOW   = 60 * slice;
+            localparam WIDTH = (slice == 3) ? 55 : 60;
+
+            reg [59:0]      out_bits;
+            reg [WIDTH-1:0] reply_bits;
+            reg [WIDTH-1:0] request_bits;
+
+            clock_gate u_out_gate (
+                .clk         (clk),
+                .enable      (out_load),
+                .test_enable (scan_en),
+                .gated_clk   (out_clk[slice])
+            );
+
+            clock_gate u_reply_gate (
+                .clk         (clk),
+                .enable      (reply_load),
+                .test_enable (scan_en),
+                .gated_clk   (reply_clk[slice])
+            );
+
+            clock_gate u_request_gate (
+                .clk         (clk),
+                .enable      (request_load),
+                .test_enable (scan_en),
+                .gated_clk   (request_clk[slice])
+            );
+
+            always @(posedge out_clk[slice]) begin
+                out_bits <= out_flit[LOW +: 60];
+            end
+
+            always @(posedge reply_clk[slice]) begin
+                reply_bits <= reply_candidate[LOW +: WIDTH];
+            end
+
+            always @(posedge request_clk[slice]) begin
+                request_bits <= request_candidate[LOW +: WIDTH];
+            end
+
+            assign agent_out_flit[LOW +: 60]       = out_bits;
+            assign next_reply_flit[LOW +: WIDTH]   = reply_bits;
+            assign next_request_flit[LOW +: WIDTH] = request_bits;
+        end
+    endgenerate
 
     // The parked register loads whenever a reply waits behind a presented
     // request. Its valid flag alone tells whether the request moved instead.
@@ -262,28 +302,13 @@ module port_eject_output (
 
     // Class and error are cleared in reset because the outputs must be known
     // then. The flit field restores this node's number.
-    always @(posedge out_clk) begin
+    always @(posedge out_clk[0]) begin
         if (gate_reset) begin
             agent_out_class <= 1'b0;
             agent_out_error <= 1'b0;
-        end else if (load) begin
+        end else begin
             agent_out_class <= next_reply_valid;
             agent_out_error <= next_flit[0];
-        end
-        if (load) begin
-            agent_out_flit <= {next_flit[234:1], node_id};
-        end
-    end
-
-    always @(posedge reply_clk) begin
-        if (reply_open) begin
-            next_reply_flit <= reply_candidate;
-        end
-    end
-
-    always @(posedge request_clk) begin
-        if (request_open) begin
-            next_request_flit <= request_candidate;
         end
     end
 

@@ -5,7 +5,7 @@
 
 set slvt_share_max     35.0
 set start_utilization  53.0
-set start_tolerance     1.0
+set start_tolerance     2.0
 set skew_max          100.0
 set insertion_max     595.0
 

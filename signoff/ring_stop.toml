@@ -15,6 +15,11 @@ gds   = "build/flow/results/asap7/ring_stop/base/6_final.gds"
 name  = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# The node port's macros, for the bench around the ring stop
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/ring_stop.sdc"]

@@ -59,7 +59,7 @@ export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
 # The crossbar buses stand opposite the top's centre column (x 171.5 on the
 # die, 151.4 here), so that they do not run sideways through the channel
-export PIN_SPANS   = extract_* 95 215 recv_* 95 215 arb_* 95 215 credit_* 95 215
+export PIN_SPANS   = extract_* 60 240 recv_* 60 240 arb_* 60 240 credit_* 60 240
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -57,8 +57,10 @@ export MACRO_PLACE_HALO    = 2 2
 export PINS_WEST  = ring_in_*
 export PINS_EAST  = ring_out_* recv_* extract_* arb_* credit_*
 export PINS_NORTH = cfg_* stat_* clk rst_n scan_*
-# One horizontal layer, so that mirrored copies keep every pin on track
-export IO_PLACER_H = M4
+# One horizontal layer, so that mirrored copies keep every pin on track. The
+# east side then needs every M4 track: 769 pins on about 1,100.
+export IO_PLACER_H     = M4
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export IO_PLACER_V = M5
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl

@@ -65,11 +65,10 @@ place_macro -macro_name u_stop_xp   -location [list $west_x $middle_y]    -orien
 place_macro -macro_name u_stop_xm   -location [list $east_x $middle_y]    -orientation MY
 place_macro -macro_name u_node_port -location [list $apb_width $south_y]  -orientation R0
 
-# Mirrored about x, a ring stop's east and west pins can't sit on the M4 and
-# the M6 tracks at once, and place_macro stops (MPL-0005). The Y stops are
-# therefore placed exactly, in the X stops' columns, at the height that puts
-# their M4 pins on track. Their M6 pins then lie 8 nm off the track, which
-# still crosses every M6 pin.
+# Mirrored about x, a ring stop's pin grid lies half a track off the M4 grid.
+# The Y stops are therefore placed exactly, in the X stops' columns, at the
+# height that puts their M4 pins on track. The partition places its side pins
+# on M4 alone, so no other layer needs it.
 proc track_offset {block layer y} {
     set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
     lassign [$grid getGridPatternY 0] origin count step
@@ -95,20 +94,11 @@ foreach {name column orient} [list u_stop_yp u_stop_xp MX u_stop_ym u_stop_xm R1
     set x [microns [[[$block findInst $column] getBBox] xMin]]
     place_macro -macro_name $name -location [list $x $north_y] -orientation $orient -exact
     set inst [$block findInst $name]
-    set m4_shift [expr {-[track_offset $block M4 [pin_centre_y $inst M4]]}]
-    set m4_step [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] 2]
-    set best {}
-    foreach turn {-1 0 1 2} {
-        set shift [expr {$m4_shift + $turn * $m4_step}]
-        set m6_error [expr {abs([track_offset $block M6 [expr {[pin_centre_y $inst M6] + $shift}]])}]
-        if {$best eq {} || $m6_error < [lindex $best 1]} {
-            set best [list $shift $m6_error]
-        }
-    }
+    set shift [expr {-[track_offset $block M4 [pin_centre_y $inst M4]]}]
     set box [$inst getBBox]
     $inst setPlacementStatus PLACED
-    $inst setLocation [$box xMin] [expr {[$box yMin] + [lindex $best 0]}]
-    utl::info FLW 924 "$name moved [microns [lindex $best 0]] um, M6 pins [microns [lindex $best 1]] um off track"
+    $inst setLocation [$box xMin] [expr {[$box yMin] + $shift}]
+    utl::info FLW 924 "$name moved [microns $shift] um to put its M4 pins on track"
 }
 
 foreach name {u_stop_xp u_stop_xm u_stop_yp u_stop_ym u_node_port} {

@@ -1,0 +1,81 @@
+# ============================================================================
+# layout_picture.py
+# Small PNG of a placed or routed database
+# ============================================================================
+
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE
+# Partitions and macros are drawn as boxes, standard cells as dots coloured by
+# the top-level group of their instance name.
+import struct
+import sys
+import zlib
+
+import odb
+
+WIDTH = 800
+
+COLOURS = {
+    "partition": (70, 90, 140),
+    "macro": (200, 170, 60),
+    "u_registers": (90, 170, 90),
+    "u_apb_slave": (160, 90, 170),
+    "u_crossbar": (210, 90, 70),
+    "other": (150, 150, 150),
+}
+
+
+def png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    with open(path, "wb") as stream:
+        stream.write(b"\x89PNG\r\n\x1a\n")
+        stream.write(chunk(b"IHDR", header))
+        stream.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        stream.write(chunk(b"IEND", b""))
+
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+die = block.getDieArea()
+scale = WIDTH / die.dx()
+height = int(die.dy() * scale) + 1
+pixels = bytearray([255] * (WIDTH * height * 3))
+
+
+def fill(box, colour, outline=False):
+    x1 = int((box.xMin() - die.xMin()) * scale)
+    x2 = max(x1 + 1, int((box.xMax() - die.xMin()) * scale))
+    y1 = int((die.yMax() - box.yMax()) * scale)
+    y2 = max(y1 + 1, int((die.yMax() - box.yMin()) * scale))
+    for y in range(max(0, y1), min(height, y2)):
+        for x in range(max(0, x1), min(WIDTH, x2)):
+            edge = x in (x1, x2 - 1) or y in (y1, y2 - 1)
+            if outline and not edge:
+                continue
+            offset = (y * WIDTH + x) * 3
+            pixels[offset:offset + 3] = bytes(colour)
+
+
+# Blocks first, then cells on top
+cells = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        kind = "partition" if master.getName() in ("ring_stop", "node_port") else "macro"
+        fill(inst.getBBox(), COLOURS[kind])
+        fill(inst.getBBox(), (20, 20, 20), outline=True)
+    elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
+        cells.append(inst)
+for inst in cells:
+    group = inst.getName().split(".")[0].lstrip("\\")
+    fill(inst.getBBox(), COLOURS.get(group, COLOURS["other"]))
+fill(die, (0, 0, 0), outline=True)
+
+png(sys.argv[2], WIDTH, height, pixels)
+print(f"wrote {sys.argv[2]}: {WIDTH} x {height} pixels, {len(cells)} cells")

@@ -22,6 +22,7 @@ package tb_ring_control;
   int    pass_percent       [4] = '{default: 0};
   int    pass_reply_percent [4] = '{50, 50, 50, 50};
   int    reserve_percent    [4] = '{default: 0};
+  int    gap_period         [4] = '{default: 0};
   bit    drop_reply_mark    [4] = '{default: 0};
   slot_t directed           [4][$];
 
@@ -43,9 +44,10 @@ package tb_ring_control;
   // Passes of watched flits at their destination stop
   int     watched_passes [int unsigned];
 
-  // Credit holds, checked while a test guarantees a credit every lap
-  bit     hold_check     [4] = '{default: 0};
-  int     hold_handoffs  [4] = '{default: 0};
+  // Credit holds, checked while a test returns credits at a fixed interval
+  bit     hold_check          [4] = '{default: 0};
+  int     hold_misses_allowed [4] = '{default: 0};
+  int     hold_handoffs       [4] = '{default: 0};
 
   // Cycles from an insertion to the next reservation of that class, per
   // ring and class
@@ -121,6 +123,8 @@ module tb_ring_model #(
   bit          hold_active  [3];
   int unsigned held_flit    [3];
   int          handoff_left [3];
+  int          held_misses  [3];
+  bit          gap_due;
   longint      own_insert   [2];
   bit          previous_eligible [2];
 
@@ -134,6 +138,7 @@ module tb_ring_model #(
     now                 = 0;
     last_mark_in        = -100000;
     last_mark_model     = -100000;
+    gap_due             = 0;
     clear_holds();
     own_insert[0] = -1;
     own_insert[1] = -1;
@@ -237,7 +242,31 @@ module tb_ring_model #(
 
     // Insertion by the other stops
     if (slot.valid || dut_reserved) return slot;
-    if (directed[RING].size() > 0 && (directed[RING][0].slot_class[0] || !slot.token[1])) begin
+
+    // An empty directed entry leaves the slot empty for the node, with the
+    // entry's reply-slot bit. The ring's own reply slot is not used for it.
+    if (directed[RING].size() > 0 && !directed[RING][0].valid && !slot.token[1]) begin
+      fresh         = directed[RING].pop_front();
+      slot.token[1] = fresh.token[1];
+      if (slot.token[1]) last_mark_model = now;
+      return slot;
+    end
+
+    // Full ring with one empty ordinary slot every gap_period cycles
+    if (gap_period[RING] > 0 && directed[RING].size() == 0 && node_flits.size() >= node_backlog[RING]) begin
+      if (now % gap_period[RING] == 0) gap_due = 1;
+      if (gap_due && !slot.token[1]) begin
+        gap_due = 0;
+        return slot;
+      end
+      fresh = new_flit(0, slot.token[1] || int'($urandom_range(99)) < pass_reply_percent[RING]);
+      if ((is_x_ring(RING) ? x_size() : y_size()) < 2) return slot;
+      fresh.token = {slot.token[5:1], 1'b0};
+      model_inserted(RING, fresh);
+      return fresh;
+    end
+
+    if (directed[RING].size() > 0 && directed[RING][0].valid && (directed[RING][0].slot_class[0] || !slot.token[1])) begin
       fresh       = directed[RING].pop_front();
       fresh_ready = 1;
     end else if (node_flits.size() < node_backlog[RING] && now % node_stride[RING] == RING % node_stride[RING]) begin
@@ -284,6 +313,7 @@ module tb_ring_model #(
         handoff_left[index]--;
         if (mine && refused) begin
           held_flit[index]     = id;
+          held_misses[index]   = 0;
           handoff_left[index]  = 0;
           hold_handoffs[RING]++;
         end else if (handoff_left[index] == 0) begin
@@ -294,12 +324,18 @@ module tb_ring_model #(
       if (!mine) continue;
 
       if (hold_active[index] && id == held_flit[index]) begin
-        if (!refused) handoff_left[index] = 2;
-        else if (hold_check[RING])
-          error($sformatf("%s held flit %0d passed its stop again one lap after it was held", name, id));
+        if (!refused) begin
+          handoff_left[index] = 2;
+        end else begin
+          held_misses[index]++;
+          if (hold_check[RING] && held_misses[index] > hold_misses_allowed[RING])
+            error($sformatf("%s held flit %0d passed its stop %0d times after it was held, %0d allowed", name, id,
+                            held_misses[index], hold_misses_allowed[RING]));
+        end
       end else if (refused && !hold_active[index]) begin
         hold_active[index] = 1;
         held_flit[index]   = id;
+        held_misses[index] = 0;
       end
     end
   endfunction

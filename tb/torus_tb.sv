@@ -407,6 +407,7 @@ module torus_tb;
     for (int ring = 0; ring < 4; ring++) begin
       node_backlog[ring]    = 0;
       pass_percent[ring]    = 0;
+      gap_period[ring]      = 0;
       reserve_percent[ring] = 0;
       accept_percent[ring]  = 100;
       node_stride[ring]     = 1;
@@ -647,6 +648,40 @@ module torus_tb;
 
     agent.requests_after_replies = 0;
     drain(8000);
+
+    replies_held_off();
+    reply_pressure();
+  endtask
+
+  // The agent takes no reply for a while as replies for the node keep
+  // arriving on both X rings. The ejection side must hold them in the
+  // buffer and deliver every one once the agent takes replies again.
+  task automatic replies_held_off();
+    traffic_off();
+    agent.ready_mode[1] = READY_NEVER;
+    for (int ring = RING_XP; ring <= RING_XM; ring++) begin
+      node_backlog[ring]       = lap[ring];
+      node_reply_percent[ring] = 100;
+      node_turn_percent[ring]  = 0;
+    end
+    wait_cycles(400);
+    drain(4000);
+  endtask
+
+  // Injected replies to Y+ share the Y+ write port with streams of turn
+  // flits from both X rings, so the node port's reply sends wait for
+  // grants while the agent keeps injecting. Every flit must arrive.
+  task automatic reply_pressure();
+    traffic_off();
+    agent.destinations   = destinations_by_ring[RING_YP];
+    agent.reply_percent  = 100;
+    agent.inject_percent = 100;
+    for (int index = 0; index < 80; index++) begin
+      directed[RING_XP].push_back(node_flit(RING_XP, DEST_PLUS, index[0]));
+      directed[RING_XM].push_back(node_flit(RING_XM, DEST_PLUS, index[1]));
+    end
+    wait_cycles(300);
+    drain(4000);
   endtask
 
   // ==========================================================================
@@ -746,6 +781,90 @@ module torus_tb;
       if (value != 0) error($sformatf("counter %03h reads %0d after a write", ADDR_CNT_CORRECTED + 12'(4 * index), value));
     end
     drain(2000);
+
+    staging_after_discard();
+    injection_budget();
+    fill_injection(RING_YM, 0);
+    fill_injection(RING_YP, 0);
+    fill_injection(RING_YM, 1);
+  endtask
+
+  // The X+ injection request share is one flit, so the node port holds a
+  // single credit for it. A request discarded in the injection buffer must
+  // give that flit's place back to the send side.
+  task automatic injection_budget();
+    int unsigned ids [$];
+    int unsigned id;
+    int          destination = destinations_by_ring[RING_XP][0];
+
+    disable_node();
+    reg_write(ADDR_SHARE, 32'h0808_1001);
+    enable_node();
+    traffic_off();
+    reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, 1'b1, 1'b0, 1'b0, 3'(BUFFER_INJECTION)});
+    id = agent.send(6'(destination), 0, 2'd0);
+    plan(id, POISON_NO, POISON_NO, 1);
+    wait_cycles(100);
+    if (is_outstanding(id)) retire(id);
+    for (int index = 0; index < 3; index++) ids.push_back(agent.send(6'(destination), 0, 2'd0));
+    wait_delivered(ids, 300, "requests on a one-flit share after a discard in the injection buffer");
+  endtask
+
+  // The ring is full and reservations are off, so the stop takes nothing
+  // from its staging. More flits are sent than the stop, the node port and
+  // its landing register can hold, so the injection region of that ring and
+  // class must fill and hold the agent off. Every flit arrives once the ring
+  // opens.
+  task automatic fill_injection(int ring, bit reply);
+    int unsigned ids [$];
+    string       what = $sformatf("%0d %s to ring %s behind a full injection region", 48, reply ? "replies" : "requests",
+                                  ring_name(ring));
+
+    traffic_off();
+    pass_percent[ring]       = 100;
+    pass_reply_percent[ring] = reply ? 100 : 0;
+    wait_cycles(lap[ring] + 10);
+    for (int index = 0; index < 48; index++)
+      ids.push_back(agent.send(6'(destinations_by_ring[ring][index % 3]), reply, reply ? 2'(index % 3) : 2'd0));
+    wait_cycles(400);
+    if (agent.pending.size() == 0) error($sformatf("%s: agent never held off", what));
+    traffic_off();
+    wait_delivered(ids, 3000, what);
+  endtask
+
+  // The X+ ring is full of passing requests and reservations are off, so
+  // requests stay in the read staging. A request discarded for a header
+  // error must give back exactly its own staging place, and a reply must
+  // still find the entry kept open for replies.
+  task automatic staging_after_discard();
+    int unsigned requests [$];
+    int unsigned replies [$];
+    int unsigned id;
+    int          destination = destinations_by_ring[RING_XP][0];
+
+    disable_node();
+    reg_write(ADDR_STARVE, 32'd0);
+    enable_node();
+    traffic_off();
+    pass_percent[RING_XP]       = 100;
+    pass_reply_percent[RING_XP] = 0;
+    wait_cycles(2 * lap[RING_XP]);
+
+    for (int index = 0; index < 4; index++) requests.push_back(agent.send(6'(destination), 0, 2'd0));
+    wait_cycles(40);
+    reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, 1'b1, 1'b0, 1'b0, 3'(RING_XP)});
+    id = agent.send(6'(destination), 0, 2'd0);
+    plan(id, POISON_NO, POISON_NO, 1);
+    wait_cycles(60);
+    if (is_outstanding(id)) retire(id);
+    for (int index = 0; index < 10; index++) requests.push_back(agent.send(6'(destination), 0, 2'd0));
+    wait_cycles(80);
+
+    replies.push_back(agent.send(6'(destination), 1, 2'd0));
+    wait_delivered(replies, 3 * lap[RING_XP], "reply behind a full request staging after a discard");
+    foreach (requests[index])
+      if (!is_outstanding(requests[index])) error($sformatf("request %0d inserted into a full ring without a reservation", requests[index]));
+    drain(3000);
   endtask
 
   // ==========================================================================
@@ -966,6 +1085,16 @@ module torus_tb;
     mixed_traffic(60, 4, 40, 30, 3, 80);
     wait_cycles(800);
     drain(5000);
+
+    // Short reset of an enabled, idle node whose clock gates have closed: the
+    // monitors check agent_in_ready and the ring outputs, the registers must
+    // come back cleared
+    wait_cycles(200);
+    core_reset_pulse(2);
+    wait_cycles(30);
+    reg_check(ADDR_CTRL);
+    reg_check(ADDR_NODE);
+    reg_check(ADDR_TABLE + 12'(4 * remote_destinations[0]));
   endtask
 
   // ==========================================================================
@@ -1304,6 +1433,61 @@ module torus_tb;
     foreach (ids[index]) watched_passes.delete(ids[index]);
   endtask
 
+  // One injection flit to Y+ is granted alone. After a pause of either
+  // parity a second one may meet a fresh X+ turn flit at the Y+ write port.
+  // The round-robin pointer stays past the injection source through idle
+  // cycles, so the turn flit wins. Its send time is swept, because the
+  // meeting cycle depends on the node port's pipeline.
+  task automatic fresh_after_pause();
+    slot_t       slot;
+    int unsigned ids [$];
+
+    traffic_off();
+    for (int trial = 0; trial < 32; trial++) begin
+      void'(agent.send(6'(destinations_by_ring[RING_YP][0]), 0, 2'd0));
+      wait_cycles(15 + trial / 16);
+      slot = node_flit(RING_XP, DEST_PLUS, 0);
+      ids.push_back(watch(slot));
+      directed[RING_XP].push_back(slot);
+      wait_cycles(18 + trial % 16);
+      void'(agent.send(6'(destinations_by_ring[RING_YP][1]), 0, 2'd0));
+      wait_cycles(45);
+    end
+    wait_delivered(ids, 4 * lap[RING_XP], "turn flits against injection requests after a pause");
+    foreach (ids[index])
+      if (watched_passes[ids[index]] != 0)
+        error($sformatf("turn flit %0d lost the Y+ write port %0d times to an injection request after a pause", ids[index],
+                        watched_passes[ids[index]]));
+    foreach (ids[index]) watched_passes.delete(ids[index]);
+    drain(3000);
+  endtask
+
+  // Every slot of X+ carries another stop's reservation while one request
+  // waits past the limit, so the stop cannot reserve. The stop must stay
+  // starving and reserve the first free slot once the reservations lift.
+  task automatic late_reservation();
+    int unsigned ids [$];
+    int          earlier;
+    int          limit = starve_limit();
+
+    traffic_off();
+    pass_percent[RING_XP]       = 100;
+    pass_reply_percent[RING_XP] = 100;
+    reserve_percent[RING_XP]    = 100;
+    wait_cycles(2 * lap[RING_XP]);
+    earlier = dut_class_reservations[RING_XP][0];
+    ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][0]), 0, 2'd0));
+    wait_cycles(limit + 60);
+    if (dut_class_reservations[RING_XP][0] != earlier) error("ring X+: request reservation placed into a reserved slot");
+
+    reserve_percent[RING_XP] = 0;
+    wait_cycles(lap[RING_XP] + 20);
+    if (dut_class_reservations[RING_XP][0] == earlier)
+      error($sformatf("ring X+: no request reservation within a lap of the reservations lifting, limit %0d", limit));
+    wait_delivered(ids, 4 * lap[RING_XP], "request behind lifted reservations");
+    drain(3000);
+  endtask
+
   // ==========================================================================
   // Reservations on rings full of replies
   // ==========================================================================
@@ -1425,6 +1609,7 @@ module torus_tb;
 
     // Retried requests at the ejection and turn write ports
     for (int destination = 0; destination < 3; destination++) retry_race(destination);
+    fresh_after_pause();
 
     // Foreign reservations on busy rings
     mixed_traffic(70, 3, 50, 30, 25, 70);
@@ -1475,6 +1660,18 @@ module torus_tb;
       error($sformatf("request reservation %0d cycles past the limit at limit 24, %0d at limit %0d", offsets[0], offsets[1],
                       starve_limit()));
 
+    // Limits that need the upper bits of the starvation count
+    disable_node();
+    reg_write(ADDR_STARVE, origin ? 32'd700 : 32'd200);
+    enable_node();
+    wait_cycles(2 * lap[RING_XP]);
+    starved_rings(offsets[1]);
+    late_reservation();
+    if (offsets[1] < 0) error($sformatf("no request reservation timed from an insertion at limit %0d", starve_limit()));
+    else if (offsets[0] >= 0 && offsets[0] != offsets[1])
+      error($sformatf("request reservation %0d cycles past the limit at limit 24, %0d at limit %0d", offsets[0], offsets[1],
+                      starve_limit()));
+
     whole_table();
     drain(4000);
   endtask
@@ -1483,44 +1680,67 @@ module torus_tb;
   // Run: lapping flit with credit hold
   // ==========================================================================
 
-  task automatic lapping_phase(int ring);
+  // With turn set, every flit for the node turns to a Y ring, and the Y
+  // rings are full of passing flits, so the turn regions take nothing until
+  // the Y rings open one slot every gap cycles. Otherwise the flits are
+  // ejected and the agent takes one request in eight cycles.
+  task automatic lapping_phase(int ring, bit turn = 0, bit reply = 0, int gap = 8, int misses = 0);
     int unsigned waiting [$];
     longint      start;
     int          remaining;
     int          handoffs;
+    int          limit = turn ? 3200 + 40 * gap : 3200;
 
-    // Every slot holds a request for the node, the agent takes none
+    // Every slot holds a flit for the node, and none is taken
     agent.ready_mode[0]      = READY_NEVER;
     node_backlog[ring]       = lap[ring];
-    node_reply_percent[ring] = 0;
-    node_turn_percent[ring]  = 0;
+    node_reply_percent[ring] = reply ? 100 : 0;
+    node_turn_percent[ring]  = turn ? 100 : 0;
+    if (turn) begin
+      for (int y_ring = RING_YP; y_ring <= RING_YM; y_ring++) begin
+        pass_percent[y_ring]       = 100;
+        pass_reply_percent[y_ring] = reply ? 100 : 0;
+      end
+    end
     wait_cycles(800);
-    foreach (records[id]) waiting.push_back(id);
+    foreach (records[id])
+      if (!turn || (records[id].origin == ring && records[id].ring == ring && records[id].state == STATE_ON_RING))
+        waiting.push_back(id);
     note($sformatf("ring %s: %0d flits waiting, %0d of them lapping", ring_name(ring), waiting.size(), node_inflight[ring]));
 
-    // The agent accepts one request in eight cycles while the ring stays full
-    agent.ready_mode[0]   = READY_PERIODIC;
-    agent.ready_period[0] = 8;
+    // Credits start to return at a fixed interval while the ring stays full
+    if (turn) begin
+      for (int y_ring = RING_YP; y_ring <= RING_YM; y_ring++) begin
+        pass_percent[y_ring] = 0;
+        gap_period[y_ring]   = gap;
+      end
+    end else begin
+      agent.ready_mode[0]   = READY_PERIODIC;
+      agent.ready_period[0] = gap;
+    end
+    hold_misses_allowed[ring] = misses;
     // With a credit every eight cycles the hold serves one slot position per
     // lap, so the last of 40 positions waits about 36 laps. 80 laps are allowed.
     start    = cycle;
     handoffs = hold_handoffs[ring];
-    while (cycle - start < 3200) begin
+    while (cycle - start < limit) begin
       remaining = 0;
       foreach (waiting[index]) if (is_outstanding(waiting[index])) remaining++;
       if (remaining == 0) break;
-      // Credits return five times a lap from here on, so every held flit
-      // must be taken when it comes round
-      if (cycle - start == 2 * lap[ring]) hold_check[ring] = 1;
+      // From here on a credit returns at least once in every gap cycles, so
+      // a held flit is taken when it comes round, or one lap later when the
+      // gap is longer than the lap
+      if (cycle - start == 2 * lap[ring] + gap) hold_check[ring] = 1;
       @(posedge core_clk);
     end
     hold_check[ring] = 0;
+    hold_misses_allowed[ring] = 0;
     if (remaining > 0) begin
-      error($sformatf("ring %s: %0d of %0d lapping flits still waiting 3200 cycles after the agent started", ring_name(ring),
-                      remaining, waiting.size()));
+      error($sformatf("ring %s: %0d of %0d lapping flits still waiting %0d cycles after the credits started", ring_name(ring),
+                      remaining, waiting.size(), limit));
       show_outstanding(4);
     end else begin
-      note($sformatf("ring %s: last waiting flit delivered %0d cycles after the agent started, %0d holds handed on",
+      note($sformatf("ring %s: last waiting flit delivered %0d cycles after the credits started, %0d holds handed on",
                      ring_name(ring), cycle - start, hold_handoffs[ring] - handoffs));
     end
     if (hold_handoffs[ring] == handoffs) error($sformatf("ring %s: no credit hold handed on", ring_name(ring)));
@@ -1529,11 +1749,41 @@ module torus_tb;
     drain(4000);
   endtask
 
+  // ==========================================================================
+  // Two replies and two reply slots
+  // ==========================================================================
+
+  // The X+ ring is full except for an ordinary slot followed by two reply
+  // slots. With one request and exactly two replies staged, the ordinary
+  // slot must take the request, so that all three leave in one pass.
+  task automatic reply_lookahead();
+    int unsigned ids [$];
+    slot_t       empty_slot = '0;
+
+    traffic_off();
+    pass_percent[RING_XP]       = 100;
+    pass_reply_percent[RING_XP] = 100;
+    wait_cycles(2 * lap[RING_XP]);
+
+    ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][0]), 0, 2'd0));
+    ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][1]), 1, 2'd0));
+    ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][2]), 1, 2'd1));
+    directed[RING_XP].push_back(empty_slot);
+    empty_slot.token[1] = 1;
+    directed[RING_XP].push_back(empty_slot);
+    directed[RING_XP].push_back(empty_slot);
+    wait_delivered(ids, lap[RING_XP] + 20, "request and two replies into one slot and two reply slots");
+    drain(4000);
+  endtask
+
   task automatic test_lapping();
     max_cycles = 30000;
     start_node(5, 2, 8, 8, 40, 40, 64);
     lapping_phase(RING_XP);
     lapping_phase(RING_XM);
+    lapping_phase(RING_XP, 1, 0, 8, 0);
+    lapping_phase(RING_XM, 1, 1, 56, 1);
+    reply_lookahead();
   endtask
 
   // ==========================================================================

@@ -15,7 +15,10 @@ operation, limits and errors with mode changes, and the budgets. A second readin
 fixed plan followed. Each finding below was shown with a concrete failing case. The
 specification in this folder already contains every fix, and the last column names the
 testbench run, assertion, model or flow run that shows it. Bench runs are named by their
-``+test=`` plusarg.
+``+test=`` plusarg. Every bench run, model, assertion and floorplan check named here has run and
+passes. The gate-level simulation, the flat timing, skew, insertion delay and idle power
+scripts, the routed top's overflow and the ECO run are named as the coverage to come and have
+not run yet.
 
 2 First review
 ==============

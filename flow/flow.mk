@@ -148,13 +148,15 @@ ci-place-ring_stop:
 	printf '%s\n' "$$place_check" > $(CI_RESULTS)/place_check.tcl
 	$(call flow_make,ring_stop) FLOW_VARIANT=ci run RUN_SCRIPT=$(CI_RESULTS)/place_check.tcl RUN_LOG_NAME_STEM=place_check
 
-# Floorplan and scan targets on the CI placement
+# Floorplan and scan targets on the CI placement, once it is legal, because
+# the halo check needs cells in their rows
 .PHONY: ci-floorplan-ring_stop
 ci-floorplan-ring_stop:
+	$(call flow_make,ring_stop) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 3_5_place_dp
 	$(call flow_make,ring_stop) FLOW_VARIANT=ci run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_partition.tcl RUN_LOG_NAME_STEM=check_partition \
-	  CHECK_ODB=$(call flow_results,ring_stop)/../ci/3_3_place_gp.odb \
-	  CHECK_FLOORPLAN_ODB=$(call flow_results,ring_stop)/../ci/2_1_floorplan.odb
+	  CHECK_ODB=$(FLOW_WORK)/results/asap7/ring_stop/ci/3_5_place_dp.odb \
+	  CHECK_FLOORPLAN_ODB=$(FLOW_WORK)/results/asap7/ring_stop/ci/2_1_floorplan.odb
 
 # Floorplan and scan targets on any placed partition database
 define partition_check

@@ -40,14 +40,14 @@ step lock signoff lock
 for level in torus_interface ring_stop node_port; do
     (
         signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,mutants \
-            --out "build/signoff/ci-$level" > "$logs/function-$level.log" 2>&1
-        echo $? > "$logs/function-$level.status"
+            --out "build/signoff/ci-$level" > "$logs/signoff-$level.log" 2>&1
+        echo $? > "$logs/signoff-$level.status"
     ) &
 done
 wait
 
 for level in torus_interface ring_stop node_port; do
-    step "function-$level" sh -c "cat $logs/function-$level.log; status=\$(cat $logs/function-$level.status 2>/dev/null); exit \${status:-1}"
+    step "function-$level" sh -c "cat $logs/signoff-$level.log; status=\$(cat $logs/signoff-$level.status 2>/dev/null); exit \${status:-1}"
 done
 
 # ----------------------------------------------------------------------------

@@ -83,6 +83,13 @@ export SCAN_CHAINS = 14 core_clk 15 apb_clk
 
 export PLACE_DENSITY = 0.60
 
+# Every crossbar bus meets in the 49 um centre column, where the placer's
+# congestion estimate reads 1.29. Routability-driven placement then inflates
+# the column's cells past its area and never converged (run R06), so the top
+# is placed for wire length and timing, and its congestion is judged at
+# global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

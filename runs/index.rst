@@ -97,6 +97,36 @@ estimate. A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 8,113
+   * - R05
+     - 774f247
+     - torus_interface
+     - placement
+     - -83.7
+     - -186.5
+     - -
+     - 41,561
+     - -
+     - see record
+   * - R06
+     - fc1502b
+     - node_port
+     - placement
+     - -26.8
+     - -254.1
+     - -
+     - -
+     - -
+     - 8,003
+   * - R06
+     - 66520f5
+     - torus_interface
+     - placement
+     - -22.1
+     - -40.1
+     - -
+     - see record
+     - -
+     - see record
 
 The records are:
 
@@ -105,3 +135,6 @@ The records are:
 - r03_top_first_placement.rst: the top with the partitions' real abstracts, reset feed-through
   and channel congestion
 - r04_partition_placement.rst: the port-timing fixes, pin slots and the node port's agent output
+- r05_top_placement.rst: the top with the R04 partitions, overflow halved
+- r06_gated_output_and_top.rst: the node port's gated agent output and the top within 5% of
+  the period, routability-driven placement stopped

@@ -10,26 +10,30 @@ register-file macros.
 
 ![Placed top level](doc/layout_top.png)
 
-The picture shows the top placed with the partitions' abstracts (blue), the crossbar registers
-(red) and the register block (green) in the centre column, and the APB slave at the west end of
-the south band (run R05 below).
+The picture shows the top placed with the partitions' abstracts (blue): the crossbar registers
+(red) and the register block (green) in the centre column, and the APB slave (purple) at the
+west end of the south band (run R06, drawn by `scripts/layout_picture.py`).
 
 ## Status
 
-**Not signed off.** The trial netlist is placed at every level; clock trees, routing, GDS and
-the whole sign-off run are the next step. Figures come from commit `COMMIT` unless a row says
-otherwise, and the run names refer to [runs/index.rst](runs/index.rst).
+**Not signed off.** The trial netlist is placed at every level within 5% of the period at
+1.0 GHz; clock trees, routing, GDS and the whole sign-off run are the next step. Each figure
+names its run, and [runs/index.rst](runs/index.rst) gives the commit of each run. Bench figures
+come from sign-off's bench check at commit 774f247. The open sign-off items are listed in
+`signoff/pending`: the mutant bars at the ring stop (24 of 30, survivors that only keep a clock
+gate open, which the tool's proof does not decide) and at the top (25 of 30).
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | ring_stop WNS RS_WNS ps, node_port NP_WNS ps, top TOP_WNS ps after placement (ideal clocks) | R04, R05 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | placed WNS / TNS: ring_stop -32.8 / -32.8 ps, node_port -26.8 / -254.1 ps, top -22.1 / -40.1 ps (ideal clocks, before the tree) | R04, R06 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | bench workload |
 | Agent port, 995 flits per 1000 cycles | 1000 | bench workload |
-| Cells: ring stop 19,000, node port 20,000, top 10,000 | 15,104, 35,479, TOP_CELLS at synthesis | R04, R05 |
-| Partition starting utilization 53% | ring_stop 52.5%, node_port NP_UTIL | R04 |
-| SLVT at most 35% of cells | ring_stop RS_SLVT, node_port NP_SLVT | R04 |
-| Channels at most 12 um | 11.86 and 11.83 um | R05 |
-| Die about 1.6:1, long east-west | 343.008 x 207.9 um, 1.65 | R05 |
+| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,104, 34,014, 9,990 at synthesis (STAGING_DEPTH 8) | R04, R06 |
+| Partition starting utilization 53% | ring_stop 53.3%, node_port 53.4% | R04, R06 |
+| SLVT at most 35% of cells | ring_stop 18.2%, node_port 12.0% after placement | R04, R06 |
+| Channels at most 12 um | 11.86 and 11.83 um | R06 |
+| Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
+| Top global-route overflow | 41,561 after placement (three iterations) | R05 |
 | Skew within 100 ps, insertion within 595 ps | not yet measured (no clock tree) | |
 | Static IR drop 2.5% per rail | not yet measured | |
 | Idle power at most 15% of full load | not yet measured | |
@@ -52,6 +56,8 @@ off: the project's own scripts cover only what it does not measure.
 | `make abstract-ring_stop`, `make abstract-node_port` | a partition's LEF and Liberty views for the top |
 | `make top-place` | the top through placement with the partitions' views |
 | `make staging-depths` | the workload at STAGING_DEPTH 4 and 8 |
+| `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
+| `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
 `build/` is the work area of every run and is not part of the repository.
 

@@ -57,7 +57,8 @@
       "+test=registers",
       "+test=routing +origin",
       "+test=routing",
-      "+test=lapping"
+      "+test=lapping",
+      "+test=counters"
     ]
   },
   "spec": "doc/specification.rst",

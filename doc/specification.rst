@@ -588,7 +588,8 @@ brings ring_stop nearest its estimate. Nothing else was changed to reach a count
 The ring protocol is model-checked in Murphi before the ring stop's RTL (protocol model
 chapter). The top-level testbench is written from the interface chapter, independently of
 the RTL, and checks every flit against a reference model of the block's behaviour. Its runs
-are listed in the following table.
+are listed in the following table. The routing run is made twice, with the node at the
+origin of a 6 x 5 torus and away from it.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +618,10 @@ are listed in the following table.
      - Turns and ejection on every ring in both classes, a flit to the node itself, an
        invalid table entry, reservations and the reply slot.
    * - lapping
-     - A lapping flit that meets no credit for many laps is still delivered.
+     - A lapping flit that meets no credit for many laps is still delivered, one lap after
+       its hold starts, on the ejection and both turn destinations.
+   * - counters
+     - Errors reported by several buffers in one cycle are all counted.
 
 The throughput figures are the least of eight counts per 1000 cycles (insertions into each
 ring in a phase that offers it empty slots and one flit per cycle from the agent, and

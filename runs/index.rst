@@ -124,7 +124,7 @@ estimate. A dash means the run did not reach the stage that gives the figure.
      - -22.1
      - -40.1
      - -
-     - see record
+     - 42,903
      - -
      - see record
 

@@ -57,6 +57,11 @@ The results are listed in the following table.
      - 12.0%
      - not measured
 
+After a short global route of the placed top (three congestion iterations,
+``make top-congestion``) the top reads a WNS of -54.9 ps and a TNS of -160.8 ps with
+global-route parasitics, and 42,903 of overflow (max 22 horizontal, 17 vertical), about the same
+as R05. The overflow must be located and removed before the top is routed.
+
 The node port's worst endpoint is now a clock-gate enable of the output register,
 ``agent_out_ready[1]`` to ``u_eject_output.flit_slice[3].u_out_gate.u_icg`` at -26.8 ps. Every
 level is placed within 5% of the period at 1.0 GHz. The floorplan and partition checks pass on

@@ -1787,6 +1787,148 @@ module torus_tb;
   endtask
 
   // ==========================================================================
+  // Run: error events that meet in one cycle
+  // ==========================================================================
+
+  task automatic wait_injection_taken(string what);
+    bit [31:0] value;
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(ADDR_ECC_INJECT, value);
+      if (!value[8]) return;
+      wait_cycles(20);
+    end
+    error($sformatf("%s: armed injection never taken", what));
+  endtask
+
+  task automatic block_rings();
+    traffic_off();
+    for (int ring = 0; ring < 4; ring++) begin
+      pass_percent[ring]       = 100;
+      pass_reply_percent[ring] = 100;
+    end
+    wait_cycles(2 * lap[RING_XP]);
+  endtask
+
+  // The rings carry passing flits in every slot and reservations are off, so
+  // each stop fills its read staging with eight replies and keeps the ninth in
+  // its transfer buffer. The ninth carries the error. All rings open at one
+  // falling edge, so the four stops read their ninth replies in one cycle.
+  task automatic stops_together(bit double);
+    int unsigned ids [$];
+    int unsigned none [$];
+    int unsigned id;
+    int          earlier [4];
+    int          later [4];
+    int          counter = double ? 1 : 0;
+    string       what = $sformatf("%s errors in four stops at once", double ? "double" : "single");
+
+    block_rings();
+    read_counters(earlier);
+
+    // Read staging full
+    for (int index = 0; index < 8; index++)
+      for (int ring = 0; ring < 4; ring++)
+        ids.push_back(agent.send(6'(destinations_by_ring[ring][index % 3]), 1, 2'(index % 3)));
+    wait_delivered(none, 200, "replies into the read staging");
+    wait_cycles(40);
+
+    // One flit with an error behind each staging
+    for (int ring = 0; ring < 4; ring++) begin
+      reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, double, 1'b1, 1'b0, 3'(ring)});
+      id = agent.send(6'(destinations_by_ring[ring][0]), 1, 2'd0);
+      if (double) plan(id, POISON_YES, POISON_YES, 0);
+      ids.push_back(id);
+      wait_injection_taken(what);
+    end
+    foreach (ids[index])
+      if (!is_outstanding(ids[index])) error($sformatf("%s: flit %0d left a full ring", what, ids[index]));
+
+    @(negedge core_clk);
+    for (int ring = 0; ring < 4; ring++) pass_percent[ring] = 0;
+    wait_delivered(ids, 4 * lap[RING_XP], what);
+
+    read_counters(later);
+    for (int index = 0; index < 3; index++)
+      if (later[index] - earlier[index] != (index == counter ? 4 : 0))
+        error($sformatf("%s: counter %03h rose by %0d, expected %0d", what, ADDR_CNT_CORRECTED + 12'(4 * index),
+                        later[index] - earlier[index], index == counter ? 4 : 0));
+    drain(2000);
+  endtask
+
+  // The node port reads two poisoned replies from its injection buffer once
+  // the X+ ring opens, and two poisoned requests from its ejection buffer once
+  // the agent takes requests again. The agent's start is swept across the
+  // ring's opening, so that in one trial the reads meet in two successive
+  // cycles. Two events meeting only once can be counted right by a merge
+  // that loses events, so each buffer gets two.
+  task automatic port_together(int delay);
+    int unsigned ids [$];
+    int unsigned none [$];
+    int unsigned id;
+    int          earlier [4];
+    int          later [4];
+    slot_t       slot;
+    string       what = $sformatf("poisoned flits from both node port buffers, agent %0d cycles after the ring", delay);
+
+    block_rings();
+    agent.ready_mode[0] = READY_NEVER;
+    read_counters(earlier);
+
+    // Requests for the agent fill its ejection queue
+    for (int index = 0; index < 8; index++) begin
+      slot = node_flit(RING_YP, DEST_EJECT, 0);
+      ids.push_back(flit_id(slot.flit));
+      directed[RING_YP].push_back(slot);
+    end
+
+    // Replies for X+ fill the stop and the node port's send staging
+    for (int index = 0; index < 30; index++)
+      ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][index % 3]), 1, 2'(index % 3)));
+    wait_delivered(none, 200, "replies behind a full X+ ring");
+    wait_cycles(40);
+
+    // Two poisoned flits behind each queue
+    for (int index = 0; index < 2; index++) begin
+      reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, 1'b1, 1'b1, 1'b0, 3'(BUFFER_INJECTION)});
+      id = agent.send(6'(destinations_by_ring[RING_XP][index]), 1, 2'(index));
+      plan(id, POISON_YES, POISON_YES, 0);
+      ids.push_back(id);
+      wait_injection_taken(what);
+    end
+    for (int index = 0; index < 2; index++) begin
+      reg_write(ADDR_ECC_INJECT, {23'b0, 1'b1, 2'b0, 1'b1, 1'b1, 1'b0, 3'(BUFFER_EJECTION)});
+      slot = node_flit(RING_YP, DEST_EJECT, 0);
+      plan(flit_id(slot.flit), POISON_NO, POISON_YES, 0);
+      ids.push_back(flit_id(slot.flit));
+      directed[RING_YP].push_back(slot);
+      wait_injection_taken(what);
+    end
+
+    @(negedge core_clk);
+    pass_percent[RING_XP] = 0;
+    wait_cycles(delay);
+    agent.ready_mode[0] = READY_ALWAYS;
+    wait_delivered(ids, 4 * lap[RING_XP], what);
+
+    read_counters(later);
+    for (int index = 0; index < 3; index++)
+      if (later[index] - earlier[index] != (index == 1 ? 4 : 0))
+        error($sformatf("%s: counter %03h rose by %0d, expected %0d", what, ADDR_CNT_CORRECTED + 12'(4 * index),
+                        later[index] - earlier[index], index == 1 ? 4 : 0));
+    drain(2000);
+  endtask
+
+  task automatic test_counters();
+    max_cycles = 25000;
+    start_node(5, 2, 8, 8, 40, 40, 0);
+    stops_together(0);
+    stops_together(1);
+
+    // Both reads meet at a delay of 44 cycles
+    for (int delay = 41; delay <= 47; delay++) port_together(delay);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1878,6 +2020,14 @@ module torus_tb;
   end
 
   initial begin
+    wait (bench_ready);
+    if (test_name == "counters") begin
+      test_counters();
+      run_done = 1;
+    end
+  end
+
+  initial begin
     bench_ready = 0;
     run_done    = 0;
     core_rst_n  = 1;
@@ -1898,7 +2048,7 @@ module torus_tb;
     core_rst_n = 1;
     repeat (3) @(posedge apb_clk);
     if (!(test_name inside {"workload", "refuse", "ecc", "idle", "shares", "core_reset", "apb_reset", "registers",
-                            "routing", "lapping"})) begin
+                            "routing", "lapping", "counters"})) begin
       error($sformatf("unknown test %s", test_name));
       run_done = 1;
     end

@@ -33,7 +33,7 @@ gate open, which the tool's proof does not decide) and at the top (25 of 30).
 | SLVT at most 35% of cells | ring_stop 18.2%, node_port 12.0% after placement | R04, R06 |
 | Channels at most 12 um | 11.86 and 11.83 um | R06 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Top global-route overflow | 41,561 after placement (three iterations) | R05 |
+| Top global-route overflow | 42,903 after placement (three iterations), to be removed before routing | R06 |
 | Skew within 100 ps, insertion within 595 ps | not yet measured (no clock tree) | |
 | Static IR drop 2.5% per rail | not yet measured | |
 | Idle power at most 15% of full load | not yet measured | |

@@ -240,14 +240,14 @@ traffic are bounds.
 4.1 Insertion
 -------------
 
-A stop inserts one of its waiting flits into a slot that is empty or whose flit it extracts
-in the same cycle, when the slot carries no reservation or a reservation of its own, and
-never puts a request into a reply slot (see also section 4.5). A slot reserved by the stop takes the waiting flit of
-the reservation's class (a reply for the reply slot, a request for an ordinary slot). A
-reply slot otherwise takes a waiting reply. An ordinary slot otherwise takes a waiting reply
-if there is one, else a waiting request. An inserted flit leaves with retry 0, its class, the
-slot's reply-slot bit unchanged, and the slot's reservation cleared when it was the stop's
-own.
+A stop inserts one of its waiting flits into a slot that is empty or whose flit it extracts in
+the same cycle, when the slot carries no reservation or a reservation of its own, and never
+puts a request into a reply slot (see also section 4.5). A slot reserved by the stop takes the
+waiting flit of the reservation's class (a reply for the reply slot, a request for an ordinary
+slot). A reply slot otherwise takes a waiting reply. An ordinary slot otherwise takes a
+waiting reply if there is one, else a waiting request. An inserted flit leaves with retry 0,
+its class, the slot's reply-slot bit unchanged, and the slot's reservation cleared when it was
+the stop's own.
 
 An ordinary slot without a reservation takes a waiting request instead of a waiting reply
 when requests may be inserted (section 4.5), an empty reply slot that carries no other stop's
@@ -361,8 +361,8 @@ it takes.
 
 CTRL.enable is cleared by a core reset. While it is clear every stop passes every slot
 unchanged (tokens included), sets no reservation and marks no reply slot, no flit is
-extracted or inserted, agent_in_ready is low, and flits already in the node's buffers wait.
-Ejection to the agent goes on. The registers marked RW* in section 7 can be written only
+extracted or inserted, and agent_in_ready is low. Flits already in the injection buffer move on
+to the stops' transfer buffers, where they wait, and ejection to the agent goes on. The registers marked RW* in section 7 can be written only
 while the node is disabled and idle (STATUS.idle). Setting the enable reloads every credit
 counter when the node is idle. It is refused only when the shares of a buffer add up to more
 than its depth. A node disabled while it still holds flits keeps them, and resumes with its
@@ -402,10 +402,11 @@ apb_clk edges after apb_rst_n rises, and accepts a transfer that starts after th
 
 Every register is 32 bits wide at a word address. Byte lanes whose apb_pstrb bit is low keep
 their value. A write to an RW* register while CTRL.enable is set or STATUS.idle is clear is
-answered with PSLVERR and has no effect. A read of an unmapped address returns 0 with PSLVERR, and a write to one
-is answered with PSLVERR. Writes to the read-only registers ID and STATUS have no effect and
-no error. Reserved bits read 0, and bit 7 of each 7-bit share byte is ignored on write. A core register access takes several
-apb_clk cycles, with apb_pready low until it completes.
+answered with PSLVERR and has no effect. A read of an unmapped address returns 0 with PSLVERR,
+and a write to one is answered with PSLVERR. Writes to the read-only registers ID and STATUS
+have no effect and no error. Reserved bits read 0, and bit 7 of each 7-bit share byte is
+ignored on write. A core register access takes several apb_clk cycles, with apb_pready low
+until it completes.
 
 7.2 Register map
 ----------------

@@ -19,9 +19,11 @@ west end of the south band (run R06, drawn by `scripts/layout_picture.py`).
 **Not signed off.** The trial netlist is placed at every level within 5% of the period at
 1.0 GHz; clock trees, routing, GDS and the whole sign-off run are the next step. Each figure
 names its run, and [runs/index.rst](runs/index.rst) gives the commit of each run. Bench figures
-come from sign-off's bench check at commit 774f247. The open sign-off items are listed in
-`signoff/pending`: the mutant bars at the ring stop (24 of 30, survivors that only keep a clock
-gate open, which the tool's proof does not decide) and at the top (25 of 30).
+come from sign-off's bench check at commit 0ccb796 (twelve runs). `signoff/pending` lists what
+is open: the ring stop's mutant bar (24 of 30 over all modules; five survivors only keep a clock
+gate open, which the tool's equivalence proof does not decide, and one needs an error pattern
+that the injection bits cannot make), and the locked limits' cell counts, which are twice the
+specification's estimates. The top catches 28 of 30 mutants and the node port 29 of 30.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|

@@ -61,7 +61,9 @@ off: the project's own scripts cover only what it does not measure.
 | `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
-`build/` is the work area of every run and is not part of the repository.
+`make ci` took 30 minutes on this 15-core machine at commit 0ccb796 (11 steps passed, the three
+function checks side by side on four threads each). `build/` is the work area of every run and
+is not part of the repository.
 
 ## Documents
 

@@ -74,6 +74,21 @@ export HOLD_SLACK_MARGIN  = 15
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# pre_cts.tcl models clock wires on M5 and takes the register files' clock
+# pins off the tree; post_cts.tcl hangs them on a buffer of their own.
+export PRE_CTS_TCL        = $(FLOW_DIR)/scripts/pre_cts.tcl
+export MACRO_CLOCK_PINS  ?= rclk wclk
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_LEAD   = 30
+
+# LVT buffers (the first Vt listed), leaf clusters of at most 24 sinks within
+# 50 um. Level balancing is left off: it padded every branch to the depth of
+# the doubly gated ones and put 80 ps more insertion delay on the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+                  -buf_list "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
+                  -root_buf BUFx12_ASAP7_75t_L \
+                  -sink_clustering_size 24 -sink_clustering_max_diameter 50
+
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again after the tree and only then is timing repaired (post_cts.tcl).
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -24,7 +24,7 @@ flow_results = $(FLOW_WORK)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 # script change, clean it first, for example:
 #   make flow-ring_stop FLOW_TARGET="clean_place place"
 define partition_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1) abstract-placed-$(1)
 
 synth-$(1):
 	$$(call flow_make,$(1)) synth
@@ -47,22 +47,43 @@ finish-$(1):
 flow-$(1):
 	$$(call flow_make,$(1)) $$(FLOW_TARGET)
 
-# Abstract for the top from the placed database as it stands (place-$(1)
-# rebuilds it): one LEF, and one Liberty view a corner, each written in a
-# session of its own. The SDC is read again without drivers, which
-# write_timing_model would count into every arc.
+# Abstract for the top from the routed database: one LEF, and one Liberty
+# view a corner, each written in a session of its own, since with several
+# corners loaded the fast view takes the slow clock-to-output. The SDC is read
+# again without drivers, which write_timing_model would count into every arc.
+# The registers' mean clock arrival at the slow corner goes beside them, for
+# the top's clock trunk.
 abstract-$(1):
-	test -f $$(call flow_results,$(1))/3_place.odb
-	cp $$(call flow_results,$(1))/3_place.odb $$(call flow_results,$(1))/3_abstract.odb
-	echo "source $(FLOW_ROOT)/constraints/$(1).sdc" > $$(call flow_results,$(1))/3_abstract.sdc
-	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=slow
-	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=fast
-	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS= CORNER=TC
+	test -f $$(call flow_results,$(1))/6_final.odb
+	test -f $$(call flow_results,$(1))/6_final.spef
+	cp $$(call flow_results,$(1))/6_final.odb $$(call flow_results,$(1))/6_abstract.odb
+	cp $$(call flow_results,$(1))/6_final.spef $$(call flow_results,$(1))/6_abstract.spef
+	printf 'set ::clock_tree_built 1\nsource $(FLOW_ROOT)/constraints/$(1).sdc\n' > $$(call flow_results,$(1))/6_abstract.sdc
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=slow
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=fast
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS= CORNER=TC
 	for corner in slow fast typ; do \
 	    sed -i "1s/^library ($(1))/library ($(1)_$$$${corner})/" $$(call flow_results,$(1))/$(1)_$$$${corner}.lib; \
 	done
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) run CORNERS=slow \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency
 	ls -l $$(call flow_results,$(1))/$(1).lef $$(call flow_results,$(1))/$(1)_slow.lib \
-	      $$(call flow_results,$(1))/$(1)_fast.lib $$(call flow_results,$(1))/$(1)_typ.lib
+	      $$(call flow_results,$(1))/$(1)_fast.lib $$(call flow_results,$(1))/$(1)_typ.lib \
+	      $$(call flow_results,$(1))/clock_latency.txt
+
+# Early abstract from the placed database, in a variant of its own, so that
+# the top can be floorplanned and placed while the partition is routed. Its
+# pins and outline are the routed one's.
+abstract-placed-$(1):
+	test -f $$(call flow_results,$(1))/3_place.odb
+	mkdir -p $(FLOW_WORK)/results/asap7/$(1)/placed
+	cp $$(call flow_results,$(1))/3_place.odb $(FLOW_WORK)/results/asap7/$(1)/placed/3_abstract.odb
+	printf 'source $(FLOW_ROOT)/constraints/$(1).sdc\n' > $(FLOW_WORK)/results/asap7/$(1)/placed/3_abstract.sdc
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) FLOW_VARIANT=placed do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=slow
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) FLOW_VARIANT=placed do-generate_abstract ABSTRACT_SOURCE=3_abstract CORNERS=fast
+	for corner in slow fast; do \
+	    sed -i "1s/^library ($(1))/library ($(1)_$$$${corner})/" $(FLOW_WORK)/results/asap7/$(1)/placed/$(1)_$$$${corner}.lib; \
+	done
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_rules,$(partition))))

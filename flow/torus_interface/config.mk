@@ -12,10 +12,13 @@ export DESIGN_NICKNAME = torus_interface
 # Partitions
 # ------------------------------------------------------------------------------
 
-# Abstracts of the placed partitions: LEF and one Liberty view per corner
-export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/results/asap7
-RING_STOP_VIEWS ?= $(PARTITION_VIEWS)/ring_stop/base
-NODE_PORT_VIEWS ?= $(PARTITION_VIEWS)/node_port/base
+# Abstracts of the routed partitions: LEF and one Liberty view per corner.
+# PARTITION_VARIANT=placed takes the early ones, which serve the floorplan and
+# placement only.
+export PARTITION_VIEWS   ?= $(PROJECT_ROOT)/build/flow/results/asap7
+export PARTITION_VARIANT ?= base
+RING_STOP_VIEWS ?= $(PARTITION_VIEWS)/ring_stop/$(PARTITION_VARIANT)
+NODE_PORT_VIEWS ?= $(PARTITION_VIEWS)/node_port/$(PARTITION_VARIANT)
 
 export ADDITIONAL_LEFS = $(RING_STOP_VIEWS)/ring_stop.lef \
                          $(NODE_PORT_VIEWS)/node_port.lef
@@ -78,6 +81,17 @@ export PDN_TCL           = $(FLOW_DIR)/scripts/top_pdn.tcl
 export SCAN_CHAINS = 14 core_clk 15 apb_clk
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The partitions' clock pins come off the tree and get a trunk of their own
+# (partition_clock.tcl), balanced by each partition's mean register arrival
+export MACRO_CLOCK_PINS   = clk
+export CLOCK_BALANCE_PORT = core_clk
+export PARTITION_LATENCY = ring_stop $(shell cat $(RING_STOP_VIEWS)/clock_latency.txt 2>/dev/null) \
+                           node_port $(shell cat $(NODE_PORT_VIEWS)/clock_latency.txt 2>/dev/null)
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -97,3 +111,5 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Top wires cross the partitions only on M7, and M8 and M9 carry the grid
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl

@@ -9,6 +9,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 pin_access
 
 set status [catch {

@@ -57,11 +57,15 @@ export MACRO_PLACE_HALO    = 2 2
 # north side, which carries about 1,500 pins on M5.
 export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
-# The crossbar buses stand opposite the top's centre column (x 171.5 on the
-# die, 151.4 here), so that they do not run sideways through the channel
-export PIN_SPANS   = extract_* 60 240 recv_* 60 240 arb_* 60 240 credit_* 60 240
+# The crossbar buses stand below the top's centre column (x 148 to 197 on
+# the die), 44 um to its west and 27 um to its east, so that the wires that
+# turn into the column in the channel above split 528 to 255 between its two
+# sides. The east side also carries the 214 X+ output wires.
+export PIN_SPANS   = extract_* 72 204 recv_* 72 204 arb_* 72 204 credit_* 72 204
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# 1,257 crossbar pins in 132 um need every M5 track
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl
 

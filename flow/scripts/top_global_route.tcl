@@ -1,0 +1,30 @@
+# ==============================================================================
+# top_global_route.tcl
+# Open M7 over the partitions to the global router
+# ==============================================================================
+
+# The global router blocks every layer over a CLASS BLOCK master, M7 too,
+# though the partitions' abstracts obstruct only M1 to M6, so top nets went
+# round the node port instead of over it (runs/r07). Each global_route call
+# sees the partitions as CORE masters and gets them back as blocks at once,
+# so that placement and the detailed router, which honour the abstracts'
+# obstructions, still treat them as blocks.
+if {[info commands ::global_route_with_blocks] eq ""} {
+    rename ::global_route ::global_route_with_blocks
+    proc ::global_route {args} {
+        set partitions {}
+        foreach lib [[ord::get_db] getLibs] {
+            foreach master [$lib getMasters] {
+                if {[$master isBlock]} {
+                    lappend partitions $master [$master getType]
+                    $master setType CORE
+                }
+            }
+        }
+        set status [catch {uplevel 1 [list ::global_route_with_blocks {*}$args]} result options]
+        foreach {master type} $partitions {
+            $master setType $type
+        }
+        return -options $options $result
+    }
+}

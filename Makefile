@@ -17,6 +17,7 @@ all: bench
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
@@ -44,6 +45,13 @@ staging-depths:
 
 ci:
 	sh scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Full rebuild and sign-off (outside CI, hours)
+# ----------------------------------------------------------------------------
+
+signoff:
+	THREADS=$(THREADS) bash scripts/signoff_all.sh
 
 clean:
 	rm -rf build/signoff build/bench

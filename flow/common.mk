@@ -67,8 +67,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 # Setup is repaired 20 ps past zero and hold 15 ps past it. The flow's
 # several-corner session read up to 25 ps kinder than one-corner sign-off,
 # and hold inside a block came out 4 to 6 ps worse in flat timing.
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN   = 15
+export HOLD_BUFFER_PERCENT = 40
+
+# Timing is repaired after the clock tree only. The incremental global route
+# that follows a repair at global route ran over 50 minutes on the ring stop
+# without finishing.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Clock tree

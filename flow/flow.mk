@@ -24,7 +24,7 @@ flow_results = $(FLOW_WORK)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 # script change, clean it first, for example:
 #   make flow-ring_stop FLOW_TARGET="clean_place place"
 define partition_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1) abstract-placed-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1) abstract-placed-$(1) abstract-cts-$(1)
 
 synth-$(1):
 	$$(call flow_make,$(1)) synth
@@ -84,6 +84,23 @@ abstract-placed-$(1):
 	for corner in slow fast; do \
 	    sed -i "1s/^library ($(1))/library ($(1)_$$$${corner})/" $(FLOW_WORK)/results/asap7/$(1)/placed/$(1)_$$$${corner}.lib; \
 	done
+
+# Abstract from the clock tree stage, in a variant of its own, so that the
+# top's tree and routing can start while the partition is routed. Its clock
+# latency comes from placement parasitics; the top signs off with the routed
+# abstract.
+abstract-cts-$(1):
+	test -f $$(call flow_results,$(1))/4_cts.odb
+	mkdir -p $(FLOW_WORK)/results/asap7/$(1)/cts
+	cp $$(call flow_results,$(1))/4_cts.odb $(FLOW_WORK)/results/asap7/$(1)/cts/4_abstract.odb
+	printf 'set ::clock_tree_built 1\nsource $(FLOW_ROOT)/constraints/$(1).sdc\n' > $(FLOW_WORK)/results/asap7/$(1)/cts/4_abstract.sdc
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) FLOW_VARIANT=cts do-generate_abstract ABSTRACT_SOURCE=4_abstract CORNERS=slow
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) FLOW_VARIANT=cts do-generate_abstract ABSTRACT_SOURCE=4_abstract CORNERS=fast
+	for corner in slow fast; do \
+	    sed -i "1s/^library ($(1))/library ($(1)_$$$${corner})/" $(FLOW_WORK)/results/asap7/$(1)/cts/$(1)_$$$${corner}.lib; \
+	done
+	ABSTRACT_VIEW=1 $$(call flow_make,$(1)) FLOW_VARIANT=cts run CORNERS=slow ABSTRACT_SOURCE=4_abstract \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/clock_latency.tcl RUN_LOG_NAME_STEM=clock_latency
 endef
 
 $(foreach partition,$(FLOW_PARTITIONS),$(eval $(call partition_rules,$(partition))))

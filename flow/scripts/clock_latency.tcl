@@ -3,9 +3,14 @@
 # Mean clock arrival at a partition's registers
 # ==============================================================================
 
+set stem [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "6_abstract"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_abstract.odb 6_abstract.sdc
-read_spef $::env(RESULTS_DIR)/6_abstract.spef
+load_design $stem.odb $stem.sdc
+if {[file exists $::env(RESULTS_DIR)/$stem.spef]} {
+    read_spef $::env(RESULTS_DIR)/$stem.spef
+} else {
+    estimate_parasitics -placement
+}
 source /opt/signoff/sdc.tcl
 
 set latency [mean_clock_arrival core_clk]

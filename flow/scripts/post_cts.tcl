@@ -37,7 +37,10 @@ source $::env(FLOW_DIR)/scripts/clock_report.tcl
 # Repair
 # ------------------------------------------------------------------------------
 
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Every scan flop's SI pin is timed for hold at 1 GHz here, which takes
+# about one buffer a flop, more than the stock 20% allowance in the node port
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -verbose
 
 detailed_placement
 check_placement -verbose

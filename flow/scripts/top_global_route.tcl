@@ -28,3 +28,9 @@ if {[info commands ::global_route_with_blocks] eq ""} {
         return -options $options $result
     }
 }
+
+# Every crossbar bus turns into the centre column in the 12 um channel above
+# the node port, where the stock 25% reserve left 20,644 of overflow after
+# three congestion iterations. The buses are straight parallel runs, so the
+# reserve is cut to 12%, which left 1,268 after fifteen (runs/r07).
+set_global_routing_layer_adjustment M2-M7 0.12

@@ -1,0 +1,52 @@
+# ==============================================================================
+# checks.mk
+# The project's own checks on the built levels
+# ==============================================================================
+
+CHECK_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SIGNOFF_OUT  ?= $(CHECK_ROOT)/build/signoff
+FLOW_RESULTS ?= $(CHECK_ROOT)/build/flow/results/asap7
+TOP_RESULTS_DIR ?= $(CHECK_ROOT)/build/flow_top/results/asap7/torus_interface/base
+
+final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+
+.PHONY: scan-flush check-targets flat-timing gate-sim idle-power reset-xcheck
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain of the final netlists
+# ------------------------------------------------------------------------------
+
+scan-flush:
+	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top ring_stop $(call final_netlist,ring_stop)
+	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top node_port $(call final_netlist,node_port)
+	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top torus_interface \
+	    $(call final_netlist,torus_interface) $(call final_netlist,ring_stop) $(call final_netlist,node_port)
+
+# ------------------------------------------------------------------------------
+# Utilization, SLVT share, skew and insertion delay of each partition
+# ------------------------------------------------------------------------------
+
+check-targets:
+	for partition in ring_stop node_port; do \
+	    TARGET_ODB=$(FLOW_RESULTS)/$$partition/base/6_final.odb \
+	    TARGET_FLOORPLAN_ODB=$(FLOW_RESULTS)/$$partition/base/2_floorplan.odb \
+	    TARGET_SDC=$(FLOW_RESULTS)/$$partition/base/6_final.sdc \
+	    TARGET_SPEF=$(SIGNOFF_OUT)/$$partition/parasitics/slow.spef \
+	    openroad -no_splash -exit $(CHECK_ROOT)/scripts/check_targets.tcl || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Flat timing, gate-level simulation and idle power
+# ------------------------------------------------------------------------------
+
+flat-timing:
+	sh $(CHECK_ROOT)/scripts/flat_timing.sh
+
+gate-sim:
+	sh $(CHECK_ROOT)/scripts/gate_sim.sh
+
+idle-power:
+	sh $(CHECK_ROOT)/scripts/idle_power.sh
+
+reset-xcheck:
+	sh $(CHECK_ROOT)/scripts/reset_xcheck.sh

@@ -396,6 +396,25 @@ through the node port, one through the top's core registers and one through the 
 Clock gates are ICGx1_ASAP7_75t_R behind the clock_gate wrapper, whose test enable is scan_en.
 scan_mode releases the internal resets.
 
+6.4 Clock trees
+---------------
+
+Each partition's tree is built by the tool from LVT buffers (BUFx8 and BUFx12, leaf clusters of
+at most 24 sinks within 50 um) against clock wires on M5, and then balanced by the project's
+own scripts. Every group of registers behind one clock gate, and the group on the partition's
+clock port, has its mean arrival brought to the latest group's by delay buffers. Where a gate
+drives registers alone the delay goes ahead of the gate, so that its enable keeps the time.
+Each register file's clock pins hang on a BUFx12 of their own, fed from the tree net that
+clocks them 30 ps ahead of the registers' mean, which eases the register file's 50 ps input
+hold without moving its read data far from the registers that capture it.
+
+The top's tree clocks its own registers. Its partitions' clock pins are taken off that tree
+and reached by a trunk of BUFx12 buffers from the clock port: one at the port, one in the
+channel above the node port and one in the channel above the middle band, then one at each
+clock pin. The trunk is balanced so that each partition's pin arrival plus its mean register
+latency meets the mean arrival of the top's registers, by delay buffers on a partition's branch
+or ahead of the top's own tree.
+
 7 Floorplan
 ===========
 

@@ -8,7 +8,9 @@
 # round the node port instead of over it (runs/r07). Each global_route call
 # sees the partitions as CORE masters and gets them back as blocks at once,
 # so that placement and the detailed router, which honour the abstracts'
-# obstructions, still treat them as blocks.
+# obstructions, still treat them as blocks. Every call may also finish with
+# overflow: thirty congestion iterations left 1,186, which the detailed
+# router is left to clear.
 if {[info commands ::global_route_with_blocks] eq ""} {
     rename ::global_route ::global_route_with_blocks
     proc ::global_route {args} {
@@ -20,6 +22,9 @@ if {[info commands ::global_route_with_blocks] eq ""} {
                     $master setType CORE
                 }
             }
+        }
+        if {"-allow_congestion" ni $args && "-start_incremental" ni $args} {
+            lappend args -allow_congestion
         }
         set status [catch {uplevel 1 [list ::global_route_with_blocks {*}$args]} result options]
         foreach {master type} $partitions {

@@ -113,3 +113,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose

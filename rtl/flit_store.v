@@ -10,6 +10,8 @@ module flit_store #(
     parameter REGION_BITS  = 3
 ) (
     input  wire                         clk,
+    input  wire                         free_clk,
+    input  wire                         root_enable,
     input  wire                         rst_n,
     input  wire                         scan_en,
     input  wire [REGIONS*SIZE_BITS-1:0] region_size,
@@ -369,8 +371,8 @@ module flit_store #(
     reg          data_poison;
 
     clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (stage_valid | ~rst_n),
+        .clk         (free_clk),
+        .enable      (root_enable & (stage_valid | ~rst_n)),
         .test_enable (scan_en),
         .gated_clk   (data_clk)
     );

@@ -165,7 +165,9 @@ module node_port (
     // ------------------------------------------------------------------------
 
     // Only flops drive the root enable, because the root gate takes an early
-    // clock and every input arrives too late for it
+    // clock and every input arrives too late for it. The fine gates of the
+    // root-clocked blocks take clk as well, with root_enable ANDed into their
+    // own enables, so no gate is clocked by another.
     wire root_clk;
     wire root_enable;
 
@@ -232,6 +234,7 @@ module node_port (
     port_landing u_landing (
         .clk              (clk),
         .root_clk         (root_clk),
+        .root_enable      (root_enable),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .gate_reset       (landing_gate_reset),
@@ -277,6 +280,8 @@ module node_port (
         .REGION_BITS  (3)
     ) u_inject_store (
         .clk               (root_clk),
+        .free_clk          (clk),
+        .root_enable       (root_enable),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .region_size       (cfg_inject_share),
@@ -408,6 +413,8 @@ module node_port (
         .REGION_BITS  (3)
     ) u_eject_store (
         .clk               (root_clk),
+        .free_clk          (clk),
+        .root_enable       (root_enable),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .region_size       (cfg_eject_share),
@@ -439,6 +446,8 @@ module node_port (
 
     port_eject_output u_eject_output (
         .clk               (root_clk),
+        .free_clk          (clk),
+        .root_enable       (root_enable),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .gate_reset        (eject_gate_reset),

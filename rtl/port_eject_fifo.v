@@ -5,6 +5,8 @@
 
 module port_eject_fifo (
     input  wire         clk,
+    input  wire         free_clk,
+    input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         gate_reset,
@@ -62,8 +64,8 @@ module port_eject_fifo (
             reg  [234:0] flit;
 
             clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      ((push & write_pointer[i]) | gate_reset),
+                .clk         (free_clk),
+                .enable      (root_enable & ((push & write_pointer[i]) | gate_reset)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );

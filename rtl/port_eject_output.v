@@ -5,6 +5,8 @@
 
 module port_eject_output (
     input  wire         clk,
+    input  wire         free_clk,
+    input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         gate_reset,
@@ -51,27 +53,31 @@ module port_eject_output (
     wire [1:0] pop;
 
     port_eject_fifo u_request_fifo (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .gate_reset (gate_reset),
-        .push       (arrive[0]),
-        .push_flit  (arrival_flit),
-        .pop        (pop[0]),
-        .count      (request_count),
-        .head_flit  (request_head)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .root_enable (root_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .gate_reset  (gate_reset),
+        .push        (arrive[0]),
+        .push_flit   (arrival_flit),
+        .pop         (pop[0]),
+        .count       (request_count),
+        .head_flit   (request_head)
     );
 
     port_eject_fifo u_reply_fifo (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .gate_reset (gate_reset),
-        .push       (arrive[1]),
-        .push_flit  (arrival_flit),
-        .pop        (pop[1]),
-        .count      (reply_count),
-        .head_flit  (reply_head)
+        .clk         (clk),
+        .free_clk    (free_clk),
+        .root_enable (root_enable),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .gate_reset  (gate_reset),
+        .push        (arrive[1]),
+        .push_flit   (arrival_flit),
+        .pop         (pop[1]),
+        .count       (reply_count),
+        .head_flit   (reply_head)
     );
 
     // ------------------------------------------------------------------------
@@ -253,22 +259,22 @@ module port_eject_output (
             reg [WIDTH-1:0] request_bits;
 
             clock_gate u_out_gate (
-                .clk         (clk),
-                .enable      (out_load),
+                .clk         (free_clk),
+                .enable      (root_enable & out_load),
                 .test_enable (scan_en),
                 .gated_clk   (out_clk[slice])
             );
 
             clock_gate u_reply_gate (
-                .clk         (clk),
-                .enable      (reply_load),
+                .clk         (free_clk),
+                .enable      (root_enable & reply_load),
                 .test_enable (scan_en),
                 .gated_clk   (reply_clk[slice])
             );
 
             clock_gate u_request_gate (
-                .clk         (clk),
-                .enable      (request_load),
+                .clk         (free_clk),
+                .enable      (root_enable & request_load),
                 .test_enable (scan_en),
                 .gated_clk   (request_clk[slice])
             );
@@ -294,8 +300,8 @@ module port_eject_output (
     // The parked register loads whenever a reply waits behind a presented
     // request. Its valid flag alone tells whether the request moved instead.
     clock_gate u_parked_gate (
-        .clk         (clk),
-        .enable      ((present_request & next_reply_valid) | gate_reset),
+        .clk         (free_clk),
+        .enable      (root_enable & ((present_request & next_reply_valid) | gate_reset)),
         .test_enable (scan_en),
         .gated_clk   (parked_clk)
     );

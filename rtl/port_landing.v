@@ -6,6 +6,7 @@
 module port_landing (
     input  wire         clk,
     input  wire         root_clk,
+    input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         gate_reset,
@@ -102,8 +103,8 @@ module port_landing (
     wire        size_clk;
 
     clock_gate u_size_gate (
-        .clk         (root_clk),
-        .enable      (load | gate_reset),
+        .clk         (clk),
+        .enable      (root_enable & (load | gate_reset)),
         .test_enable (scan_en),
         .gated_clk   (size_clk)
     );
@@ -216,8 +217,8 @@ module port_landing (
     wire write_clk;
 
     clock_gate u_write_gate (
-        .clk         (root_clk),
-        .enable      (move | gate_reset),
+        .clk         (clk),
+        .enable      (root_enable & (move | gate_reset)),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );

@@ -96,8 +96,8 @@ module port_send (
     reg  [55:0] loaded_credit;
 
     clock_gate u_loaded_gate (
-        .clk         (root_clk),
-        .enable      (load | gate_reset),
+        .clk         (clk),
+        .enable      (root_enable & (load | gate_reset)),
         .test_enable (scan_en),
         .gated_clk   (loaded_clk)
     );
@@ -198,6 +198,8 @@ module port_send (
 
     port_send_pool u_request_pool (
         .clk         (root_clk),
+        .free_clk    (clk),
+        .root_enable (root_enable),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .gate_reset  (gate_reset),
@@ -212,6 +214,8 @@ module port_send (
 
     port_send_pool u_reply_pool (
         .clk         (root_clk),
+        .free_clk    (clk),
+        .root_enable (root_enable),
         .rst_n       (rst_n),
         .scan_en     (scan_en),
         .gate_reset  (gate_reset),
@@ -300,8 +304,8 @@ module port_send (
             reg  [1:0]   flit_class;
 
             clock_gate u_send_gate (
-                .clk         (root_clk),
-                .enable      (granted[s] | gate_reset),
+                .clk         (clk),
+                .enable      (root_enable & (granted[s] | gate_reset)),
                 .test_enable (scan_en),
                 .gated_clk   (send_clk)
             );

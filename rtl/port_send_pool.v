@@ -5,6 +5,8 @@
 
 module port_send_pool (
     input  wire         clk,
+    input  wire         free_clk,
+    input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         gate_reset,
@@ -80,8 +82,8 @@ module port_send_pool (
             reg  [1:0]   stop;
 
             clock_gate u_entry_gate (
-                .clk         (clk),
-                .enable      (allocate[i] | gate_reset),
+                .clk         (free_clk),
+                .enable      (root_enable & (allocate[i] | gate_reset)),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );

@@ -143,6 +143,9 @@ module ring_stop #(
     // Root clock gate
     // ------------------------------------------------------------------------
 
+    // The fine gates of the root-clocked blocks take clk, with root_enable
+    // ANDed into their own enables. A gate clocked by root_clk would add its
+    // delay to the insertion delay of every register behind it.
     wire root_clk;
     wire root_enable;
 
@@ -248,6 +251,8 @@ module ring_stop #(
 
     stop_credits u_credits (
         .clk              (root_clk),
+        .free_clk         (clk),
+        .root_enable      (root_enable),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
         .enabled          (enabled),
@@ -310,6 +315,8 @@ module ring_stop #(
 
     stop_slot_grab u_slot_grab (
         .clk                    (root_clk),
+        .free_clk               (clk),
+        .root_enable            (root_enable),
         .rst_n                  (rst_n),
         .scan_en                (scan_en),
         .enabled                (enabled),
@@ -418,6 +425,8 @@ module ring_stop #(
 
     flit_store u_flit_store (
         .clk               (root_clk),
+        .free_clk          (clk),
+        .root_enable       (root_enable),
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .region_size       (cfg_share),
@@ -453,6 +462,8 @@ module ring_stop #(
         .STAGING_DEPTH (STAGING_DEPTH)
     ) u_read_staging (
         .clk                (root_clk),
+        .free_clk           (clk),
+        .root_enable        (root_enable),
         .rst_n              (rst_n),
         .scan_en            (scan_en),
         .region_empty       (region_empty),

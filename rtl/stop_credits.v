@@ -5,6 +5,8 @@
 
 module stop_credits (
     input  wire        clk,
+    input  wire        free_clk,
+    input  wire        root_enable,
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        enabled,
@@ -183,8 +185,8 @@ module stop_credits (
     reg  [47:0] loaded_credit;
 
     clock_gate u_loaded_gate (
-        .clk         (clk),
-        .enable      (reload | ~rst_n),
+        .clk         (free_clk),
+        .enable      (root_enable & (reload | ~rst_n)),
         .test_enable (scan_en),
         .gated_clk   (loaded_clk)
     );

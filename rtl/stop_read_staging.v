@@ -7,6 +7,8 @@ module stop_read_staging #(
     parameter STAGING_DEPTH = 8
 ) (
     input  wire         clk,
+    input  wire         free_clk,
+    input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
 
@@ -316,8 +318,8 @@ module stop_read_staging #(
             reg [239:0] flit;
 
             clock_gate u_gate (
-                .clk         (clk),
-                .enable      ((push & allocate[e]) | ~rst_n),
+                .clk         (free_clk),
+                .enable      (root_enable & ((push & allocate[e]) | ~rst_n)),
                 .test_enable (scan_en),
                 .gated_clk   (flit_clk)
             );

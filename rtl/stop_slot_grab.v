@@ -5,6 +5,8 @@
 
 module stop_slot_grab (
     input  wire         clk,
+    input  wire         free_clk,
+    input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         enabled,
@@ -130,8 +132,8 @@ module stop_slot_grab (
     wire extract_clk;
 
     clock_gate u_extract_gate (
-        .clk         (clk),
-        .enable      (extract | ~rst_n),
+        .clk         (free_clk),
+        .enable      (root_enable & (extract | ~rst_n)),
         .test_enable (scan_en),
         .gated_clk   (extract_clk)
     );

@@ -3,16 +3,26 @@
 # Let every global route call finish with overflow
 # ==============================================================================
 
-# GLOBAL_ROUTE_ARGS reaches only the flow's first global route. The
-# incremental routes after repair and power recovery stop on any overflow
-# (GRT-0116), so each call here gets -allow_congestion, and the detailed
-# router is left to clear what remains.
+# The first global route may finish with overflow, which the detailed router
+# is left to clear. The flow's later incremental pair then either stops on
+# that overflow (GRT-0116) or, given -allow_congestion, drops the routes
+# (EST-0005). Nothing changes between the pair here, with no repair at global
+# route, no power recovery and no antenna cells in the platform, so the pair
+# is skipped.
 if {[info commands ::global_route_strict] eq ""} {
     rename ::global_route ::global_route_strict
     proc ::global_route {args} {
-        if {"-allow_congestion" ni $args && "-start_incremental" ni $args} {
+        if {"-start_incremental" in $args || "-end_incremental" in $args} {
+            puts "congested_global_route: skipped global_route $args"
+            return
+        }
+        if {"-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }
         uplevel 1 [list ::global_route_strict {*}$args]
     }
 }
+
+# The agent buses cross the node port's abutted macro pairs on M5 and M6
+# alone, so the stock 25% reserve is cut to 15% there too
+set_global_routing_layer_adjustment M2-M6 0.15

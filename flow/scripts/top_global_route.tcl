@@ -8,9 +8,12 @@
 # round the node port instead of over it (runs/r07). Each global_route call
 # sees the partitions as CORE masters and gets them back as blocks at once,
 # so that placement and the detailed router, which honour the abstracts'
-# obstructions, still treat them as blocks. Every call may also finish with
-# overflow: thirty congestion iterations left 1,186, which the detailed
-# router is left to clear.
+# obstructions, still treat them as blocks. The route may also finish with
+# overflow (thirty congestion iterations left 1,186), which the detailed
+# router is left to clear. The flow's later incremental pair would then stop
+# on it or drop the routes, and nothing changes between the pair here (no
+# repair at global route, no power recovery, no antenna cells), so it is
+# skipped.
 if {[info commands ::global_route_with_blocks] eq ""} {
     rename ::global_route ::global_route_with_blocks
     proc ::global_route {args} {
@@ -23,7 +26,11 @@ if {[info commands ::global_route_with_blocks] eq ""} {
                 }
             }
         }
-        if {"-allow_congestion" ni $args && "-start_incremental" ni $args} {
+        if {"-start_incremental" in $args || "-end_incremental" in $args} {
+            puts "top_global_route: skipped global_route $args"
+            return
+        }
+        if {"-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }
         set status [catch {uplevel 1 [list ::global_route_with_blocks {*}$args]} result options]

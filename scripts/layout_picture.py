@@ -20,8 +20,19 @@ COLOURS = {
     "u_registers": (90, 170, 90),
     "u_apb_slave": (160, 90, 170),
     "u_crossbar": (210, 90, 70),
+    "u_pipeline": (210, 90, 70),
+    "u_landing": (210, 90, 70),
+    "u_read_staging": (90, 170, 90),
+    "u_eject_output": (90, 170, 90),
+    "u_slot_grab": (80, 150, 200),
+    "u_send": (80, 150, 200),
+    "u_flit_store": (160, 90, 170),
+    "u_inject_store": (160, 90, 170),
+    "u_eject_store": (160, 90, 170),
+    "clock": (0, 0, 0),
     "other": (150, 150, 150),
 }
+CLOCK_CELLS = ("clkbuf", "delaybuf", "clock_balance", "macro_clock", "partition_clock")
 
 
 def png(path, width, height, pixels):
@@ -70,10 +81,12 @@ for inst in block.getInsts():
         kind = "partition" if master.getName() in ("ring_stop", "node_port") else "macro"
         fill(inst.getBBox(), COLOURS[kind])
         fill(inst.getBBox(), (20, 20, 20), outline=True)
-    elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER"):
+    elif master.getType() not in ("CORE_WELLTAP", "CORE_SPACER") and not master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
         cells.append(inst)
 for inst in cells:
     group = inst.getName().split(".")[0].lstrip("\\")
+    if inst.getName().startswith(CLOCK_CELLS):
+        group = "clock"
     fill(inst.getBBox(), COLOURS.get(group, COLOURS["other"]))
 fill(die, (0, 0, 0), outline=True)
 

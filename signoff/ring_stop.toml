@@ -28,6 +28,13 @@ sdc  = ["constraints/ring_stop.sdc"]
 name = "shift"
 sdc  = ["constraints/ring_stop.sdc"]
 
+# The poison flag in class bit 1 equals flit bit 0, which the transfer buffer
+# stores with the flit, so the receive path keeps class bit 0 alone
+[[allow]]
+what   = "unread_input"
+names  = ["recv_class[1]"]
+reason = "class bit 1 is the poison flag and equals flit bit 0, which the transfer buffer already stores"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

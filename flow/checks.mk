@@ -31,7 +31,7 @@ check-targets:
 	    TARGET_ODB=$(FLOW_RESULTS)/$$partition/base/6_final.odb \
 	    TARGET_FLOORPLAN_ODB=$(FLOW_RESULTS)/$$partition/base/2_floorplan.odb \
 	    TARGET_SDC=$(FLOW_RESULTS)/$$partition/base/6_final.sdc \
-	    TARGET_SPEF=$(SIGNOFF_OUT)/$$partition/parasitics/slow.spef \
+	    TARGET_SPEF=$(SIGNOFF_OUT)/$$partition/parasitics/SS.spef \
 	    openroad -no_splash -exit $(CHECK_ROOT)/scripts/check_targets.tcl || exit 1; \
 	done
 

@@ -219,6 +219,10 @@ module port_eject_output (
     // Two edges in reset, so gates that open a cycle late have acted
     reg [1:0] reset_seen;
 
+    // The check's own history starts clear in simulation, whatever state the
+    // flops start in, so that it never looks at a register before its reset
+    initial reset_seen = 2'b00;
+
     always @(posedge clk) begin
         reset_seen <= {reset_seen[0], ~rst_n};
         if (reset_seen[1] & ~rst_n) begin

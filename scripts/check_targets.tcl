@@ -228,49 +228,45 @@ if {[catch {
             set parasitics "placement estimate"
         }
 
-        puts "Clock tree ($tree_buffers tree buffers, $parasitics parasitics, ps)"
-        puts [format "  %-12s %8s %10s %10s %8s" clock registers "latency min" "latency max" skew]
+        # Latency of every flip-flop's clock pin. Clock gates and register
+        # files are clocked ahead of the registers on purpose and are left out.
+        puts "Clock tree ($tree_buffers tree buffers, $parasitics parasitics, slow corner, ps)"
+        puts [format "  %-12s %8s %10s %10s %10s %8s" clock registers "latency min" "mean" "latency max" skew]
         set checked 0
         foreach clock [all_clocks] {
             set clock_name [get_name $clock]
-            set registers [llength [all_registers -clock $clock -cells]]
-            if {$registers == 0} {
+            set latencies {}
+            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+                set cell [get_cells -of_objects $pin]
+                if {![string match {*DFF*} [get_property $cell ref_name]] &&
+                    ![string match {SDF*} [get_property $cell ref_name]]} {
+                    continue
+                }
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival eq ""} {
+                    error "no clock arrival at [get_full_name $pin]"
+                }
+                lappend latencies $arrival
+            }
+            if {[llength $latencies] == 0} {
                 continue
             }
-
-            sta::redirect_string_begin
-            report_clock_latency -clock $clock -digits 2
-            set report [sta::redirect_string_end]
-
-            set latency_min {}
-            set latency_max {}
-            set skew {}
-            foreach line [split $report "\n"] {
-                if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> low high]} {
-                    lappend latency_min $low
-                    lappend latency_max $high
-                } elseif {[regexp {^\s*(-?[0-9.]+)\s+skew\s*$} $line -> value]} {
-                    lappend skew $value
-                }
-            }
-            if {[llength $latency_max] == 0 || [llength $skew] == 0} {
-                error "no latency or skew for $clock_name in report_clock_latency"
-            }
-            set latency_min [tcl::mathfunc::min {*}$latency_min]
-            set latency_max [tcl::mathfunc::max {*}$latency_max]
-            set skew [tcl::mathfunc::max {*}$skew]
+            set latency_min [tcl::mathfunc::min {*}$latencies]
+            set latency_max [tcl::mathfunc::max {*}$latencies]
+            set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+            set skew [expr {$latency_max - $latency_min}]
 
             set verdict "PASS"
             if {$skew > $skew_max} {
                 set verdict "FAIL"
-                lappend failures "$clock_name skew $skew ps"
+                lappend failures [format "%s skew %.1f ps" $clock_name $skew]
             }
             if {$latency_max > $insertion_max} {
                 set verdict "FAIL"
-                lappend failures "$clock_name insertion delay $latency_max ps"
+                lappend failures [format "%s insertion delay %.1f ps" $clock_name $latency_max]
             }
-            puts [format "  %-12s %8d %10.1f %10.1f %8.1f  %s" \
-                $clock_name $registers $latency_min $latency_max $skew $verdict]
+            puts [format "  %-12s %8d %10.1f %10.1f %10.1f %8.1f  %s" \
+                $clock_name [llength $latencies] $latency_min $mean $latency_max $skew $verdict]
             incr checked
         }
         if {$checked == 0} {

@@ -11,7 +11,8 @@ Every run that decided something has a record in this folder. The table gives th
 each level reached, the slow-corner setup WNS and TNS, the fast-corner hold WNS, the global-route
 overflow, the DRC count and the standard-cell area with macros. Timing before the clock tree is
 with ideal clocks, and every figure rests on the register files' typical-only views, so it is an
-estimate. A dash means the run did not reach the stage that gives the figure.
+estimate. A dash means the run did not reach the stage that gives the figure, and "(tree)" marks
+a figure of the clock-tree stage with placement parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +129,42 @@ estimate. A dash means the run did not reach the stage that gives the figure.
      - -
      - see record
 
+   * - R07
+     - e8ad5e2
+     - ring_stop
+     - sign-off
+     - -92.2
+     - -2,415
+     - -6.9
+     - 0
+     - 0
+     - 4,514
+   * - R07
+     - e8ad5e2
+     - node_port
+     - detailed route
+     - -153.3 (tree)
+     - -15,735 (tree)
+     - -61.8 (tree)
+     - 0
+     - -
+     - see record
+   * - R07
+     - e8ad5e2
+     - torus_interface
+     - detailed route
+     - -87.2 (tree)
+     - -17,015 (tree)
+     - -
+     - 1,186
+     - -
+     - see record
+
+The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
+From then on an RTL change needs a reason from a report, a review or a failing test. Changes
+since the freeze: f010bff, the reset-edge history of three simulation-only assertions, from the
+ring stop's gate-level sign-off runs in R07.
+
 The records are:
 
 - r01_first_synthesis.rst: cell counts against the estimates and the staging depth
@@ -138,3 +175,5 @@ The records are:
 - r05_top_placement.rst: the top with the R04 partitions, overflow halved
 - r06_gated_output_and_top.rst: the node port's gated agent output and the top within 5% of
   the period, routability-driven placement stopped
+- r07_clock_trees_and_routing.rst: the clock trees, routing over the partitions, the first
+  routed ring stop and its sign-off

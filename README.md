@@ -16,29 +16,36 @@ west end of the south band (run R06, drawn by `scripts/layout_picture.py`).
 
 ## Status
 
-**Not signed off.** The trial netlist is placed at every level within 5% of the period at
-1.0 GHz; clock trees, routing, GDS and the whole sign-off run are the next step. Each figure
-names its run, and [runs/index.rst](runs/index.rst) gives the commit of each run. Bench figures
-come from sign-off's bench check at commit 0ccb796 (twelve runs). `signoff/pending` lists what
-is open: the ring stop's mutant bar (24 of 30 over all modules; five survivors only keep a clock
-gate open, which the tool's equivalence proof does not decide, and one needs an error pattern
-that the injection bits cannot make), and the locked limits' cell counts, which are twice the
-specification's estimates. The top catches 28 of 30 mutants and the node port 29 of 30.
+**Not signed off.** The first full pass (run R07) took the ring stop to GDS and through a
+whole sign-off; the node port and the top were in detailed routing when this landed. The ring
+stop's sign-off failed on setup (-92.2 ps), hold (-6.9 ps), clock-pin slew, signal slew, IR
+drop, gate-level simulation, one unread input and the missing record, and its mutant bar is
+open as a fault of the tool; every miss is in `signoff/pending` with its figure and next fix,
+and [runs/r07_clock_trees_and_routing.rst](runs/r07_clock_trees_and_routing.rst) has the
+diagnosis. The RTL was frozen at commit e5ab96c (clock gating one level deep, which run R07
+called for) with a later fix to a simulation-only assertion (f010bff); the routed ring stop
+and the node port and top in flight are on the RTL of commit c7e863d, one change before the
+freeze. Each figure names its run, and [runs/index.rst](runs/index.rst) gives the commit of
+each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | placed WNS / TNS: ring_stop -32.8 / -32.8 ps, node_port -26.8 / -254.1 ps, top -22.1 / -40.1 ps (ideal clocks, before the tree) | R04, R06 |
-| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | bench workload |
-| Agent port, 995 flits per 1000 cycles | 1000 | bench workload |
-| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,104, 34,014, 9,990 at synthesis (STAGING_DEPTH 8) | R04, R06 |
-| Partition starting utilization 53% | ring_stop 53.3%, node_port 53.4% | R04, R06 |
-| SLVT at most 35% of cells | ring_stop 18.2%, node_port 12.0% after placement | R04, R06 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | ring_stop routed, sign-off: setup -92.2 ps (86 endpoints, TNS -2.415 ns), hold -6.9 ps; clock-tree stage: node_port -153.3 ps, top -87.2 ps | R07 |
+| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R07 sign-off bench; staging-depth build |
+| Agent port, 995 flits per 1000 cycles | 1000 | R07 sign-off bench |
+| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,100, 34,014, 9,990 at synthesis; ring_stop 25,487 placed with the tree and hold buffers | R07 |
+| Partition starting utilization 53% | ring_stop 53.3% (64.6% routed), node_port 53.4% | R07 |
+| SLVT at most 35% of cells | ring_stop 11.8% routed | R07 |
+| Skew within 100 ps | ring_stop 54.6 ps over its flip-flops (sign-off 50.6 ps) | R07 |
+| Insertion delay within 595 ps | ring_stop 506.6 ps; node_port 731 ps and top 805 ps at the clock-tree stage (miss) | R07 |
 | Channels at most 12 um | 11.86 and 11.83 um | R06 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Top global-route overflow | 42,903 after placement (three iterations), to be removed before routing | R06 |
-| Skew within 100 ps, insertion within 595 ps | not yet measured (no clock tree) | |
-| Static IR drop 2.5% per rail | not yet measured | |
-| Idle power at most 15% of full load | not yet measured | |
+| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.96% (miss) | R07 |
+| Idle power at most 15% of full load | 11.25% on the synthesized netlists (no tree, no wires, estimate) | gate-level script |
+| DRC | ring_stop 0 router markers, 0 deck violations | R07 |
+
+The ring stop catches 24 of 30 mutants (23 after the freeze), the node port 29 of 30 and the
+top 28 of 30; coverage of the ring stop's run was 99.6% of lines and 98.9% of branches.
 
 ## Tools
 
@@ -56,12 +63,16 @@ off: the project's own scripts cover only what it does not measure.
 | `make bench` | sign-off's design and bench checks at every level |
 | `make place-ring_stop`, `make place-node_port` | a partition through placement |
 | `make abstract-ring_stop`, `make abstract-node_port` | a partition's LEF and Liberty views for the top |
-| `make top-place` | the top through placement with the partitions' views |
+| `make top-place`, `make top-route` | the top through placement or routing with the partitions' views |
+| `make signoff` | every level from a clean checkout to GDS by content stamps, `signoff` at each level, then the own checks (hours) |
+| `make scan-flush`, `make check-targets`, `make flat-timing`, `make gate-sim`, `make idle-power` | the project's own checks on the signed-off layouts |
 | `make staging-depths` | the workload at STAGING_DEPTH 4 and 8 |
 | `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
-`make ci` took 30 minutes on this 15-core machine at commit 0ccb796 (11 steps passed, the three
+`make signoff` has not yet run end to end. The stages that it chains took, in run R07 on four
+threads, about 2 h 20 min for the ring stop from synthesis to GDS (1 h 40 min of it detailed
+routing) and 28 min for its sign-off. `make ci` took 30 minutes on this 15-core machine at commit 0ccb796 (11 steps passed, the three
 function checks side by side on four threads each). `build/` is the work area of every run and
 is not part of the repository.
 

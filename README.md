@@ -8,11 +8,14 @@ clock and reset control. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scri
 hardened partitions (ring_stop, placed four times, and node_port) and a top, with 24
 register-file macros.
 
-![Placed top level](doc/layout_top.png)
+![Top level after its clock tree](doc/layout_top.png)
 
-The picture shows the top placed with the partitions' abstracts (blue): the crossbar registers
-(red) and the register block (green) in the centre column, and the APB slave (purple) at the
-west end of the south band (run R06, drawn by `scripts/layout_picture.py`).
+The picture shows the top after its clock tree, with the partitions' abstracts (blue): the
+crossbar registers (red) and the register block (green) in the centre column and the channel
+above the node port, the APB slave (purple) at the west end of the south band, and the clock
+trunk (black) to the partitions' clock pins (run R07, drawn by `scripts/layout_picture.py`).
+The routed ring stop is in [doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the node
+port after its clock tree in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 

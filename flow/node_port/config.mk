@@ -83,7 +83,7 @@ export MAX_ROUTING_LAYER = M6
 
 # About 1,000 of global-route overflow stays where the agent buses cross the
 # abutted inject and eject macro pairs on M5 and M6 (runs/r07). Thirty
-# congestion iterations took 39 minutes without removing it, so ten are run
-# and the detailed router is left to clear it.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# congestion iterations took 39 minutes without removing it, so twenty are
+# run with a smaller reserve, and the detailed router clears what is left.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/congested_global_route.tcl

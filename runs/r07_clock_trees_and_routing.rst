@@ -145,6 +145,9 @@ Node port and top
 =================
 
 At landing the node port was in detailed routing from its clock-tree database of this pass, and
-the top was in its first detailed-routing pass (11,577 markers at 70%). The top's clock trunk
+the top's first detailed-routing pass had ended with 24,150 markers after 70 minutes on four
+threads, most of them where the crossbar buses turn into the centre column. A top that routes
+needs fewer buses turning in the channel above the node port, which the frozen RTL does not
+change: the node port's floorplan is the next place to look. The top's clock trunk
 balanced the partitions to within 10 ps of its registers' mean, at 805 ps, because the node
 port's clock-tree view put its registers 651 ps behind its clock pin.

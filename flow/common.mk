@@ -68,6 +68,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 # several-corner session read up to 25 ps kinder than one-corner sign-off,
 # and hold inside a block came out 4 to 6 ps worse in flat timing.
 export SETUP_SLACK_MARGIN  = 20
+# Design repair aims 20% inside the slew and load limits, because no repair
+# follows the global route (SKIP_INCREMENTAL_REPAIR) and routed wires put 71
+# of the ring stop's pins over the 320 ps slew limit at sign-off (runs/r07)
+export SLEW_MARGIN         = 20
+export CAP_MARGIN          = 20
 export HOLD_SLACK_MARGIN   = 15
 export HOLD_BUFFER_PERCENT = 40
 
@@ -87,13 +92,14 @@ export MACRO_CLOCK_PINS  ?= rclk wclk
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_LEAD   = 30
 
-# LVT buffers (the first Vt listed), leaf clusters of at most 24 sinks within
-# 50 um. Level balancing is left off: it padded every branch to the depth of
+# LVT buffers (the first Vt listed), leaf clusters of at most 16 sinks within
+# 40 um: BUFx8 leaves with 24 sinks gave the ring stop 68.7 ps of clock-pin
+# slew at the typical corner, where the specification allows 60 (runs/r07). Level balancing is left off: it padded every branch to the depth of
 # the doubly gated ones and put 80 ps more insertion delay on the tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
                   -buf_list "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" \
                   -root_buf BUFx12_ASAP7_75t_L \
-                  -sink_clustering_size 24 -sink_clustering_max_diameter 50
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 40
 
 # Port budgets count from the built tree's mean arrival, so the SDC is read
 # again after the tree and only then is timing repaired (post_cts.tcl).

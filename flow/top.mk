@@ -24,7 +24,7 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
 # Flow stages
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-flow
 
 top-synth:
 	$(TOP_FLOW) synth
@@ -46,6 +46,12 @@ top-route:
 
 top-final:
 	$(TOP_FLOW) finish
+
+# Any flow targets, such as FLOW_TARGET="do-cts do-grt", which run a stage
+# again without its earlier ones, for example on other partition views
+.PHONY: top-flow
+top-flow:
+	$(TOP_FLOW) $(FLOW_TARGET)
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -57,14 +57,16 @@ export MACRO_PLACE_HALO    = 2 2
 # north side, which carries about 1,500 pins on M5.
 export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
-# The crossbar buses stand below the top's centre column (x 148 to 197 on
-# the die), 44 um to its west and 27 um to its east, so that the wires that
-# turn into the column in the channel above split 528 to 255 between its two
-# sides. The east side also carries the 214 X+ output wires.
-export PIN_SPANS   = extract_* 72 204 recv_* 72 204 arb_* 72 204 credit_* 72 204
+# The crossbar buses stand right below the top's centre column (die x 146.9
+# to 196.1, here 126.8 to 176.0), so that they rise straight into it. Spread
+# over die x 92 to 224 they turned sideways in the 12 um channel above, which
+# held the top's global-route overflow and its detailed-routing markers
+# (runs/r07). The node port's own rows, 54 um high, fan them out instead.
+# 1,257 crossbar pins in 47 um need M3 as well as M5 (about 1,300 and 980
+# tracks).
+export PIN_SPANS   = extract_* 128 175 recv_* 128 175 arb_* 128 175 credit_* 128 175
 export IO_PLACER_H = M4
-export IO_PLACER_V = M5
-# 1,257 crossbar pins in 132 um need every M5 track
+export IO_PLACER_V = M3 M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl

@@ -13,11 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ------------------------------------------------------------------------------
 
-# The M6 straps are the partition's supply pins, where the top's grid lands
+# The M6 straps are the partition's supply pins, where the top's grid lands.
+# The M5 straps stand 2.7 um apart: at 5.4 um one or two of them met each
+# register file's M4 supply bars, which carry most of the partition's power,
+# and the ring stop's drop was 0.96% against the specification's 0.5%
+# (runs/r07).
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -4,13 +4,12 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Budgets on the built tree
+# Propagated clocks
 # ------------------------------------------------------------------------------
 
-# Port budgets name a register at the mean clock arrival, which exists only
-# once the tree is built, so the SDC is read again before any repair.
+# The stage's own SDC has ideal clocks. Balancing reads only clock arrivals.
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -30,12 +29,31 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Budgets on the balanced tree
+# ------------------------------------------------------------------------------
+
+# Port budgets name the register nearest the mean clock arrival, which is
+# known only once the tree is built and balanced. Read before balancing, they
+# named a register chosen before the balancing delays moved it; hold repair
+# then put six buffers on each ring input of the ring stop, which missed
+# setup by 92 ps, although at sign-off its R0 registers were clocked 61 ps
+# ahead of the mean (runs/r07). A reference pin can't be replaced, so the SDC
+# is read once, here, after the stage's own port delays are taken off.
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
 puts "post_cts: clock tree before repair"
 source $::env(FLOW_DIR)/scripts/clock_report.tcl
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
+
+# Slews and loads first, inside the margins, then setup and hold.
+repair_design_helper
 
 # Every scan flop's SI pin is timed for hold at 1 GHz here, which takes
 # about one buffer a flop, more than the stock 20% allowance in the node port

@@ -31,6 +31,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) \
                          $(RING_STOP_VIEWS)/ring_stop_fast.lib \
                          $(NODE_PORT_VIEWS)/node_port_fast.lib
 
+# The partitions' routed layouts go into the top's GDS, whatever views the
+# top was built on
+export ADDITIONAL_GDS  = $(PARTITION_VIEWS)/ring_stop/base/6_final.gds \
+                         $(PARTITION_VIEWS)/node_port/base/6_final.gds
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------

@@ -57,14 +57,17 @@ export MACRO_PLACE_HALO    = 2 2
 # north side, which carries about 1,500 pins on M5.
 export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
-# The crossbar buses stand right below the top's centre column (die x 146.9
-# to 196.1, here 126.8 to 176.0), so that they rise straight into it. Spread
-# over die x 92 to 224 they turned sideways in the 12 um channel above, which
-# held the top's global-route overflow and its detailed-routing markers
-# (runs/r07). The node port's own rows, 54 um high, fan them out instead.
-# 1,257 crossbar pins in 47 um need M3 as well as M5 (about 1,300 and 980
-# tracks).
-export PIN_SPANS   = extract_* 128 175 recv_* 128 175 arb_* 128 175 credit_* 128 175
+# The crossbar buses stand under the top's centre column (die x 146.9 to
+# 196.1, here 126.8 to 176.0) and up to 19 um to either side of it, so that
+# they rise nearly straight into it. Spread over die x 92 to 224 they turned
+# sideways in the 12 um channel above, where the top kept its global-route
+# overflow (runs/r07). Packed in the column's 47 um as one group, the pin
+# placer put them in its western 22 um, and both the node port and the top
+# overflowed there (runs/r08). Each 240-bit bus now has a 17 um span of its
+# own on M3 and M5, about 850 tracks, with the west-facing stops' buses to
+# the west.
+export PIN_SPANS   = extract_xp_* 108 125 extract_yp_* 125 142 recv_* 142 162 \
+                     arb_* 142 162 credit_* 142 162 extract_xm_* 162 179 extract_ym_* 179 196
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

@@ -17,6 +17,10 @@
 if {[info commands ::global_route_with_blocks] eq ""} {
     rename ::global_route ::global_route_with_blocks
     proc ::global_route {args} {
+        if {"-start_incremental" in $args || "-end_incremental" in $args} {
+            puts "top_global_route: skipped global_route $args"
+            return
+        }
         set partitions {}
         foreach lib [[ord::get_db] getLibs] {
             foreach master [$lib getMasters] {
@@ -25,10 +29,6 @@ if {[info commands ::global_route_with_blocks] eq ""} {
                     $master setType CORE
                 }
             }
-        }
-        if {"-start_incremental" in $args || "-end_incremental" in $args} {
-            puts "top_global_route: skipped global_route $args"
-            return
         }
         if {"-allow_congestion" ni $args} {
             lappend args -allow_congestion

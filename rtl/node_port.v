@@ -378,7 +378,6 @@ module node_port (
     port_receive u_receive (
         .clk          (clk),
         .rst_n        (rst_n),
-        .scan_en      (scan_en),
         .gate_reset   (receive_gate_reset),
         .recv_valid   (recv_valid),
         .recv_source  (recv_source),

@@ -174,8 +174,8 @@ module port_eject_output (
     // Moves
     // ------------------------------------------------------------------------
 
-    // agent_out_ready is late. It reaches only the control flops and the
-    // enables of the flit register clock gates, never a data select. The
+    // agent_out_ready is late. It reaches the control flops and the hold
+    // muxes of the flit registers, never a flit select or a gate enable. The
     // early terms are kept in flops one cycle ahead for that reason.
     reg load_early;
     reg reply_early;
@@ -234,9 +234,10 @@ module port_eject_output (
     // Flit registers
     // ------------------------------------------------------------------------
 
-    // Every flit register takes its next value without a hold mux, and its
-    // clock gates open only on a load. Each register is split over four gates
-    // to keep the load on each enable and gated clock small.
+    // Each flit register is split over four gates to keep the load on each
+    // enable and gated clock small. A gate opens on the registered terms of
+    // its load, with agent_out_ready left out, and the hold mux takes the
+    // full load.
     wire out_load = (agent_out_ready[0] & present_request & next_any)
                   | (agent_out_ready[1] & present_reply & next_any)
                   | load_early
@@ -244,6 +245,11 @@ module port_eject_output (
 
     wire reply_load   = pop[1] | gate_reset;
     wire request_load = pop[0] | gate_reset;
+
+    wire out_may_load     = ((present_request | present_reply) & next_any) | load_early | gate_reset;
+    wire reply_may_load   = ((present_request | present_reply | reply_early) & reply_ready) | gate_reset;
+    wire request_may_load = ((request_after_request | request_after_reply | request_early) & request_ready)
+                          | gate_reset;
 
     wire [239:0] out_flit = {next_flit[234:1], node_id};
 
@@ -264,35 +270,41 @@ module port_eject_output (
 
             clock_gate u_out_gate (
                 .clk         (free_clk),
-                .enable      (root_enable & out_load),
+                .enable      (root_enable & out_may_load),
                 .test_enable (scan_en),
                 .gated_clk   (out_clk[slice])
             );
 
             clock_gate u_reply_gate (
                 .clk         (free_clk),
-                .enable      (root_enable & reply_load),
+                .enable      (root_enable & reply_may_load),
                 .test_enable (scan_en),
                 .gated_clk   (reply_clk[slice])
             );
 
             clock_gate u_request_gate (
                 .clk         (free_clk),
-                .enable      (root_enable & request_load),
+                .enable      (root_enable & request_may_load),
                 .test_enable (scan_en),
                 .gated_clk   (request_clk[slice])
             );
 
             always @(posedge out_clk[slice]) begin
-                out_bits <= out_flit[LOW +: 60];
+                if (out_load) begin
+                    out_bits <= out_flit[LOW +: 60];
+                end
             end
 
             always @(posedge reply_clk[slice]) begin
-                reply_bits <= reply_candidate[LOW +: WIDTH];
+                if (reply_load) begin
+                    reply_bits <= reply_candidate[LOW +: WIDTH];
+                end
             end
 
             always @(posedge request_clk[slice]) begin
-                request_bits <= request_candidate[LOW +: WIDTH];
+                if (request_load) begin
+                    request_bits <= request_candidate[LOW +: WIDTH];
+                end
             end
 
             assign agent_out_flit[LOW +: 60]       = out_bits;
@@ -316,7 +328,7 @@ module port_eject_output (
         if (gate_reset) begin
             agent_out_class <= 1'b0;
             agent_out_error <= 1'b0;
-        end else begin
+        end else if (out_load) begin
             agent_out_class <= next_reply_valid;
             agent_out_error <= next_flit[0];
         end

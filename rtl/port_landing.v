@@ -72,16 +72,19 @@ module port_landing (
     assign accept[0] = agent_in_valid & agent_in_ready[0] & ~agent_in_class;
     assign accept[1] = agent_in_valid & agent_in_ready[1] & agent_in_class;
 
+    // agent_in_valid and agent_in_class arrive too late for a gate enable.
+    // Each gate opens on its registered ready, which covers every accept, and
+    // a hold mux takes the accept itself.
     clock_gate u_request_gate (
         .clk         (clk),
-        .enable      (accept[0] | gate_reset),
+        .enable      (ready[0] | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (request_clk)
     );
 
     clock_gate u_reply_gate (
         .clk         (clk),
-        .enable      (accept[1] | gate_reset),
+        .enable      (ready[1] | gate_reset),
         .test_enable (scan_en),
         .gated_clk   (reply_clk)
     );
@@ -89,11 +92,15 @@ module port_landing (
     wire [231:0] landed_flit = {agent_in_flit[239:14], agent_in_flit[5:0]};
 
     always @(posedge request_clk) begin
-        request_flit <= landed_flit;
+        if (accept[0] | gate_reset) begin
+            request_flit <= landed_flit;
+        end
     end
 
     always @(posedge reply_clk) begin
-        reply_flit <= landed_flit;
+        if (accept[1] | gate_reset) begin
+            reply_flit <= landed_flit;
+        end
     end
 
     // ------------------------------------------------------------------------

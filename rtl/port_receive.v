@@ -6,7 +6,6 @@
 module port_receive (
     input  wire         clk,
     input  wire         rst_n,
-    input  wire         scan_en,
     input  wire         gate_reset,
 
     input  wire         recv_valid,
@@ -19,16 +18,6 @@ module port_receive (
     output reg  [239:0] write_flit
 );
 
-    // class[1] repeats the poison flag in flit[0] and is not kept
-    wire data_clk;
-
-    clock_gate u_data_gate (
-        .clk         (clk),
-        .enable      (recv_valid | gate_reset),
-        .test_enable (scan_en),
-        .gated_clk   (data_clk)
-    );
-
     always @(posedge clk) begin
         if (!rst_n) begin
             write_valid <= 1'b0;
@@ -37,9 +26,14 @@ module port_receive (
         end
     end
 
-    always @(posedge data_clk) begin
-        write_region <= {recv_source, recv_class[0]};
-        write_flit   <= recv_flit;
+    // class[1] repeats the poison flag in flit[0] and is not kept. No
+    // partition input may reach a gate enable, so the data runs on the free
+    // clock with a hold mux on recv_valid.
+    always @(posedge clk) begin
+        if (recv_valid | gate_reset) begin
+            write_region <= {recv_source, recv_class[0]};
+            write_flit   <= recv_flit;
+        end
     end
 
 endmodule

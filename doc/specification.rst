@@ -314,6 +314,19 @@ presented reply is held until it moves. A presented request may be replaced by a
 keeps replies moving while the agent refuses requests. The destination node field is restored
 and the poison flag drives agent_out_error.
 
+4.3 Clock gating
+----------------
+
+The node port gates its wide registers as the stop does (section 3.8), with one difference at
+its ports. Agent and receive inputs arrive 600 ps and 400 ps into the cycle, which leaves no
+time for a gate enable, because a gate is clocked ahead of its registers. No gate enable is
+therefore computed from a partition input. The landing registers of each class sit behind a
+gate that opens on the registered agent_in_ready of that class and load through a hold mux on
+the accept. The agent output slices sit behind gates opened by the registered terms of their
+loads, and agent_out_ready selects the hold mux. The receive registers run on the partition's
+free clock with a hold mux on recv_valid, so 707 more flip-flops are clocked in an idle node
+than with gates enabled by the inputs.
+
 5 Top
 =====
 

@@ -28,15 +28,4 @@ if {[info commands ::global_route_strict] eq ""} {
 # 65 after ten iterations, so the reserve is 10%.
 set_global_routing_layer_adjustment M2-M6 0.10
 
-# Parasitics from a route that kept overflow are refused (EST-0005), so the
-# flow's estimates fall back to placement parasitics then
-if {[info commands ::estimate_parasitics_checked] eq ""} {
-    rename ::estimate_parasitics ::estimate_parasitics_checked
-    proc ::estimate_parasitics {args} {
-        if {"-global_routing" in $args && ![grt::have_routes]} {
-            puts "congested_global_route: placement parasitics in place of global-route ones"
-            set args [lmap arg $args {expr {$arg eq "-global_routing" ? "-placement" : $arg}}]
-        }
-        uplevel 1 [list ::estimate_parasitics_checked {*}$args]
-    }
-}
+source [file join [file dirname [info script]] congested_parasitics.tcl]

@@ -46,3 +46,5 @@ if {[info commands ::global_route_with_blocks] eq ""} {
 # three congestion iterations. The buses are straight parallel runs, so the
 # reserve is cut to 12%, which left 1,268 after fifteen (runs/r07).
 set_global_routing_layer_adjustment M2-M7 0.12
+
+source [file join [file dirname [info script]] congested_parasitics.tcl]

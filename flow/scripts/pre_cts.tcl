@@ -7,6 +7,11 @@
 # routed on M5, which has 19, so the tree is built and balanced against that.
 set_wire_rc -clock -layer M5
 
+# Wide fine gates split into leaf-level clones
+if {[info exists ::env(CLOCK_GATE_SINKS)] && $::env(CLOCK_GATE_SINKS) > 0} {
+    source [file join [file dirname [info script]] gate_clone.tcl]
+}
+
 # The tree builder puts macros on a tree of their own and balances it
 # coarsely against the registers. Each register file's clock pins are taken
 # off the clock net here and hung on a buffer of their own after the tree is

@@ -24,7 +24,7 @@ flow_results = $(FLOW_WORK)/results/asap7/$(1)/$(or $(FLOW_VARIANT),base)
 # script change, clean it first, for example:
 #   make flow-ring_stop FLOW_TARGET="clean_place place"
 define partition_rules
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1) abstract-placed-$(1) abstract-cts-$(1)
+.PHONY: eco-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) finish-$(1) flow-$(1) abstract-$(1) abstract-placed-$(1) abstract-cts-$(1)
 
 synth-$(1):
 	$$(call flow_make,$(1)) synth
@@ -70,6 +70,26 @@ abstract-$(1):
 	ls -l $$(call flow_results,$(1))/$(1).lef $$(call flow_results,$(1))/$(1)_slow.lib \
 	      $$(call flow_results,$(1))/$(1)_fast.lib $$(call flow_results,$(1))/$(1)_typ.lib \
 	      $$(call flow_results,$(1))/clock_latency.txt
+
+# Timing ECO on the routed database from sign-off's extraction, then the
+# final report and GDS again. The filled database before the ECO is kept, and
+# a stamp of the ECO's own output tells it from a new route, so the stage
+# always starts from the route that the flow made.
+eco-$(1):
+	test -f $$(call flow_results,$(1))/6_1_fill.odb
+	test -f $(FLOW_ROOT)/build/signoff/$(1)/parasitics/SS.spef
+	test -f $(FLOW_ROOT)/build/signoff/$(1)/parasitics/FF.spef
+	cd $$(call flow_results,$(1)) && \
+	  if [ ! -f 6_1_fill.eco ] || [ "$$$$(sha256sum < 6_1_fill.odb)" != "$$$$(cat 6_1_fill.eco)" ]; then \
+	      cp 6_1_fill.odb 6_0_pre_eco.odb; \
+	  fi
+	mkdir -p $(FLOW_WORK)/eco/$(1)
+	cp $(FLOW_ROOT)/build/signoff/$(1)/parasitics/SS.spef $(FLOW_ROOT)/build/signoff/$(1)/parasitics/FF.spef $(FLOW_WORK)/eco/$(1)/
+	ECO_SPEF="slow $(FLOW_WORK)/eco/$(1)/SS.spef fast $(FLOW_WORK)/eco/$(1)/FF.spef" \
+	  ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN),10) \
+	  $$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	sha256sum < $$(call flow_results,$(1))/6_1_fill.odb > $$(call flow_results,$(1))/6_1_fill.eco
+	$$(call flow_make,$(1)) do-6_report do-gds
 
 # Early abstract from the placed database, in a variant of its own, so that
 # the top can be floorplanned and placed while the partition is routed. Its

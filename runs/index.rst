@@ -160,10 +160,41 @@ a figure of the clock-tree stage with placement parasitics.
      - -
      - see record
 
+   * - R08
+     - 646b6b0
+     - ring_stop
+     - sign-off
+     - -13.7
+     - -15.7
+     - -11.1
+     - 0
+     - 0
+     - 3,442
+   * - R08
+     - 646b6b0, RTL eb9312b
+     - node_port
+     - detailed route
+     - -129.1 (tree)
+     - -16,812 (tree)
+     - -20.1 (tree)
+     - 22
+     - -
+     - see record
+   * - R08
+     - 646b6b0, RTL eb9312b
+     - torus_interface
+     - detailed route
+     - -102.3 (tree)
+     - -15,638 (tree)
+     - -
+     - 845
+     - -
+     - see record
+
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
 since the freeze: f010bff, the reset-edge history of three simulation-only assertions, from the
-ring stop's gate-level sign-off runs in R07.
+ring stop's gate-level sign-off runs in R07; eb9312b, the node port's gate enables taken off its inputs, from the clock-tree timing report of R08.
 
 The records are:
 
@@ -177,3 +208,5 @@ The records are:
   the period, routability-driven placement stopped
 - r07_clock_trees_and_routing.rst: the clock trees, routing over the partitions, the first
   routed ring stop and its sign-off
+- r08_second_pass.rst: the node port's gate enables, the ring stop's second sign-off and the
+  timing ECO stage

@@ -19,31 +19,29 @@ port after its clock tree in [doc/layout_node_port.png](doc/layout_node_port.png
 
 ## Status
 
-**Not signed off.** The first full pass (run R07) took the ring stop to GDS and through a
-whole sign-off; the node port and the top were in detailed routing when this landed. The ring
-stop's sign-off failed on setup (-92.2 ps), hold (-6.9 ps), clock-pin slew, signal slew, IR
-drop, gate-level simulation, one unread input and the missing record, and its mutant bar is
-open as a fault of the tool; every miss is in `signoff/pending` with its figure and next fix,
-and [runs/r07_clock_trees_and_routing.rst](runs/r07_clock_trees_and_routing.rst) has the
-diagnosis. The RTL was frozen at commit e5ab96c (clock gating one level deep, which run R07
-called for) with a later fix to a simulation-only assertion (f010bff); the routed ring stop
-and the node port and top in flight are on the RTL of commit c7e863d, one change before the
-freeze. Each figure names its run, and [runs/index.rst](runs/index.rst) gives the commit of
-each run.
+**Not signed off.** The second pass (run R08) took the ring stop to GDS and through a whole
+sign-off: setup -13.7 ps, hold -11.1 ps, clock-pin slew, signal slew and IR drop (0.53%) miss,
+and its mutant bar stays open as a fault of the tool. The node port and the top did not finish
+detailed routing, so they have no GDS and no sign-off. Every miss is in `signoff/pending` with
+its figure, and [runs/r08_second_pass.rst](runs/r08_second_pass.rst) has the diagnosis. The RTL
+was frozen at commit e5ab96c; eb9312b takes the node port's inputs off its clock-gate enables,
+from the clock-tree timing report of R08. Each figure names its run, and
+[runs/index.rst](runs/index.rst) gives the commit of each run. The table below still holds the
+figures of run R07 except where R08 is named.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | ring_stop routed, sign-off: setup -92.2 ps (86 endpoints, TNS -2.415 ns), hold -6.9 ps; clock-tree stage: node_port -153.3 ps, top -87.2 ps | R07 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | ring_stop sign-off: setup -13.7 ps (2 endpoints), hold -11.1 ps (105 endpoints); clock-tree stage: node_port -129.1 ps, top -102.3 ps | R08 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R07 sign-off bench; staging-depth build |
 | Agent port, 995 flits per 1000 cycles | 1000 | R07 sign-off bench |
 | Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,100, 34,014, 9,990 at synthesis; ring_stop 25,487 placed with the tree and hold buffers | R07 |
 | Partition starting utilization 53% | ring_stop 53.3% (64.6% routed), node_port 53.4% | R07 |
 | SLVT at most 35% of cells | ring_stop 11.8% routed | R07 |
 | Skew within 100 ps | ring_stop 54.6 ps over its flip-flops (sign-off 50.6 ps) | R07 |
-| Insertion delay within 595 ps | ring_stop 506.6 ps; node_port 731 ps and top 805 ps at the clock-tree stage (miss) | R07 |
+| Insertion delay within 595 ps | top registers at 680 ps at the clock-tree stage (miss); node port 426.3 ps and ring stop 259.5 ps behind their clock pins | R08 |
 | Channels at most 12 um | 11.86 and 11.83 um | R06 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.96% (miss) | R07 |
+| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.53% on VDD (miss) | R08 |
 | Idle power at most 15% of full load | 11.25% on the synthesized netlists (no tree, no wires, estimate) | gate-level script |
 | DRC | ring_stop 0 router markers, 0 deck violations | R07 |
 

@@ -92,3 +92,9 @@ export MAX_ROUTING_LAYER = M6
 # run with a smaller reserve, and the detailed router clears what is left.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/congested_global_route.tcl
+
+# Detailed routing stops after ten iterations, so that the partition reaches
+# a layout and a whole sign-off however many violations are left. Run R08
+# held 2,408 after about twenty iterations of 17 to 20 minutes on eight
+# threads and then rose to 7,440.
+export DETAILED_ROUTE_END_ITERATION ?= 10

@@ -18,23 +18,7 @@ foreach {corner file} $::env(ECO_SPEF) {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Pins and places of every net, to find what the repair touched
-proc ::eco_net_shape {net} {
-    set shape {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend shape "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-    }
-    return [lsort $shape]
-}
-
 set block [ord::get_db_block]
-array set before {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        set before([$net getName]) [::eco_net_shape $net]
-    }
-}
 # Names, not handles, since the repair may delete cells
 set old_insts {}
 set old_masters {}
@@ -130,21 +114,12 @@ foreach name $locked {
     [$block findInst $name] setPlacementStatus PLACED
 }
 
-# Wires of every net whose pins changed go, so that the router redoes them.
-# A new cell can also take the access point of a neighbour's pin, which then
-# stops the router (DRT-1231), so the nets of every cell within 2 um of a new
-# or changed cell go too.
+# Every signal wire goes and the guides stay, so that the router redoes the
+# whole block from them. Clearing only the changed nets and their neighbours
+# within 2 um (about 17,500 nets) still stopped the router on DRT-1231 at an
+# untouched pin (u_pipeline.r4_flit[175]/D, run R08), whose net a new cell's
+# access had blocked.
 set old_names [lsort $old_insts]
-set reach [ord::microns_to_dbu 2]
-array set buckets {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $reach}]} {$x <= [$box xMax] / $reach} {incr x} {
-        for {set y [expr {[$box yMin] / $reach}]} {$y <= [$box yMax] / $reach} {incr y} {
-            lappend buckets($x,$y) $inst
-        }
-    }
-}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -154,68 +129,21 @@ foreach inst [$block getInsts] {
     }
 }
 set cleared {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $reach - 1}]} {$x <= [$box xMax] / $reach + 1} {incr x} {
-        for {set y [expr {[$box yMin] / $reach - 1}]} {$y <= [$box yMax] / $reach + 1} {incr y} {
-            if {![info exists buckets($x,$y)]} {
-                continue
-            }
-            foreach neighbour $buckets($x,$y) {
-                foreach iterm [$neighbour getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && ![$net isSpecial]} {
-                        dict set cleared [$net getName] 1
-                    }
-                }
-            }
-        }
-    }
-}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
-    set name [$net getName]
-    if {![info exists before($name)] || $before($name) ne [::eco_net_shape $net]} {
-        dict set cleared $name 1
-    }
-}
-foreach name [dict keys $cleared] {
-    set wire [[$block findNet $name] getWire]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    dict set cleared [$net getName] 1
 }
 puts "timing_eco: [llength $changed] new or changed cells, [dict size $cleared] nets rerouted"
 global_route -end_incremental
 
-# Detailed route as the flow does it. Should a pin still have no access
-# point, its net's wire goes too and the route starts again.
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-                           -verbose 1 -droute_end_iter 64} message]
-    if {!$failed} {
-        break
-    }
-    set log [open [file join $::env(LOG_DIR) 6_0_eco.log]]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-    close $log
-    if {$attempt >= 3 || [llength $pins] == 0} {
-        error $message
-    }
-    set pin [lindex $pins end]
-    set pin [string map {\\ {}} $pin]
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error $message
-    }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    puts "timing_eco: $pin had no access point, route again"
-}
+# Detailed route as the flow does it
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_0_eco_unchecked.odb

@@ -40,13 +40,13 @@ check-targets:
 # ------------------------------------------------------------------------------
 
 flat-timing:
-	sh $(CHECK_ROOT)/scripts/flat_timing.sh
+	bash $(CHECK_ROOT)/scripts/flat_timing.sh
 
 gate-sim:
-	sh $(CHECK_ROOT)/scripts/gate_sim.sh
+	bash $(CHECK_ROOT)/scripts/gate_sim.sh
 
 idle-power:
-	sh $(CHECK_ROOT)/scripts/idle_power.sh
+	bash $(CHECK_ROOT)/scripts/idle_power.sh
 
 reset-xcheck:
-	sh $(CHECK_ROOT)/scripts/reset_xcheck.sh
+	bash $(CHECK_ROOT)/scripts/reset_xcheck.sh

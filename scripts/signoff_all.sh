@@ -129,7 +129,7 @@ own_check() {
 }
 
 own_check scan-flush        make scan-flush
-own_check reset-xcheck      sh scripts/reset_xcheck.sh
+own_check reset-xcheck      bash scripts/reset_xcheck.sh
 own_check flat-timing       make flat-timing
 own_check targets           make check-targets
 own_check gate-sim          make gate-sim

@@ -120,7 +120,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 
-# Detailed routing stops after ten iterations, so that the top reaches a
+# Detailed routing stops after three iterations, so that the top reaches a
 # layout and a whole sign-off however many violations are left. Run R08 went
-# from 15,682 violations down to 259 and back up to 1,109.
-export DETAILED_ROUTE_END_ITERATION ?= 10
+# from 15,682 violations down to 259 and back up to 1,109; in run R09 an
+# iteration took 22 to 27 minutes on four threads.
+export DETAILED_ROUTE_END_ITERATION ?= 3

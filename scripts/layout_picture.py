@@ -3,9 +3,12 @@
 # Small PNG of a placed or routed database
 # ============================================================================
 
-# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE
+# Run as: openroad -python -exit scripts/layout_picture.py DATABASE PICTURE [DRC]
+# DRC, if given, is the detailed router's violation report, whose markers are
+# drawn as red squares of 3 x 3 pixels over the cells.
 # Partitions and macros are drawn as boxes, standard cells as dots coloured by
 # the top-level group of their instance name.
+import re
 import struct
 import sys
 import zlib
@@ -90,5 +93,23 @@ for inst in cells:
     fill(inst.getBBox(), COLOURS.get(group, COLOURS["other"]))
 fill(die, (0, 0, 0), outline=True)
 
+markers = 0
+if len(sys.argv) > 3:
+    dbu = block.getDbUnitsPerMicron()
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    with open(sys.argv[3]) as report:
+        for line in report:
+            found = pattern.search(line)
+            if not found:
+                continue
+            x0, y0, x1, y1 = (float(value) * dbu for value in found.groups())
+            cx = int((x0 + x1) / 2)
+            cy = int((y0 + y1) / 2)
+            half = int(1.5 / scale)
+            fill(odb.Rect(cx - half, cy - half, cx + half, cy + half), (230, 0, 0))
+            markers += 1
+    if markers == 0:
+        sys.exit(f"layout_picture: no marker read from {sys.argv[3]}")
+
 png(sys.argv[2], WIDTH, height, pixels)
-print(f"wrote {sys.argv[2]}: {WIDTH} x {height} pixels, {len(cells)} cells")
+print(f"wrote {sys.argv[2]}: {WIDTH} x {height} pixels, {len(cells)} cells, {markers} markers")

@@ -19,6 +19,23 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Inputs that the node port does not read, each by the interface description
+[[allow]]
+what   = "unread_input"
+names  = ["agent_in_flit[6]", "agent_in_flit[7]", "agent_in_flit[8]", "agent_in_flit[9]",
+          "agent_in_flit[10]", "agent_in_flit[11]", "agent_in_flit[12]", "agent_in_flit[13]"]
+reason = "header bits 13:6 of an agent flit are ignored and written from the destination table"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_y[0]", "cfg_y[1]", "cfg_y[2]"]
+reason = "the node port chooses the ring by comparing the destination x with NODE.x alone; NODE.y is compared in the stops"
+
+[[allow]]
+what   = "unread_input"
+names  = ["recv_class[1]"]
+reason = "class bit 1 is the poison flag and equals flit bit 0, which the receive registers already store"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/node_port.sdc"]

@@ -72,24 +72,25 @@ abstract-$(1):
 	      $$(call flow_results,$(1))/clock_latency.txt
 
 # Timing ECO on the routed database from sign-off's extraction, then the
-# final report and GDS again. The filled database before the ECO is kept, and
-# a stamp of the ECO's own output tells it from a new route, so the stage
-# always starts from the route that the flow made.
+# final report and GDS again, in the flow variant "eco". The variant is laid
+# anew from the base route each time, so the base layout stays as the flow
+# made it (the top reads it) and the stage always starts from that route.
+# Sign it off with: signoff run signoff/PARTITION.toml -D layout=eco
 eco-$(1):
-	test -f $$(call flow_results,$(1))/6_1_fill.odb
+	test -f $(FLOW_WORK)/results/asap7/$(1)/base/6_1_fill.odb
 	test -f $(FLOW_ROOT)/build/signoff/$(1)/parasitics/SS.spef
 	test -f $(FLOW_ROOT)/build/signoff/$(1)/parasitics/FF.spef
-	cd $$(call flow_results,$(1)) && \
-	  if [ ! -f 6_1_fill.eco ] || [ "$$$$(sha256sum < 6_1_fill.odb)" != "$$$$(cat 6_1_fill.eco)" ]; then \
-	      cp 6_1_fill.odb 6_0_pre_eco.odb; \
-	  fi
+	for folder in results logs reports objects; do \
+	    rm -rf $(FLOW_WORK)/$$$$folder/asap7/$(1)/eco; \
+	    cp -r $(FLOW_WORK)/$$$$folder/asap7/$(1)/base $(FLOW_WORK)/$$$$folder/asap7/$(1)/eco; \
+	done
+	cp $(FLOW_WORK)/results/asap7/$(1)/eco/6_1_fill.odb $(FLOW_WORK)/results/asap7/$(1)/eco/6_0_pre_eco.odb
 	mkdir -p $(FLOW_WORK)/eco/$(1)
 	cp $(FLOW_ROOT)/build/signoff/$(1)/parasitics/SS.spef $(FLOW_ROOT)/build/signoff/$(1)/parasitics/FF.spef $(FLOW_WORK)/eco/$(1)/
 	ECO_SPEF="slow $(FLOW_WORK)/eco/$(1)/SS.spef fast $(FLOW_WORK)/eco/$(1)/FF.spef" \
 	  ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN),10) \
-	  $$(call flow_make,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	sha256sum < $$(call flow_results,$(1))/6_1_fill.odb > $$(call flow_results,$(1))/6_1_fill.eco
-	$$(call flow_make,$(1)) do-6_report do-gds
+	  $$(call flow_make,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$$(call flow_make,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
 # Early abstract from the placed database, in a variant of its own, so that
 # the top can be floorplanned and placed while the partition is routed. Its

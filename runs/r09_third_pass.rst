@@ -62,3 +62,107 @@ lose their M3 access. The top's global-route overflow at the node port's north e
 66 um in the die, 775 of its 930) lies over the same pins. The next node port pass places its
 pins at a minimum distance of two tracks, which still fits every span (the 20 um recv span
 holds about 270 pins in 485 such places), and the top is then built again on its views.
+
+4 The project's own checks
+==========================
+
+The netlists that sign-off writes from each level's final database are, byte for byte, the
+ones written from the global-route databases, since routing, filling and the final report
+change no logic. The checks below that ran before sign-off therefore ran on the final logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Check
+     - Result
+     - Figures
+   * - four-state reset (RTL)
+     - pass
+     - 130 samples in each reset phase, no control output unknown
+   * - gate-level simulation
+     - pass
+     - idle, core reset and workload runs from four start states each (12 runs), and the
+       four-state reset check on the netlists; build 428 s, on two threads
+   * - scan flush
+     - see section 7
+     - ring stop 3 chains of 1,501 flops, node port 2 chains of 4,117, no mismatch; the top
+       traced 16 chains of 28,455 flops in all
+   * - idle power
+     - miss
+     - standby 6.630 mW against 36.000 mW at full load, 18.42% (at most 15%), typical corner,
+       without parasitics; the clock network is 3.54 mW of standby and the flip-flops 2.84 mW
+   * - targets, ring stop
+     - pass
+     - SLVT 8.3%, utilization 53.3% at the floorplan and 62.7% routed, skew 80.1 ps, latency
+       289.9 to 370.0 ps with extracted parasitics at the slow corner
+
+The idle-power miss is new. Run R07 measured 11.25% on the synthesized netlists, with no clock
+tree. The routed netlists add the tree, whose leaves under the free-running clock toggle in
+standby, and commit eb9312b clocks 707 more flip-flops in an idle node (the node port's receive
+registers and the hold muxes that replaced gated loads).
+
+5 Node port sign-off
+====================
+
+The node port reached GDS in 3 h 27 min from synthesis on eight threads, 2 h 55 min of it in
+detailed routing, which left 3,331 violations after its ten iterations. Its first whole
+sign-off gave::
+
+    SIGNOFF FAIL node_port (not signed off): 19 passed; failed: structure, ir, drc, lvs, slack,
+    clocks, electrical; open: routing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Figures and cause
+   * - structure
+     - 12 unread inputs: agent_in_flit[13:6], which the interface ignores and the destination
+       table rewrites, cfg_y[2:0], since the node port compares only x, and recv_class[1], the
+       copy of flit bit 0. They are now listed with their reasons (commit e346aa8), and
+       the structure check alone then passed.
+   * - routing, drc, lvs
+     - 991 shorts, 341 deck violations and 76 shorts in LVS, all in the pin column of
+       section 3
+   * - slack, func
+     - setup SS -261.9 ps (1,455 endpoints, TNS -198.8 ns), TT -144.4 ps, FF -84.5 ps;
+       output setup SS -127.2 ps (34 endpoints); hold FF -73.3 ps (478 endpoints,
+       -7.39 ns), SS -60.9 ps, TT -68.8 ps
+   * - slack, shift
+     - setup met at every corner (+6.6 ns at SS); hold as in func
+   * - clocks
+     - clock-pin slew 211.0 ps at TT (62 pins), port-register skew 79.2 ps at SS (110 of
+       3,241 port registers)
+   * - electrical
+     - slew 0.671 ns at SS on 140 pins, worst at the agent input buffers
+   * - ir
+     - 0.832% on VDD and 0.816% on VSS at inject store word 3 (0.5% allowed)
+
+The worst setup path is the one that run R08 found at the tree, agent_in_valid into the
+landing hold muxes, now 133 ps worse with the shorts of the unfinished route on its nets. The
+hold misses are scan-in pins of the landing registers. Mutants (29 of 30), coverage (100% of
+lines, 99.4% of branches), gate-level simulation (24 of 24), equivalence and crossings pass.
+The project's target script gives SLVT 7.8%, utilization 55.0% at the floorplan and 63.5%
+routed, and a skew of 165.2 ps with insertion delay up to 605.6 ps (both misses).
+
+6 Ring stop timing ECO
+======================
+
+The ECO stage now clears every signal wire and routes the whole block again from the kept
+guides, in place of the changed nets and their neighbours. On sign-off's extraction it
+reproduced sign-off's worst slack (setup -12.3 ps, hold -11.1 ps against -13.7 and -11.1), then
+buffered scan_in[2], moved 30 clock leaves from BUFx8 to BUFx16f, repaired slew (35 cells
+resized, 87 buffers, 108 nets) and hold with 10 ps of margin (371 buffers, +0.9% area), with
++7.5 ps of setup left in its own figures. Its route from the guides (24,817 nets) went from
+9,342 violations to 1,595, 1,096, 18 and 8 in about 50 minutes on four threads, without the
+DRT-1231 stop of R08.
+
+No run of the stage finished. The machine has 47 GB and no swap, and the node port's route
+(up to 19.7 GB), the top's (16.5 GB) and the ECO's (12.4 GB in its route) did not fit side by
+side: a memory guard stopped the ECO twice to keep the longer routes alive, the second time at
+8 violations, and the guard stopped the third try when the top's first sign-off grew to 33 GB,
+which the kernel then ended. The ECO now runs in a flow variant of its own (FLOW_VARIANT=eco, signed off
+with -D layout=eco), so that it can run while the top reads the ring stop's base layout. The
+ring stop's sign-off in this pass is therefore the base one of section 1.

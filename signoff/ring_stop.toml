@@ -6,10 +6,14 @@
 include = "signoff/ring_stop.limits.toml"
 design  = "designs/ring_stop.json"
 
+# The layout: "base" for the flow's own, "eco" for the timing ECO's
+[vars]
+layout = "base"
+
 [files]
 synth = "build/flow/results/asap7/ring_stop/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/ring_stop/base/6_final.odb"
-gds   = "build/flow/results/asap7/ring_stop/base/6_final.gds"
+odb   = "build/flow/results/asap7/ring_stop/$layout/6_final.odb"
+gds   = "build/flow/results/asap7/ring_stop/$layout/6_final.gds"
 
 [[macro]]
 name  = "fakeregfile_64x64"

@@ -190,6 +190,27 @@ a figure of the clock-tree stage with placement parasitics.
      - 845
      - -
      - see record
+   * - R09
+     - 4e84e28
+     - ring_stop
+     - sign-off
+     - -13.7
+     - -15.7
+     - -11.1
+     - 0
+     - 0
+     - 3,442
+   * - R09
+     - 4e84e28, RTL eb9312b
+     - node_port
+     - sign-off
+     - -261.9
+     - -198,800
+     - -73.3
+     - 22
+     - 3,331 (router), 341 (deck)
+     - 7,338
+TOPROW
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
@@ -210,3 +231,5 @@ The records are:
   routed ring stop and its sign-off
 - r08_second_pass.rst: the node port's gate enables, the ring stop's second sign-off and the
   timing ECO stage
+- r09_third_pass.rst: every level to GDS and a whole sign-off, the node port's pin column, and
+  the project's own checks on the final netlists

@@ -57,6 +57,28 @@ from   = ["core_rst_n", "apb_rst_n"]
 modes  = ["func"]
 reason = "both resets are asserted asynchronously and released through reset_sync"
 
+# The APB request handshake between apb_clk and core_clk: four phases, each
+# flag through two flops
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.request", "u_registers.acknowledge", "u_registers.reset_state"]
+reason = "request, acknowledge and the core's reset state are levels, each taken through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_apb_slave.request_strobe", "u_apb_slave.request_write"]
+reason = "held from before request rises until acknowledge is seen; the core takes them once on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.response_rdata", "u_registers.response_error"]
+reason = "held from before acknowledge rises until request falls; the APB side takes them on the synchronised acknowledge"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "a transfer starts on apb_psel alone and the registers are words, so the byte offset is ignored"
+
 # ----------------------------------------------------------------------------
 # Port budgets the specification leaves to the implementation
 # ----------------------------------------------------------------------------

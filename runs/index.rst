@@ -210,7 +210,16 @@ a figure of the clock-tree stage with placement parasitics.
      - 22
      - 3,331 (router), 341 (deck)
      - 7,338
-TOPROW
+   * - R09
+     - 840d38c, RTL eb9312b
+     - torus_interface
+     - sign-off (ended early)
+     - -260.6
+     - -5,483
+     - met
+     - 930
+     - 1,500 (router)
+     - see record
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes

@@ -166,3 +166,54 @@ side: a memory guard stopped the ECO twice to keep the longer routes alive, the 
 which the kernel then ended. The ECO now runs in a flow variant of its own (FLOW_VARIANT=eco, signed off
 with -D layout=eco), so that it can run while the top reads the ring stop's base layout. The
 ring stop's sign-off in this pass is therefore the base one of section 1.
+
+7 Top
+=====
+
+The top was synthesized, placed, given its tree and globally routed on the partitions'
+clock-tree-stage views, so that it could start while they were routed (tree: setup -101.3 ps at
+u_node_port/agent_out_ready[1], hold +15.0 ps after 636 buffers). Global routing left 930 of
+overflow, 775 of it at the node port's north-edge pins. Detailed routing, capped at three
+iterations, went from 15,575 violations to 5,644, 4,601 and 1,500 in 84 minutes on four
+threads. The picture in doc/layout_top.png shows the markers at the node port's pins and in
+the centre column. The final stage merged the partitions' base GDS.
+
+The whole sign-off did not finish. The kernel ended it twice for memory, at 33 GB and at
+47.8 GB of the sign-off process, each time after the drc and mutants checks had started side
+by side. Checks that finished before the second stop::
+
+    PASS  lock, placement, size, design, grid, equiv, parasitics, corners, bench, exceptions,
+          constrained, sdc, coverage, power, rtl, gatesim (24 of 24)
+    FAIL  structure, crossings, electrical, slack, macros, clocks, ir
+    OPEN  routing
+
+Not run: mutants, lvs, levels, drc. Started alone, the drc check held 2.5 GB and finished 10
+of its windows of the top's GDS in 14 minutes on four threads; it had not ended when this record
+was written. Of the failures,
+structure (apb_penable and apb_paddr[1:0], which the APB slave ignores) and crossings (the APB
+request handshake: request, acknowledge and the core's reset state through sync_2ff, and the
+request and response words held around them) were gaps in the configuration. Both are now
+described, and both checks then passed alone. The rest are design misses:
+
+- setup SS -260.6 ps inside the register block (u_registers.step[6] to
+  u_registers.current_value[8], 129 endpoints, TNS -5.48 ns); hold met at every corner;
+- slew 115.5 ns on the crossbar registers' SE pins: the top's scan_en net has no buffer tree;
+- static drop of 15.9% (VDD) and 16.3% (VSS), peaking inside the node port;
+- the partitions' LEFs differ from the clock-tree-stage ones that the top was built on.
+
+Flat timing of all three levels in one session (make flat-timing, 6 min 40 s on two
+sessions side by side) gave setup -260.6 ps (TNS -178.1 ns) at SS and -44.1 ps at FF in func,
+hold -60.9 ps at SS and -73.3 ps at FF in both modes, and register latencies of 498.9 to
+654.5 ps at SS. The setup figure is the top's register-block path, and the hold figures are
+the node port's landing scan-in pins, both as in the levels' own sign-offs.
+
+8 Next
+======
+
+1. Node port pins at a minimum distance of two tracks, then the node port and the top again;
+   both routes should then be run to convergence.
+2. A buffer tree on the top's scan_en, and the register block's step counter path.
+3. The node port's grid and its joint to the top's (16% drop).
+4. The ring stop's ECO in its variant, alone on the machine, and its sign-off.
+5. The top's whole sign-off alone on the machine, and the top's scan flush on a faster
+   simulator.

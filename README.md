@@ -8,45 +8,49 @@ clock and reset control. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scri
 hardened partitions (ring_stop, placed four times, and node_port) and a top, with 24
 register-file macros.
 
-![Top level after its clock tree](doc/layout_top.png)
+![Top level, routed](doc/layout_top.png)
 
-The picture shows the top after its clock tree, with the partitions' abstracts (blue): the
+The picture shows the routed top of run R09 with the partitions' abstracts (blue): the
 crossbar registers (red) and the register block (green) in the centre column and the channel
-above the node port, the APB slave (purple) at the west end of the south band, and the clock
-trunk (black) to the partitions' clock pins (run R07, drawn by `scripts/layout_picture.py`).
-The routed ring stop is in [doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the node
-port after its clock tree in [doc/layout_node_port.png](doc/layout_node_port.png).
+above the node port, the APB slave (purple) at the west end of the south band, and the
+detailed router's 1,500 remaining violations (red squares) at the node port's north-edge pins
+and in the centre column (drawn by `scripts/layout_picture.py`). The routed ring stop is in
+[doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port, with its
+violations, in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 
-**Not signed off.** The second pass (run R08) took the ring stop to GDS and through a whole
-sign-off: setup -13.7 ps, hold -11.1 ps, clock-pin slew, signal slew and IR drop (0.53%) miss,
-and its mutant bar stays open as a fault of the tool. The node port and the top did not finish
-detailed routing, so they have no GDS and no sign-off. Every miss is in `signoff/pending` with
-its figure, and [runs/r08_second_pass.rst](runs/r08_second_pass.rst) has the diagnosis. The RTL
-was frozen at commit e5ab96c; eb9312b takes the node port's inputs off its clock-gate enables,
-from the clock-tree timing report of R08. Each figure names its run, and
-[runs/index.rst](runs/index.rst) gives the commit of each run. The table below still holds the
-figures of run R07 except where R08 is named.
+**Not signed off.** The third pass (run R09, an empty build folder on a new machine) took every
+level to GDS. The ring stop's whole sign-off is OPEN: every failure (setup -13.7 ps, hold
+-11.1 ps, clock-pin and signal slew, IR drop 0.53%, mutants as a fault of the tool) is on the
+pending list. The node port's is FAIL: its route, capped at ten iterations, left 3,331
+violations in one column where the pin placer put a pin on every M3 and M5 track, and setup
+misses by 261.9 ps at SS. The top's whole sign-off was ended twice by the kernel for lack of
+memory; the checks that finished give setup -260.6 ps in the register block, hold met, an
+unbuffered scan_en and a 16% static drop. Every miss is in `signoff/pending` with its figure,
+and [runs/r09_third_pass.rst](runs/r09_third_pass.rst) has the diagnosis and the next fixes. The
+RTL was frozen at commit e5ab96c; eb9312b takes the node port's inputs off its clock-gate
+enables, from the clock-tree timing report of R08. Each figure names its run, and
+[runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | ring_stop sign-off: setup -13.7 ps (2 endpoints), hold -11.1 ps (105 endpoints); clock-tree stage: node_port -129.1 ps, top -102.3 ps | R08 |
-| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R07 sign-off bench; staging-depth build |
-| Agent port, 995 flits per 1000 cycles | 1000 | R07 sign-off bench |
-| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,100, 34,014, 9,990 at synthesis; ring_stop 25,487 placed with the tree and hold buffers | R07 |
-| Partition starting utilization 53% | ring_stop 53.3% (64.6% routed), node_port 53.4% | R07 |
-| SLVT at most 35% of cells | ring_stop 11.8% routed | R07 |
-| Skew within 100 ps | ring_stop 54.6 ps over its flip-flops (sign-off 50.6 ps) | R07 |
-| Insertion delay within 595 ps | top registers at 680 ps at the clock-tree stage (miss); node port 426.3 ps and ring stop 259.5 ps behind their clock pins | R08 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop -13.7 ps, node_port -261.9 ps, torus_interface -260.6 ps; hold at FF: -11.1 ps, -73.3 ps, met; flat timing -260.6 ps setup, -73.3 ps hold | R09 |
+| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R09 sign-off bench; staging-depth build |
+| Agent port, 995 flits per 1000 cycles | 1000 | R09 sign-off bench |
+| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460, 9,990 at synthesis; 23,516 and 51,526 placed cells in the routed partitions (fill excluded) | R09 (top synthesis R07) |
+| Partition starting utilization 53% | ring_stop 53.3% (62.7% routed), node_port 55.0% (63.5% routed) | R09 |
+| SLVT at most 35% of cells | ring_stop 8.3%, node_port 7.8% routed | R09 |
+| Skew within 100 ps | ring_stop 80.1 ps, node_port 165.2 ps (miss) over their flip-flops; 155.6 ps flat | R09 |
+| Insertion delay within 595 ps | ring_stop 370.0 ps, node_port 605.6 ps (miss) behind their clock pins; 654.5 ps flat at the top (miss) | R09 |
 | Channels at most 12 um | 11.86 and 11.83 um | R06 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.53% on VDD (miss) | R08 |
-| Idle power at most 15% of full load | 11.25% on the synthesized netlists (no tree, no wires, estimate) | gate-level script |
-| DRC | ring_stop 0 router markers, 0 deck violations | R07 |
+| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.53%, node_port 0.83%, torus_interface 16.3% (misses) | R09 |
+| Idle power at most 15% of full load | 18.42% on netlists identical to the routed ones, typical corner, no parasitics (miss) | R09 |
+| DRC | ring_stop 0 router markers, 0 deck violations; node_port 3,331 router markers, 341 deck violations; torus_interface 1,500 router markers, deck not finished | R09 |
 
-The ring stop catches 24 of 30 mutants (23 after the freeze), the node port 29 of 30 and the
-top 28 of 30; coverage of the ring stop's run was 99.6% of lines and 98.9% of branches.
+The ring stop catches 23 of 30 mutants since the freeze, the node port 29 of 30 (R09) and the
+top 28 of 30 (R07); the node port's run covers 100% of lines and 99.4% of branches (R09).
 
 ## Tools
 
@@ -65,17 +69,22 @@ off: the project's own scripts cover only what it does not measure.
 | `make place-ring_stop`, `make place-node_port` | a partition through placement |
 | `make abstract-ring_stop`, `make abstract-node_port` | a partition's LEF and Liberty views for the top |
 | `make top-place`, `make top-route` | the top through placement or routing with the partitions' views |
+| `make eco-ring_stop`, `make eco-node_port` | a timing ECO on the routed partition from sign-off's extraction, in the flow variant `eco` (sign it off with `signoff run signoff/ring_stop.toml -D layout=eco`) |
 | `make signoff` | every level from a clean checkout to GDS by content stamps, `signoff` at each level, then the own checks (hours) |
 | `make scan-flush`, `make check-targets`, `make flat-timing`, `make gate-sim`, `make idle-power` | the project's own checks on the signed-off layouts |
 | `make staging-depths` | the workload at STAGING_DEPTH 4 and 8 |
 | `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
-`make signoff` has not yet run end to end. The stages that it chains took, in run R07 on four
-threads, about 2 h 20 min for the ring stop from synthesis to GDS (1 h 40 min of it detailed
-routing) and 28 min for its sign-off. `make ci` took 30 minutes on this 15-core machine at commit 0ccb796 (11 steps passed, the three
-function checks side by side on four threads each). `build/` is the work area of every run and
-is not part of the repository.
+`make signoff` has not yet run end to end. Its stages took, in run R09 from an empty build
+folder: the ring stop 61 minutes from synthesis to GDS on four threads and 17 minutes of
+sign-off; the node port 3 h 27 min on eight threads (2 h 55 min of it in detailed routing,
+capped at ten iterations) and 20 minutes of sign-off; the top 13 minutes to global route and
+84 minutes of detailed routing (capped at three iterations) on four threads. The top's whole
+sign-off was ended twice by the kernel for memory (47.8 GB at the second stop) once its drc and
+mutants checks had started side by side, so `make signoff` cannot yet finish on this machine. `make ci` took 30 minutes on this 15-core
+machine at commit 0ccb796 (11 steps passed, the three function checks side by side on four
+threads each). `build/` is the work area of every run and is not part of the repository.
 
 ## Documents
 

@@ -187,9 +187,11 @@ by side. Checks that finished before the second stop::
     FAIL  structure, crossings, electrical, slack, macros, clocks, ir
     OPEN  routing
 
-Not run: mutants, lvs, levels, drc. Started alone, the drc check held 2.5 GB and finished 10
-of its windows of the top's GDS in 14 minutes on four threads; it had not ended when this record
-was written. Of the failures,
+Not run in the whole run: mutants, lvs, levels, drc. Run alone afterwards, the drc check held
+about 2.5 GB, took 46 minutes on four threads, and found 433 deck violations on the 147 of the
+die's 735 windows that it draws (spacing and bends on M4 to M6 and via spacing), at the same
+places as the router's markers. The top's mutants (2 of 2 items) passed in a function run
+of their own. lvs and levels have no figure in this pass. Of the failures,
 structure (apb_penable and apb_paddr[1:0], which the APB slave ignores) and crossings (the APB
 request handshake: request, acknowledge and the core's reset state through sync_2ff, and the
 request and response words held around them) were gaps in the configuration. Both are now

@@ -47,7 +47,7 @@ enables, from the clock-tree timing report of R08. Each figure names its run, an
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
 | Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.53%, node_port 0.83%, torus_interface 16.3% (misses) | R09 |
 | Idle power at most 15% of full load | 18.42% on netlists identical to the routed ones, typical corner, no parasitics (miss) | R09 |
-| DRC | ring_stop 0 router markers, 0 deck violations; node_port 3,331 router markers, 341 deck violations; torus_interface 1,500 router markers, deck not finished | R09 |
+| DRC | ring_stop 0 router markers, 0 deck violations; node_port 3,331 router markers, 341 deck violations; torus_interface 1,500 router markers, 433 deck violations on 147 of 735 windows | R09 |
 
 The ring stop catches 23 of 30 mutants since the freeze, the node port 29 of 30 (R09) and the
 top 28 of 30 (R07); the node port's run covers 100% of lines and 99.4% of branches (R09).

@@ -34,8 +34,14 @@ if {[llength $typical_only]} {
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift off, so every scan flip-flop captures its functional input
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift off, so every scan flip-flop captures its functional input. The
+# flow (TOP_FLOW_SCAN_FREE) leaves scan_en free with a budget instead, so
+# that design repair builds its buffer tree and shift paths get hold repair:
+# held at 0 there, the net got no buffer and sign-off read 115.5 ns of slew on
+# 2,549 scan-enable pins (run R09).
+if {![info exists ::env(TOP_FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Test mode off, so the reset synchronizers drive the internal resets
 set_case_analysis 0 [get_ports scan_mode]
@@ -98,6 +104,12 @@ port_budget $core_edge 500 \
 port_budget $apb_edge 5000 \
     [get_ports {scan_in[15]}] \
     [get_ports {scan_out[15]}]
+
+# The flow's scan enable reaches every partition within the 300 ps that the
+# partitions' constraints allow it
+if {[info exists ::env(TOP_FLOW_SCAN_FREE)]} {
+    port_budget $core_edge 300 [get_ports scan_en] {}
+}
 
 # ----------------------------------------------------------------------------
 # Resets

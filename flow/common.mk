@@ -58,7 +58,7 @@ export SYNTH_ARGS      = -noabc
 # ------------------------------------------------------------------------------
 
 export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Placement and timing repair

@@ -65,12 +65,17 @@ export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan
 # placer put them in its western 22 um, and both the node port and the top
 # overflowed there (runs/r08). Each 240-bit bus now has a 17 um span of its
 # own on M3 and M5, about 850 tracks, with the west-facing stops' buses to
-# the west.
+# the west. Within a span the pin placer still packs the pins next to their
+# loads: run R09 had 194 pins on every M3 and M5 track of 4 um (x 160 to 164
+# um), and 3,295 of the router's 3,331 violations in that column. A minimum
+# distance of two tracks leaves a free track beside each pin for its via and
+# still fits every span (243 pins against 413 places in 17 um, 285 against
+# 485 in 20 um).
 export PIN_SPANS   = extract_xp_* 108 125 extract_yp_* 125 142 recv_* 142 162 \
                      arb_* 142 162 credit_* 142 162 extract_xm_* 162 179 extract_ym_* 179 196
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl
 
@@ -93,8 +98,9 @@ export MAX_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/congested_global_route.tcl
 
-# Detailed routing stops after ten iterations, so that the partition reaches
-# a layout and a whole sign-off however many violations are left. Run R08
-# held 2,408 after about twenty iterations of 17 to 20 minutes on eight
-# threads and then rose to 7,440.
-export DETAILED_ROUTE_END_ITERATION ?= 10
+# Detailed routing stops after twenty iterations, so that the partition
+# reaches a layout and a whole sign-off however many violations are left.
+# Run R08 held 2,408 after about twenty iterations of 17 to 20 minutes on
+# eight threads and then rose to 7,440; R09, capped at ten, left 3,331 in the
+# pin column that the pins' spacing now opens.
+export DETAILED_ROUTE_END_ITERATION ?= 20

@@ -30,9 +30,18 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 8.0
+# Run R09 read 15.9% of drop at the node port with M7 to M9 at 21.6 um: its
+# 80 mW entered the top's grid over 13 M7 straps and the 2 M8 straps that
+# cross it. The drop analysis puts a partition's power on the nodes of its
+# supply pins at the partition's centre column, so the top's straps next to
+# that column decide the figure. On R09's routed top the same analysis read
+# 13.6% with this grid rebuilt as it was, 6.45% with M7, M8 and M9 at 10.8 um,
+# 6.27% with M8 at 5.4 um (1.2 um wide), and 3.07% with M7 at 5.4 um as well.
+# M8 and M9 carry no signals, so they are dense; M7 carries the top's wires
+# over the partitions, so it goes to 10.8 um only.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.200 -spacing 1.200 -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 10.8 -offset 8.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -58,6 +58,8 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
 # because the ECO raises them to 500 ps with the clock tree frozen
 export SDC_FILE         = $(PROJECT_ROOT)/constraints/torus_interface.func.sdc
 export RING_PORT_BUDGET = 500
+# scan_en is left free in the flow so that it gets a buffer tree (see the SDC)
+export TOP_FLOW_SCAN_FREE = 1
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -120,8 +122,10 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose
 
-# Detailed routing stops after three iterations, so that the top reaches a
+# Detailed routing stops after six iterations, so that the top reaches a
 # layout and a whole sign-off however many violations are left. Run R08 went
 # from 15,682 violations down to 259 and back up to 1,109; in run R09 an
-# iteration took 22 to 27 minutes on four threads.
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# iteration took 22 to 27 minutes on four threads, and three left 1,500,
+# most at the node port's packed north-edge pins, which now stand two tracks
+# apart.
+export DETAILED_ROUTE_END_ITERATION ?= 6

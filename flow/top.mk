@@ -53,6 +53,30 @@ top-final:
 top-flow:
 	$(TOP_FLOW) $(FLOW_TARGET)
 
+# The top can be built on the partitions' clock-tree views so that it starts
+# before their routes end. Those views have the routed ones' outline and pins
+# but fewer obstruction layers, so the filled layout is written out and read
+# again on the routed views (PARTITION_VARIANT=base) before the final report
+# and GDS, once the outlines and pins are seen to be equal.
+.PHONY: top-relink top-finish-relinked
+top-relink:
+	test -f $(TOP_RESULTS)/6_1_fill.odb
+	for partition in ring_stop node_port; do \
+	    python3 $(TOP_ROOT)/flow/scripts/compare_lef_pins.py \
+	        $(TOP_ROOT)/build/flow/results/asap7/$$partition/$(RELINK_FROM)/$$partition.lef \
+	        $(TOP_ROOT)/build/flow/results/asap7/$$partition/base/$$partition.lef || exit 1; \
+	done
+	$(TOP_FLOW) PARTITION_VARIANT=$(RELINK_FROM) run \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/relink_write.tcl RUN_LOG_NAME_STEM=relink_write
+	cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_$(RELINK_FROM).odb
+	$(TOP_FLOW) PARTITION_VARIANT=base run \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/relink_read.tcl RUN_LOG_NAME_STEM=relink_read
+
+RELINK_FROM ?= cts
+
+top-finish-relinked:
+	$(TOP_FLOW) PARTITION_VARIANT=base do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

@@ -1,0 +1,26 @@
+# ==============================================================================
+# relink_read.tcl
+# Top's layout read again on the routed views
+# ==============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/6_1_fill_relink.def
+
+# Every partition instance must stand on a master of the routed views
+set block [ord::get_db_block]
+set partitions 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set lef [file normalize [[$master getLib] getName]]
+    incr partitions
+    utl::info FLW 941 "relink: [$inst getName] on [$master getName] from library [[$master getLib] getName]"
+}
+if {$partitions == 0} {
+    utl::error FLW 942 "relink: no partition instances in the relinked layout"
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -16,10 +16,13 @@ final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 # Scan shift through every chain of the final netlists
 # ------------------------------------------------------------------------------
 
+# Icarus ran over 45 minutes on the top's 28,455 scan flops without an end;
+# Verilator takes about two
+
 scan-flush:
 	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top ring_stop $(call final_netlist,ring_stop)
 	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top node_port $(call final_netlist,node_port)
-	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top torus_interface \
+	python3 $(CHECK_ROOT)/scripts/scan_flush.py --top torus_interface --simulator verilator \
 	    $(call final_netlist,torus_interface) $(call final_netlist,ring_stop) $(call final_netlist,node_port)
 
 # ------------------------------------------------------------------------------

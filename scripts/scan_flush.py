@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import gzip
 import json
 import os
 import re
@@ -59,6 +60,17 @@ def check_icarus():
             raise CheckError(f"can't read the version of {tool}")
         if int(match.group(1)) < 13:
             raise CheckError(f"{tool} is version {match.group(1)}, 13 or later is needed")
+
+def check_verilator():
+    try:
+        result = subprocess.run(["verilator", "--version"], capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise CheckError(f"verilator --version can't run: {error}")
+    match = re.search(r"^Verilator (\d+)\.", result.stdout, re.MULTILINE)
+    if match is None:
+        raise CheckError("can't read the version of verilator")
+    if int(match.group(1)) < 5:
+        raise CheckError(f"verilator is version {match.group(1)}, 5 or later is needed for --timing")
 
 def platform_files():
     flow_home = os.environ.get("FLOW_HOME")
@@ -116,6 +128,39 @@ def copy_netlists(netlists, work):
     return trace_copies, simulation_copies
 
 
+# Verilator rejects the UDPs and $setuphold of the platform models, so its
+# cells come from the Liberty functions. read_liberty skips the clock gates,
+# whose state is a statetable, and each gets a latch model written here.
+def liberty_models(libraries, work):
+    script = os.path.join(work, "cells.ys")
+    cells = os.path.join(work, "cells.v")
+    with open(script, "w") as commands:
+        for library in libraries:
+            commands.write(f"read_liberty -ignore_miss_func {library}\n")
+        commands.write(f"write_verilog -noattr {cells}\n")
+    run(["yosys", "-q", "-s", script], os.path.join(work, "cells.log"), TIME_LIMIT)
+
+    with open(cells) as source:
+        modeled = set(re.findall(r"^module (\w+)", source.read(), re.MULTILINE))
+    clock_gates = os.path.join(work, "clock_gates.v")
+    with open(clock_gates, "w") as models:
+        for library in libraries:
+            opener = gzip.open if library.endswith(".gz") else open
+            with opener(library, "rt") as source:
+                names = re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", source.read(), re.MULTILINE)
+            for name in names:
+                if name in modeled or not name.startswith("ICG"):
+                    continue
+                models.write(f"module {name} (output GCLK, input ENA, input SE, input CLK);\n"
+                             "    reg enable;\n"
+                             "    always_latch\n"
+                             "        if (!CLK)\n"
+                             "            enable = ENA | SE;\n"
+                             "    assign GCLK = CLK & enable;\n"
+                             "endmodule\n\n")
+    return [cells, clock_gates]
+
+
 # ----------------------------------------------------------------------------
 # Flat netlist
 # ----------------------------------------------------------------------------
@@ -167,6 +212,12 @@ class Netlist:
                     if isinstance(bit, str):
                         continue
                     if directions[pin] == "output":
+                        # Verilator settles a shorted net without a warning,
+                        # where Icarus would put out X.
+                        if bit in self.drivers:
+                            kind, other, place = self.drivers[bit]
+                            other = f"{other}/{place}" if kind == "cell" else f"{other}[{place}]"
+                            raise CheckError(f"{other} and {name}/{pin} drive the same net")
                         self.drivers[bit] = ("cell", name, pin)
                     else:
                         self.loads.setdefault(bit, []).append(("cell", name, pin))
@@ -281,6 +332,41 @@ def check_scan_enable(netlist, flops):
 
 
 # ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+def judge(simulate_log, chains):
+    chain_line = re.compile(r"^chain +(\d+) +length +(\d+) +invert +(\d+) +compared +\d+ +mismatches +\d+ +"
+                            r"(?:first at cycle -?\d+ +)?(PASS|FAIL)$")
+    with open(simulate_log) as log:
+        lines = log.read().splitlines()
+    reported = [line for line in lines if line.startswith("chain ")]
+    for line in reported:
+        print(line)
+    if len(reported) != len(chains):
+        raise CheckError(f"{len(reported)} of {len(chains)} chains reported in {simulate_log}")
+
+    for index, line in enumerate(reported):
+        match = chain_line.match(line)
+        if match is None:
+            raise CheckError(f"can't parse '{line}' in {simulate_log}")
+        chain, length, parity = (int(figure) for figure in match.groups()[:3])
+        if (chain, length, parity) != (index, *chains[index]):
+            traced_length, traced_parity = chains[index]
+            raise CheckError(f"'{line}' disagrees with the trace of chain {index}: "
+                             f"length {traced_length}, invert {traced_parity}")
+
+    verdicts = [line for line in lines if line.startswith("SCAN FLUSH ")]
+    if not verdicts:
+        raise CheckError(f"no verdict in {simulate_log}")
+    if verdicts[-1] != "SCAN FLUSH PASS":
+        raise CheckError(verdicts[-1].replace("SCAN FLUSH FAIL: ", ""))
+    failed = [line for line in reported if line.endswith("FAIL")]
+    if failed:
+        raise CheckError(f"verdict PASS after {failed[0]}")
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -288,6 +374,8 @@ def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a netlist.")
     parser.add_argument("--top", required=True, help="module of the level (ring_stop, node_port, torus_interface)")
     parser.add_argument("--work", help="work folder (default build/checks/scan_flush/TOP)")
+    parser.add_argument("--simulator", choices=["icarus", "verilator"], default="icarus",
+                        help="simulator of the shift (default icarus)")
     parser.add_argument("netlists", nargs="+", help="the level's netlist, then those of its partitions")
     options = parser.parse_args()
 
@@ -295,10 +383,14 @@ def main():
     testbench = os.path.join(ROOT, "tests", "scan_flush_tb.v")
 
     try:
-        for tool in ["yosys", "iverilog", "vvp"]:
+        simulators = {"icarus": ["iverilog", "vvp"], "verilator": ["verilator"]}
+        for tool in ["yosys"] + simulators[options.simulator]:
             if shutil.which(tool) is None:
                 raise CheckError(f"{tool} not found")
-        check_icarus()
+        if options.simulator == "icarus":
+            check_icarus()
+        else:
+            check_verilator()
         if not os.path.isfile(testbench):
             raise CheckError(f"{testbench} is missing")
         macro_models = sorted(os.path.join(ROOT, "tb", "models", name)
@@ -341,34 +433,47 @@ def main():
         # Simulate
         longest = max(length for length, _ in chains)
         cycles = longest + 128
-        top_level = "scan_mode" in netlist.ports
-        executable = os.path.join(work, "scan_flush.vvp")
-        command = ["iverilog", "-g2012", "-s", "scan_flush_tb", "-o", executable,
-                   f"-DSCAN_DESIGN={options.top}", f"-DSCAN_CHAINS={chain_count}",
+        defines = [f"-DSCAN_DESIGN={options.top}", f"-DSCAN_CHAINS={chain_count}",
                    f"-DSCAN_CYCLES={cycles}"]
-        if top_level:
-            command.append("-DSCAN_TOP_LEVEL")
-        command += [testbench] + simulation_copies + macro_models + models + [physical]
-        run(command, os.path.join(work, "compile.log"), TIME_LIMIT)
-
-        command = ["vvp", "-n", executable]
+        if "scan_mode" in netlist.ports:
+            defines.append("-DSCAN_TOP_LEVEL")
+        plusargs = []
         for chain, (length, parity) in enumerate(chains):
-            command += [f"+length{chain}={length}", f"+invert{chain}={parity}"]
-        simulate_log = os.path.join(work, "simulate.log")
-        run(command, simulate_log, TIME_LIMIT)
+            plusargs += [f"+length{chain}={length}", f"+invert{chain}={parity}"]
+        compile_log = os.path.join(work, "compile.log")
 
-        with open(simulate_log) as log:
-            lines = log.read().splitlines()
-        reported = [line for line in lines if line.startswith("chain ")]
-        for line in reported:
-            print(line)
-        if len(reported) != chain_count:
-            raise CheckError(f"{len(reported)} of {chain_count} chains reported in {simulate_log}")
-        verdicts = [line for line in lines if line.startswith("SCAN FLUSH ")]
-        if not verdicts:
-            raise CheckError(f"no verdict in {simulate_log}")
-        if verdicts[-1] != "SCAN FLUSH PASS":
-            raise CheckError(verdicts[-1].replace("SCAN FLUSH FAIL: ", ""))
+        if options.simulator == "icarus":
+            executable = os.path.join(work, "scan_flush.vvp")
+            command = ["iverilog", "-g2012", "-s", "scan_flush_tb", "-o", executable] + defines
+            command += [testbench] + simulation_copies + macro_models + models + [physical]
+            run(command, compile_log, TIME_LIMIT)
+
+            simulate_log = os.path.join(work, "simulate.log")
+            run(["vvp", "-n", executable] + plusargs, simulate_log, TIME_LIMIT)
+            judge(simulate_log, chains)
+        else:
+            cell_models = liberty_models(libraries, work)
+            build = os.path.join(work, "verilator")
+
+            # The Liberty models update on nonblocking assignments, so the
+            # scan flops need no delayed wrapper and Verilator reads the trace
+            # copies. The wrapper's delay would also keep Verilator from
+            # folding the netlist and slow the shift by orders of magnitude.
+            command = ["verilator", "--binary", "--top-module", "scan_flush_tb", "--Mdir", build,
+                       "--threads", "1", "-j", "2", "-Wno-fatal", "-Wno-PINMISSING"] + defines
+            command += [testbench] + trace_copies + macro_models + cell_models + [physical]
+            run(command, compile_log, TIME_LIMIT)
+
+            # Verilator has no X, so the shift runs once with every register
+            # at zero and once at random. A chain that depends on the state at
+            # power-up should then fail in at least one run.
+            executable = os.path.join(build, "Vscan_flush_tb")
+            for state, seeding in [("zero", ["+verilator+rand+reset+0"]),
+                                   ("random", ["+verilator+rand+reset+2", "+verilator+seed+1"])]:
+                print(f"registers start at {state}")
+                simulate_log = os.path.join(work, f"simulate_{state}.log")
+                run([executable] + plusargs + seeding, simulate_log, TIME_LIMIT)
+                judge(simulate_log, chains)
     except CheckError as error:
         fail(str(error))
     except (OSError, ValueError, KeyError) as error:

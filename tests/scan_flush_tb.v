@@ -9,9 +9,10 @@
 // Scan flops with an output delay
 // ----------------------------------------------------------------------------
 
-// The cell models have zero delay, so a flop clocked through fewer tree
-// buffers would change its QN before the next flop samples it. Each scan flop
-// of the netlist is read as one of these, whose QN lags the clock by 50 ps.
+// The platform cell models have zero delay, so a flop clocked through fewer
+// tree buffers would change its QN before the next flop samples it. Under
+// Icarus each scan flop of the netlist is read as one of these, whose QN lags
+// the clock by 50 ps.
 module scan_flush_SDFHx1 (output QN, input D, input SE, input SI, input CLK);
     wire cell_qn;
     SDFHx1_ASAP7_75t_R u_cell (.QN(cell_qn), .D(D), .SE(SE), .SI(SI), .CLK(CLK));

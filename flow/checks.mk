@@ -10,7 +10,7 @@ TOP_RESULTS_DIR ?= $(CHECK_ROOT)/build/flow_top/results/asap7/torus_interface/ba
 
 final_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
 
-.PHONY: scan-flush check-targets flat-timing gate-sim idle-power reset-xcheck
+.PHONY: scan-flush check-targets flat-timing gate-sim idle-power reset-xcheck top-ir
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain of the final netlists
@@ -53,3 +53,11 @@ idle-power:
 
 reset-xcheck:
 	bash $(CHECK_ROOT)/scripts/reset_xcheck.sh
+
+# ------------------------------------------------------------------------------
+# Top's static drop with each partition's power spread over its supply pins
+# ------------------------------------------------------------------------------
+
+top-ir:
+	python3 $(CHECK_ROOT)/scripts/top_ir.py --def $(TOP_RESULTS_DIR)/6_final.def \
+	    --views $(FLOW_RESULTS) --signoff $(SIGNOFF_OUT)

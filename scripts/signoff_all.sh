@@ -134,6 +134,7 @@ own_check flat-timing       make flat-timing
 own_check targets           make check-targets
 own_check gate-sim          make gate-sim
 own_check idle-power        make idle-power
+own_check top-ir            make top-ir
 
 # ----------------------------------------------------------------------------
 # Verdict

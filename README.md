@@ -69,9 +69,10 @@ off: the project's own scripts cover only what it does not measure.
 | `make place-ring_stop`, `make place-node_port` | a partition through placement |
 | `make abstract-ring_stop`, `make abstract-node_port` | a partition's LEF and Liberty views for the top |
 | `make top-place`, `make top-route` | the top through placement or routing with the partitions' views |
+| `make top-relink`, `make top-finish-relinked` | the top's filled layout, built on the clock-tree views (PARTITION_VARIANT=cts), read again on the routed views once their outlines and pins are seen to be equal, then its final report and GDS |
 | `make eco-ring_stop`, `make eco-node_port` | a timing ECO on the routed partition from sign-off's extraction, in the flow variant `eco` (sign it off with `signoff run signoff/ring_stop.toml -D layout=eco`) |
 | `make signoff` | every level from a clean checkout to GDS by content stamps, `signoff` at each level, then the own checks (hours) |
-| `make scan-flush`, `make check-targets`, `make flat-timing`, `make gate-sim`, `make idle-power` | the project's own checks on the signed-off layouts |
+| `make scan-flush`, `make check-targets`, `make flat-timing`, `make gate-sim`, `make idle-power`, `make top-ir` | the project's own checks on the signed-off layouts (the top's scan flush runs in Verilator) |
 | `make staging-depths` | the workload at STAGING_DEPTH 4 and 8 |
 | `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |

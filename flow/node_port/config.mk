@@ -79,6 +79,11 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl
 
+# Port buffers stand within 10 um of their pins (port_buffers.tcl): at the
+# pins themselves, the north edge's buffers filled the rows under the pins
+# and detailed routing began with 43,156 violations in run R10.
+export PORT_BUFFER_REACH = 10
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -98,9 +103,10 @@ export MAX_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/congested_global_route.tcl
 
-# Detailed routing stops after twenty iterations, so that the partition
-# reaches a layout and a whole sign-off however many violations are left.
-# Run R08 held 2,408 after about twenty iterations of 17 to 20 minutes on
-# eight threads and then rose to 7,440; R09, capped at ten, left 3,331 in the
-# pin column that the pins' spacing now opens.
-export DETAILED_ROUTE_END_ITERATION ?= 20
+# Detailed routing stops after six iterations, so that the partition
+# reaches a layout and a whole sign-off however many violations are left,
+# and the top can be relinked onto it within one working session. Run R08
+# held 2,408 after about twenty iterations of 17 to 20 minutes on eight
+# threads and then rose to 7,440; R09, capped at ten, left 3,331 in the pin
+# column that the pins' spacing now opens; R10 had 11,621 after four.
+export DETAILED_ROUTE_END_ITERATION ?= 6

@@ -13,12 +13,20 @@
 # to a flop) gets one at the pin. Sourced after scan_stitch.tcl, so the scan
 # ports have their loads. Ports that match PORT_BUFFER_SKIP (the clocks) are
 # left to the clock tree.
+#
+# PORT_BUFFER_REACH (um) lets a buffer stand up to that far from its pin, on
+# the way to where the placer put it; 0 puts it at the pin. In run R10 the
+# node port's 1,964 buffers, an average of 29.5 um from their pins, all went
+# to the rows under the north-edge pins, and detailed routing began with 20%
+# more violations than in R09 (43,156 against 36,003). Within 10 um a port
+# meets at most about 2 fF of wire.
 set block     [ord::get_db_block]
 set core      [$block getCoreArea]
 set dbu       [$block getDbUnitsPerMicron]
 set skip      [expr {[info exists ::env(PORT_BUFFER_SKIP)] ? $::env(PORT_BUFFER_SKIP) : "clk *_clk *clk"}]
 set port_buffer_cell [expr {[info exists ::env(PORT_BUFFER_CELL)] ? $::env(PORT_BUFFER_CELL) : "BUFx2_ASAP7_75t_R"}]
 set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set reach [expr {[info exists ::env(PORT_BUFFER_REACH)] ? $::env(PORT_BUFFER_REACH) * $dbu : 0}]
 if {$port_buffer_master eq "NULL"} {
     utl::error FLW 923 "port_buffers: no cell $port_buffer_cell"
 }
@@ -58,6 +66,12 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] == 1 && [string match BUF* [$master getName]]} {
         lassign [port_buffer_target $core $pin_box [$master getWidth] [$master getHeight]] x y
         lassign [$inst getLocation] x0 y0
+        set span [expr {abs($x0 - $x) + abs($y0 - $y)}]
+        if {$span <= $reach} continue
+        if {$reach > 0} {
+            set x [expr {round($x + ($x0 - $x) * $reach / double($span))}]
+            set y [expr {round($y + ($y0 - $y) * $reach / double($span))}]
+        }
         set distance [expr {$distance + (abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
@@ -84,5 +98,5 @@ foreach bterm [$block getBTerms] {
         incr left
     }
 }
-utl::info FLW 922 [format "port_buffers: %d port buffers moved to their pins (%.0f um in all), %d inserted at inputs, %d outputs driven without a buffer" \
-    $moved $distance $inserted $left]
+utl::info FLW 922 [format "port_buffers: %d port buffers moved to within %.1f um of their pins (%.0f um in all), %d inserted at inputs, %d outputs driven without a buffer" \
+    $moved [expr {$reach / double($dbu)}] $distance $inserted $left]

@@ -287,7 +287,7 @@ if [ $xcheck -eq 1 ]; then
     rm -rf "$xcheck_dir"
     mkdir -p "$xcheck_dir"
     started=$(date +%s)
-    timeout $xcheck_limit iverilog -g2012 -s reset_xcheck_tb -s gate_sim_scan_hold -o "$xcheck_dir/xcheck.vvp" \
+    timeout $xcheck_limit iverilog -g2012 -DPLAIN_MACRO_MODEL -s reset_xcheck_tb -s gate_sim_scan_hold -o "$xcheck_dir/xcheck.vvp" \
         "$xcheck_bench" "$scan_hold" "${netlists[@]}" $macro_models "$cells" "$physical_cells" \
         > "$xcheck_dir/compile.log" 2>&1
     status=$?

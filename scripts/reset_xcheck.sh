@@ -50,7 +50,7 @@ rm -f "$work"/reset_xcheck.vvp "$work"/compile.log "$work"/simulate.log
 # Compile
 # ----------------------------------------------------------------------------
 
-if ! iverilog -g2012 -s reset_xcheck_tb -o "$work/reset_xcheck.vvp" \
+if ! iverilog -g2012 -DPLAIN_MACRO_MODEL -s reset_xcheck_tb -o "$work/reset_xcheck.vvp" \
         "$testbench" "$rtl_dir"/*.v $macro_models "$cell_models" \
         > "$work/compile.log" 2>&1; then
     grep -i error "$work/compile.log" | head -10

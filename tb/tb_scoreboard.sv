@@ -1,9 +1,82 @@
 // ============================================================================
 // tb_scoreboard.sv
-// Flit tracking and end-to-end checks
+// Flit tracking, end-to-end checks and register-file backdoor
 // ============================================================================
 
 `timescale 1ns/1ps
+
+package tb_register_files;
+
+  // ==========================================================================
+  // Register-file backdoor
+  // ==========================================================================
+
+  // The register-file models inside the design meet the bench here. Units 0
+  // to 3 are the X+, X-, Y+ and Y- stops' transfer buffers, 4 the node port.
+  localparam int UNIT_NODE_PORT = 4;
+
+  int unsigned registered  [5] = '{default: 0};
+  int unsigned clock_edges [5] = '{default: 0};
+
+  // Write damage for one unit at a time. Entry k goes into the k-th write
+  // after start_damage; each macro word takes its own slice, and word 0
+  // notes the flit identifier of the write.
+  int          damage_unit = -1;
+  bit [255:0]  damage_list  [$];
+  int unsigned damage_taken [4] = '{default: 0};
+  int unsigned damaged_ids  [$];
+
+  function automatic bit has_text(string path, string text);
+    for (int index = 0; index + text.len() <= path.len(); index++)
+      if (path.substr(index, index + text.len() - 1) == text) return 1;
+    return 0;
+  endfunction
+
+  // Taken from the instance path, which flattened netlists keep inside
+  // escaped names
+  function automatic int unit_of(string path);
+    string stops [4] = '{"u_stop_xp", "u_stop_xm", "u_stop_yp", "u_stop_ym"};
+    foreach (stops[stop]) if (has_text(path, stops[stop])) return stop;
+    return UNIT_NODE_PORT;
+  endfunction
+
+  function automatic int word_of(string path);
+    for (int word = 0; word < 4; word++) if (has_text(path, $sformatf("g_word[%0d]", word))) return word;
+    return -1;
+  endfunction
+
+  function automatic void enrol(int unit, int word);
+    if (word >= 0) registered[unit]++;
+  endfunction
+
+  function automatic void start_damage(int unit);
+    damage_unit  = unit;
+    damage_taken = '{default: 0};
+    damage_list.delete();
+    damaged_ids.delete();
+  endfunction
+
+  // Bits 119:0 data and 127:120 check bits of code word 0, bits 247:128 and
+  // 255:248 of code word 1
+  function automatic void damage_next_write(bit [255:0] damage);
+    damage_list.push_back(damage);
+  endfunction
+
+  function automatic bit damage_pending();
+    foreach (damage_taken[word]) if (damage_taken[word] < damage_list.size()) return 1;
+    return 0;
+  endfunction
+
+  function automatic bit [63:0] take_damage(int unit, int word, bit [63:0] data);
+    bit [63:0] slice;
+    if (unit != damage_unit || word < 0 || damage_taken[word] >= damage_list.size()) return 64'h0;
+    slice = damage_list[damage_taken[word]][64 * word +: 64];
+    if (word == 0) damaged_ids.push_back(data[47:16]);
+    damage_taken[word]++;
+    return slice;
+  endfunction
+
+endpackage
 
 package tb_scoreboard;
 
@@ -97,14 +170,17 @@ package tb_scoreboard;
     int         poison;
     int         agent_poison;
     bit         discard;
+    bit         exact;
     int         origin;
     longint     born;
   } record_t;
 
   typedef struct {
-    int poison;
-    int agent_poison;
-    bit discard;
+    int         poison;
+    int         agent_poison;
+    bit         discard;
+    bit         exact;
+    bit [239:0] damage;
   } plan_t;
 
   record_t     records  [int unsigned];
@@ -124,7 +200,17 @@ package tb_scoreboard;
     entry.poison       = poison;
     entry.agent_poison = agent_poison;
     entry.discard      = discard;
+    entry.exact        = 0;
+    entry.damage       = '0;
     plans[id] = entry;
+  endfunction
+
+  // As plan, for a flit whose stored errors are known bit by bit: the flit
+  // must arrive with exactly the damaged bits flipped
+  function automatic void plan_damage(int unsigned id, int poison, int agent_poison, bit discard, bit [239:0] damage);
+    plan(id, poison, agent_poison, discard);
+    plans[id].exact  = 1;
+    plans[id].damage = damage;
   endfunction
 
   function automatic void open_record(int unsigned id, bit [239:0] flit, bit reply, int state, int ring, int origin);
@@ -136,12 +222,15 @@ package tb_scoreboard;
     record.poison       = POISON_NO;
     record.agent_poison = POISON_NO;
     record.discard      = 0;
+    record.exact        = 0;
     record.origin  = origin;
     record.born    = cycle;
     if (plans.exists(id)) begin
       record.poison       = plans[id].poison;
       record.agent_poison = plans[id].agent_poison;
       record.discard      = plans[id].discard;
+      record.exact        = plans[id].exact;
+      record.flit         = flit ^ plans[id].damage;
       plans.delete(id);
     end
     records[id] = record;
@@ -171,13 +260,13 @@ package tb_scoreboard;
 
   // Compares a seen flit with the expected one. Bits 137 and 138 hold the
   // double error of an injected payload fault and are not compared once the
-  // flit may be poisoned.
+  // flit may be poisoned, unless its damage is known exactly.
   function automatic void compare_flit(string where, int unsigned id, record_t record,
                                        bit [239:0] seen, bit [239:0] expected, bit poison_seen);
     bit [239:0] mask = {240{1'b1}};
     bit [239:0] difference;
     mask[0] = 0;
-    if (record.poison != POISON_NO) begin
+    if (record.poison != POISON_NO && !record.exact) begin
       mask[137] = 0;
       mask[138] = 0;
     end

@@ -782,11 +782,135 @@ module torus_tb;
     end
     drain(2000);
 
+    error_patterns();
     staging_after_discard();
     injection_budget();
     fill_injection(RING_YM, 0);
     fill_injection(RING_YP, 0);
     fill_injection(RING_YM, 1);
+  endtask
+
+  // ==========================================================================
+  // Error patterns through the register-file backdoor
+  // ==========================================================================
+
+  // Parity-check column of each data bit: the 8-bit values of odd weight 3
+  // or more in ascending order. A check bit's column is its own bit.
+  function automatic bit [7:0] data_column(int position);
+    int count = 0;
+    for (int value = 0; value < 256; value++) begin
+      if ($countones(value) % 2 == 1 && $countones(value) > 1) begin
+        if (count == position) return 8'(value);
+        count++;
+      end
+    end
+    return 8'h0;
+  endfunction
+
+  function automatic int data_position(bit [7:0] column);
+    for (int position = 0; position < 120; position++) if (data_column(position) == column) return position;
+    return -1;
+  endfunction
+
+  // Two data bits whose columns add up to the syndrome, which every even
+  // syndrome has
+  function automatic bit [119:0] double_error(bit [7:0] syndrome);
+    bit [119:0] pattern = '0;
+    int         other;
+    for (int position = 0; position < 120; position++) begin
+      other = data_position(data_column(position) ^ syndrome);
+      if (other >= 0 && other != position) begin
+        pattern[position] = 1;
+        pattern[other]    = 1;
+        return pattern;
+      end
+    end
+    return pattern;
+  endfunction
+
+  // Code word 0 is stored in word bits 127:0 and code word 1 in 255:128,
+  // each as 120 data bits below 8 check bits
+  function automatic bit [255:0] stored_damage(bit word, bit [127:0] code_damage);
+    return word ? {code_damage, 128'b0} : {128'b0, code_damage};
+  endfunction
+
+  // Every single error and a double error of every even syndrome in both
+  // code words, written into the X+ transfer buffer through the backdoor.
+  // Singles must be corrected, doubles discarded or poisoned with exactly
+  // the stored bits wrong, and the counters must take each one once.
+  task automatic error_patterns();
+    int unsigned ids [$];
+    int unsigned kept [$];
+    int unsigned discards [$];
+    int unsigned id;
+    int          earlier [4];
+    int          later [4];
+    int          expected [3] = '{0, 0, 0};
+    int          destination = destinations_by_ring[RING_XP][0];
+    int          waited = 0;
+    bit [119:0]  pair;
+    bit [127:0]  code_damage;
+
+    require_backdoor();
+    traffic_off();
+    read_counters(earlier);
+    tb_register_files::start_damage(RING_XP);
+
+    for (int word = 0; word < 2; word++) begin
+      // Singles
+      for (int position = 0; position < 128; position++) begin
+        code_damage = '0;
+        code_damage[position] = 1;
+        tb_register_files::damage_next_write(stored_damage(word, code_damage));
+        id = agent.send(6'(destination), 0, 2'd0);
+        plan_damage(id, POISON_NO, POISON_NO, 0, '0);
+        ids.push_back(id);
+        kept.push_back(id);
+        expected[0]++;
+      end
+
+      // Doubles
+      for (int syndrome = 1; syndrome < 256; syndrome++) begin
+        if ($countones(syndrome) % 2 == 1) continue;
+        pair = double_error(8'(syndrome));
+        tb_register_files::damage_next_write(stored_damage(word, {8'b0, pair}));
+        id = agent.send(6'(destination), 0, 2'd0);
+        ids.push_back(id);
+        if (word) begin
+          plan_damage(id, POISON_YES, POISON_YES, 0, {pair, 120'b0});
+          kept.push_back(id);
+          expected[1]++;
+        end else begin
+          plan_damage(id, POISON_NO, POISON_NO, 1, '0);
+          discards.push_back(id);
+          expected[2]++;
+        end
+      end
+    end
+
+    // Order of the writes
+    wait_delivered(kept, 4000, "error patterns through the X+ transfer buffer");
+    while (tb_register_files::damage_pending() && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (tb_register_files::damage_pending())
+      error($sformatf("error patterns: %0d of %0d damaged writes never reached the X+ transfer buffer",
+                      tb_register_files::damage_list.size() - tb_register_files::damage_taken[0],
+                      tb_register_files::damage_list.size()));
+    else if (tb_register_files::damaged_ids != ids)
+      error("error patterns: the X+ transfer buffer took the flits in another order than sent");
+    tb_register_files::start_damage(-1);
+    wait_cycles(100);
+    foreach (discards[index]) retire(discards[index]);
+
+    // Counters
+    read_counters(later);
+    ecc_counts = later;
+    for (int index = 0; index < 3; index++)
+      if (later[index] - earlier[index] != expected[index])
+        error($sformatf("error patterns: counter %03h rose by %0d, expected %0d", ADDR_CNT_CORRECTED + 12'(4 * index),
+                        later[index] - earlier[index], expected[index]));
   endtask
 
   // The X+ injection request share is one flit, so the node port holds a
@@ -868,14 +992,71 @@ module torus_tb;
   endtask
 
   // ==========================================================================
+  // Root clock gates, seen at the register-file clocks
+  // ==========================================================================
+
+  // A stop's root gate closes one cycle after its last busy term clears. An
+  // outstanding reservation is such a term until its slot comes round, so
+  // the bound is one lap and the pipeline beyond the bench's drain.
+  localparam int GATE_CLOSE_LIMIT = 64;
+
+  int unsigned gate_edges     [5] = '{default: 0};
+  longint      gate_last_open [5] = '{default: 0};
+
+  // Sampled at the falling edge, after the models have counted the rising one
+  always @(negedge core_clk) begin
+    for (int unit = 0; unit < 5; unit++) begin
+      if (tb_register_files::clock_edges[unit] != gate_edges[unit]) gate_last_open[unit] = cycle;
+      gate_edges[unit] = tb_register_files::clock_edges[unit];
+    end
+  end
+
+  function automatic string unit_name(int unit);
+    return unit == tb_register_files::UNIT_NODE_PORT ? "node port" : $sformatf("stop %s", ring_name(unit));
+  endfunction
+
+  // Every check through the backdoor needs all four macros of each stop
+  function automatic void require_backdoor();
+    for (int unit = 0; unit < 4; unit++)
+      if (tb_register_files::registered[unit] != 4)
+        error($sformatf("%s: %0d of 4 register-file models found, backdoor checks cannot run", unit_name(unit),
+                        tb_register_files::registered[unit]));
+  endfunction
+
+  // Over the window the forced gates pass every clock edge, and the others
+  // stay closed from GATE_CLOSE_LIMIT cycles after idle_from
+  task automatic check_gates_idle(bit [4:0] forced, longint idle_from, int window, string when);
+    int unsigned edges [5];
+    longint      start;
+
+    @(negedge core_clk);
+    edges = gate_edges;
+    start = cycle;
+    repeat (window) @(negedge core_clk);
+    for (int unit = 0; unit < 5; unit++) begin
+      if (forced[unit]) begin
+        if (gate_edges[unit] - edges[unit] != cycle - start)
+          error($sformatf("%s %s: root gate passed %0d of %0d clock edges with gate_force set", unit_name(unit), when,
+                          gate_edges[unit] - edges[unit], cycle - start));
+      end else if (gate_last_open[unit] > idle_from + GATE_CLOSE_LIMIT) begin
+        error($sformatf("%s %s: root gate open in cycle %0d, %0d cycles after the node went idle", unit_name(unit), when,
+                        gate_last_open[unit], gate_last_open[unit] - idle_from));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Run: links going idle and busy with clock gating
   // ==========================================================================
 
   task automatic test_idle();
-    bit [31:0] value;
-    bit [4:0]  gate_force = 5'b0;
+    bit [31:0]   value;
+    bit [4:0]    gate_force = 5'b0;
+    int unsigned edges [5];
+    longint      idle_from;
 
     max_cycles = 30000;
+    require_backdoor();
     start_node(0, 2, 8, 8, 40, 40, 48);
 
     for (int round = 0; round < 4; round++) begin
@@ -885,19 +1066,35 @@ module torus_tb;
       end
 
       // Busy
+      edges = gate_edges;
       mixed_traffic(60, 4, 40, 40, 5, 80);
       wait_cycles(700);
+      for (int unit = 0; unit < 5; unit++)
+        if (gate_edges[unit] == edges[unit])
+          error($sformatf("round %0d: %s root gate never opened for traffic", round, unit_name(unit)));
 
       // Idle links: only empty slots, still carrying reply marks and reservations
       drain(3000);
+      idle_from = cycle;
       for (int ring = 0; ring < 4; ring++) reserve_percent[ring] = 10;
-      wait_cycles(400);
+      check_gates_idle(gate_force, idle_from, 400, $sformatf("in idle round %0d", round));
       reg_read(ADDR_STATUS, value);
       if (!value[1]) error($sformatf("round %0d: STATUS.idle low on an idle node", round));
       for (int ring = 0; ring < 4; ring++)
         if (!mark_seen_recently(ring)) error($sformatf("ring %s: no reply slot passed the idle stop", ring_name(ring)));
     end
     drain(2000);
+
+    // One partition forced open at a time, then all released
+    for (int unit = 0; unit < 5; unit++) begin
+      gate_force = 5'(1 << unit);
+      reg_write(ADDR_CTRL, {23'b0, gate_force, 3'b0, 1'b1});
+      idle_from = cycle;
+      check_gates_idle(gate_force, idle_from, 100, $sformatf("with gate_force %05b", gate_force));
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    idle_from = cycle;
+    check_gates_idle(5'b0, idle_from, 100, "after gate_force cleared");
   endtask
 
   function automatic bit mark_seen_recently(int ring);
@@ -993,9 +1190,14 @@ module torus_tb;
   // ==========================================================================
 
   task automatic core_reset_pulse(int length);
+    int unsigned edges [5];
+    longint      start;
+
     @(posedge core_clk);
     #(core_period * 0.1);
     core_rst_n = 0;
+    edges = tb_register_files::clock_edges;
+    start = cycle;
     node_state = NODE_DISABLED;
     reset_registers();
     forget_reservations();
@@ -1006,6 +1208,23 @@ module torus_tb;
     core_rst_n = 1;
     @(posedge core_clk);
     @(posedge core_clk);
+    check_gates_in_reset(edges, start);
+  endtask
+
+  // The stops' synchronous resets need every root gate open from the first
+  // reset edge to the release edge, whatever the gate did before. The count
+  // is read at the next falling edge, after the models have seen the
+  // release edge, while the caller goes on.
+  task automatic check_gates_in_reset(int unsigned edges [5], longint start);
+    fork
+      begin
+        @(negedge core_clk);
+        for (int unit = 0; unit < 4; unit++)
+          if (tb_register_files::clock_edges[unit] - edges[unit] != cycle - start)
+            error($sformatf("%s: root gate passed %0d of the %0d clock edges of a core reset", unit_name(unit),
+                            tb_register_files::clock_edges[unit] - edges[unit], cycle - start));
+      end
+    join_none
   endtask
 
   task automatic test_core_reset();
@@ -1014,6 +1233,7 @@ module torus_tb;
     bit [31:0] first_node;
 
     max_cycles = 30000;
+    require_backdoor();
     start_node(5, 2, 8, 8, 40, 40, 64);
     agent.perturb_period = 5;
     mixed_traffic(60, 4, 40, 30, 3, 80);

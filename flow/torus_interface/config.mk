@@ -78,6 +78,7 @@ export FOOTPRINT_TCL     = $(FLOW_DIR)/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL           = $(FLOW_DIR)/scripts/top_pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/top_final_report.tcl
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -17,9 +17,41 @@ module fakeregfile_64x64 (
 
     reg [63:0] memory [0:64-1];
 
+    // ------------------------------------------------------------------------
+    // Bench backdoor
+    // ------------------------------------------------------------------------
+
+    // Simulations without the bench (the reset check) define
+    // PLAIN_MACRO_MODEL, since the backdoor's package is part of the bench
+    reg [63:0] damage = 64'b0;
+
+`ifndef PLAIN_MACRO_MODEL
+    integer    unit;
+    integer    word;
+
+    initial begin
+        unit = tb_register_files::unit_of($sformatf("%m"));
+        word = tb_register_files::word_of($sformatf("%m"));
+        tb_register_files::enrol(unit, word);
+    end
+
+    always @(posedge wclk) begin
+        if (word == 0) begin
+            tb_register_files::clock_edges[unit] += 1;
+        end
+    end
+`endif
+
+    // ------------------------------------------------------------------------
+    // Array
+    // ------------------------------------------------------------------------
+
     always @(posedge wclk) begin
         if (wen_in) begin
-            memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
+`ifndef PLAIN_MACRO_MODEL
+            damage = tb_register_files::take_damage(unit, word, wdata_in);
+`endif
+            memory[waddr_in] <= ((wdata_in ^ damage) & wmask_in) | (memory[waddr_in] & ~wmask_in);
         end
     end
 

@@ -1,0 +1,10 @@
+# ==============================================================================
+# top_final_report.tcl
+# Top metal resistance for the final report
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final report's
+# drop analysis (PSM-0021). These are the extraction rules' values, as in
+# top_pdn.tcl.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-3
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-3

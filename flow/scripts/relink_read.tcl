@@ -23,4 +23,24 @@ foreach inst [$block getInsts] {
 if {$partitions == 0} {
     utl::error FLW 942 "relink: no partition instances in the relinked layout"
 }
+# Supply connections
+# The DEF carries no global connection rules, so the final report's
+# global_connect would leave every filler's supply pins on no net, as in the
+# first relinked top (159,570 pins).
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    utl::error FLW 943 "relink: $unconnected supply pins on no net"
+}
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

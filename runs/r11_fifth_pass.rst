@@ -1,0 +1,179 @@
+.. ============================================================================
+.. r11_fifth_pass.rst
+.. Fifth pass: every level again on a new machine
+.. ============================================================================
+
+=====================================================
+R11 Fifth pass: node port buffers and a whole top run
+=====================================================
+
+The machine was replaced, so every level was built again from synthesis on the RTL of commit
+eb9312b, with the flow of commit addc762. Runs were pinned at four threads (ring stop, top,
+sign-off) and eight (the node port's flow). Every figure rests on the register files'
+typical-only views and is an estimate.
+
+1 Changes
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Cause
+   * - node port buffers within 10 um of their pins (PORT_BUFFER_REACH)
+     - in R10 every port buffer stood at its pin, and the north edge's buffers filled the
+       rows under the pins. 1,120 of the 1,964 buffers now move, by 45,430 um in all.
+   * - node port detailed route capped at six iterations
+     - so that the top can be relinked onto the routed node port and signed off in one
+       session
+
+Two floorplans of the node port were tried first and dropped at global route. With the
+inject store's pairs moved west under the extract pins (x = 100 um, and x = 110 um with 6 um
+between the pairs), the logic that the files serve stayed west of them, and the overflow grew
+to 1,467 and 339, all horizontal over the westmost file, against 45 in R10 with the pairs at
+x = 151.75 um. The pairs stand where they stood.
+
+2 Ring stop
+===========
+
+The ring stop went from synthesis to GDS in 48 minutes on four threads. Detailed routing ended
+with no violation (9,249, 1,761, 1,310, 64, 0), and every figure of its sign-off equals R10's,
+so the run repeats exactly on the new machine at four threads::
+
+    SIGNOFF OPEN ring_stop (not signed off): 23 passed; open: mutants, ir, slack, clocks,
+    electrical; not applicable: rebuilt, frozen, antenna, levels, goals, faults
+
+Setup is met at every corner (+3.6 ps at SS). The open items are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Sign-off's figure
+   * - slack
+     - hold -14.1 ps at FF (12 of 9,337 endpoints, -0.083 ns in all) and -6.1 ps at TT (2),
+       u_read_staging.entry[2].flit[149] to entry[5].flit[149]/SI, in both modes
+   * - clocks
+     - clock-pin slew 93.3 ps at TT on 13 of 4,503 pins (at most 60)
+   * - electrical
+     - slew 0.398 ns at SS on 51 pins (at most 0.32), 3 pins at TT and 14 at FF
+   * - ir
+     - 0.531% on VDD (at most 0.5), 3.72 mV at register file word 0 (62.6, 15.0)
+   * - mutants
+     - 23 of 30 caught (at least 85%), the control set 17 of 20; tried again as a 'tool:'
+       row with the same result
+
+The timing ECO (make eco-ring_stop) was stopped once at 9.4 GB, because the node port's
+and the top's detailed routes and the ECO together reached 43.9 GB of the machine's 47, and
+was run again once the top's route had ended. It repeated R10's ECO exactly: 30 clock leaves
+upsized, 62 slew buffers, 100 hold buffers, 218 cells changed and 24,465 nets rerouted, and
+detailed routing ended with no violation (9,248, 1,550, 1,118, 23, 9, 9, 0). Its sign-off
+(``-D layout=eco``) gave::
+
+    SIGNOFF FAIL ring_stop (not signed off): 23 passed; failed: clocks, record; open: ir,
+    slack, electrical
+
+The ECO mended the clock-pin slew, so the base layout's pending row for clocks has nothing to
+hold in this run, and sign-off fails that row and the recorded setup figure. It traded the rest:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - base
+     - eco
+   * - setup WNS, SS
+     - +3.6 ps
+     - -50.5 ps (2 endpoints, rst_n to u_pipeline.r4_flit[69])
+   * - hold WNS, FF
+     - -14.1 ps (12 endpoints)
+     - -7.5 ps (30 endpoints, -0.066 ns)
+   * - clock-pin slew, TT
+     - 93.3 ps (13 pins)
+     - met
+   * - signal slew, SS
+     - 0.398 ns (51 pins)
+     - 0.626 ns (20 pins, _15154_/A)
+   * - capacitance, SS
+     - met
+     - 26.7 fF at wire9335/Y (2 pins, at most 23.04)
+
+The rerouted reset and the two wire buffers are the ECO's own misses. A second round, which
+would repair them on the ECO's own extraction, was not run, to keep memory for the top's
+sign-off.
+
+After the ring stop's sign-off the bench gained checks on the root clock gates (they must open
+for traffic, close within 64 cycles of idle, stay closed while idle and pass every edge of a
+core reset) and on every single and double error of both code words, injected through the
+bench's own register-file model. Run alone, the mutant check then caught 29 of 30 (control 20
+of 20), against 23 of 30 and 17 of 20 before, and its pending row was removed. Survivor 19
+('~rst_n' held at 0 in the configuration gate's enable) remains: it skips one reset edge of
+an enabled node, at which the configuration copies already hold the values on their pins, so
+no port shows it.
+
+3 Node port
+===========
+
+With the port buffers within 10 um of their pins, the node port went to GDS
+from floorplan in 1 h 47 min on eight threads (synthesis, 2 minutes, ran apart). The clock tree took 6,360 hold buffers (9.7% of the area) and
+met hold in the flow; setup after the tree missed by 110 ps at the write clock gate's enable
+(u_landing.u_write_gate), as in R10. Global routing ended with no overflow (R10: 45).
+Detailed routing, capped at six iterations, fell much faster than in R10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Run
+     - it 0
+     - it 1
+     - it 2
+     - it 3
+     - last
+   * - R10 (buffers at the pins)
+     - 43,156
+     - 20,777
+     - 18,698
+     - 11,621
+     - about 10,800 (it 4, stopped)
+   * - R11 (within 10 um)
+     - 34,067
+     - 11,743
+     - 10,279
+     - 3,962
+     - 2,328 (it 6)
+
+Of the 2,328 violations, 1,815 lie at x = 160 to 170 um in the top 10 um, under the pins where
+the recv, arb and credit span (142 to 162 um) meets extract_xm (162 to 179 um), about 500 pins
+in 37 um of the north edge. The whole sign-off gave::
+
+    SIGNOFF FAIL node_port (not signed off): 20 passed; failed: record; open: routing, ir,
+    drc, lvs, slack, clocks, electrical
+
+The record check failed because the slack and wire figures moved from R09's (setup -209.0 ps
+against -261.9, hold -30.6 ps against -73.3, wire 424,400 um against 439,150), and the whole
+run was repeated with --record. Every other miss is on the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Sign-off's figure
+   * - slack
+     - setup SS -209.0 ps (1,390 endpoints, TNS -125.3 ns), TT -97.9 ps, FF -50.8 ps, from
+       agent_in_class into the landing stage's flits; output setup SS -119.4 ps at
+       arb_req_out[1]; hold FF -30.6 ps (156 endpoints), TT -20.6 ps, SS -6.7 ps
+   * - clocks
+     - clock-pin slew 165.7 ps at TT on 65 of 8,234 pins; port-register skew 65.6 ps at SS
+       on 49 of 3,241 port registers (at most 50)
+   * - electrical
+     - slew 0.530 ns at SS on 131 pins, in the pin column
+   * - routing, lvs, drc
+     - 2,328 router markers, 97 shorts, 242 deck violations on 36 of 174 windows, all in
+       the pin column
+   * - ir
+     - 0.832% on VDD and 0.816% on VSS (at most 0.5), at inject store word 3

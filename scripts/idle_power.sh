@@ -198,6 +198,31 @@ done
 # Power
 # ----------------------------------------------------------------------------
 
+# OpenSTA's VCD reader stops on the bench's real variables (Error: stoll),
+# so they and their value changes are taken out; the design has none
+for run in idle load; do
+    python3 - "$work/$run.vcd" <<'EOF' || fail "can't strip the real variables from $work/$run.vcd"
+import os
+import sys
+path = sys.argv[1]
+reals = set()
+header = True
+with open(path) as vcd, open(path + ".tmp", "w") as out:
+    for line in vcd:
+        words = line.split()
+        if header:
+            if words[:2] == ["$var", "real"]:
+                reals.add(words[3])
+                continue
+            if words[:1] == ["$enddefinitions"]:
+                header = False
+        elif line.startswith("r") and len(words) == 2 and words[1] in reals:
+            continue
+        out.write(line)
+os.replace(path + ".tmp", path)
+EOF
+done
+
 scope=$(python3 - "$work/idle.vcd" <<'EOF'
 import sys
 path = []

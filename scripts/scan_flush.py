@@ -173,7 +173,7 @@ def flatten(top, trace_copies, libraries, physical, macro_models, work):
             commands.write(f"read_liberty -lib {library}\n")
         commands.write(f"read_verilog -lib {physical}\n")
         for model in macro_models:
-            commands.write(f"read_verilog -lib {model}\n")
+            commands.write(f"read_verilog -lib -DPLAIN_MACRO_MODEL {model}\n")
         for netlist in trace_copies:
             commands.write(f"read_verilog {netlist}\n")
         commands.write(f"hierarchy -check -top {top}\n")
@@ -433,7 +433,7 @@ def main():
         # Simulate
         longest = max(length for length, _ in chains)
         cycles = longest + 128
-        defines = [f"-DSCAN_DESIGN={options.top}", f"-DSCAN_CHAINS={chain_count}",
+        defines = ["-DPLAIN_MACRO_MODEL", f"-DSCAN_DESIGN={options.top}", f"-DSCAN_CHAINS={chain_count}",
                    f"-DSCAN_CYCLES={cycles}"]
         if "scan_mode" in netlist.ports:
             defines.append("-DSCAN_TOP_LEVEL")

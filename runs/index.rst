@@ -220,6 +220,76 @@ a figure of the clock-tree stage with placement parasitics.
      - 930
      - 1,500 (router)
      - see record
+   * - R10
+     - a35a48c, RTL eb9312b
+     - ring_stop
+     - sign-off
+     - +3.6
+     - 0
+     - -14.1
+     - 0
+     - 0
+     - 3,438
+   * - R10
+     - a35a48c, RTL eb9312b
+     - node_port
+     - detailed route (stopped)
+     - -
+     - -
+     - -
+     - 45
+     - about 10,800 (it 4)
+     - -
+   * - R10
+     - 5fb5583, RTL eb9312b
+     - torus_interface
+     - fill (on clock-tree views)
+     - -135.7 (route)
+     - -
+     - -60.4 (route)
+     - 25
+     - 179 (router)
+     - see record
+   * - R11
+     - addc762, RTL eb9312b
+     - ring_stop
+     - sign-off
+     - +3.6
+     - 0
+     - -14.1
+     - 0
+     - 0
+     - 3,438
+   * - R11
+     - addc762, RTL eb9312b
+     - ring_stop (eco)
+     - sign-off
+     - -50.5
+     - -55.4
+     - -7.5
+     - 0
+     - 0
+     - see record
+   * - R11
+     - addc762, RTL eb9312b
+     - node_port
+     - sign-off
+     - -209.0
+     - -125,300
+     - -30.6
+     - 0
+     - 2,328 (router), 242 (deck, 36 of 174 windows)
+     - 7,288
+   * - R11
+     - db97563, RTL eb9312b
+     - torus_interface
+     - sign-off (ended at 26 checks)
+     - -171.1
+     - -4,667
+     - -1.0
+     - 5
+     - 113 (router)
+     - see record
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
@@ -242,3 +312,7 @@ The records are:
   timing ECO stage
 - r09_third_pass.rst: every level to GDS and a whole sign-off, the node port's pin column, and
   the project's own checks on the final netlists
+- r10_fourth_pass.rst: port buffers at their pins, pin spacing, the scan enable tree and the
+  top's grid, cut short by a machine shutdown
+- r11_fifth_pass.rst: every level again on a new machine, the node port's port buffers within
+  reach of their pins, the bench's clock-gate checks and the top's whole sign-off

@@ -177,3 +177,95 @@ run was repeated with --record. Every other miss is on the pending list.
        the pin column
    * - ir
      - 0.832% on VDD and 0.816% on VSS (at most 0.5), at inject store word 3
+
+4 Top
+=====
+
+The top was built on the partitions' clock-tree views of this run, from synthesis to its
+filled layout in 82 minutes on four threads. Global routing ended with 5 overflow (R10: 25) and
+detailed routing, capped at six iterations, with 113 violations (13,618, 4,488, 3,940, 508,
+199, 139, 113) at the middle stops' edges beside the centre column. The filled layout was then
+relinked onto the routed views (make top-relink), and the macro check, which failed in R09 on
+the clock-tree views' obstructions, passes.
+
+The first relinked layout left 159,570 filler supply pins on no net, because the DEF carries
+no global connection rules, and sign-off's grid check failed on it. The read step now connects
+them and stops on any that are left, and the layout was relinked again before the run below.
+
+The whole sign-off ran 26 checks in 20 minutes and was then ended by the kernel::
+
+    Out of memory: Killed process 24392 (python3) total-vm:48667308kB, anon-rss:44183692kB
+
+The killed process is the sign-off command's own, not a tool that it runs, as in R09, when it
+reached 47.8 GB. Its remaining checks (lvs, drc, mutants, levels) were then run one at a time
+with --only (section 5). The checks that finished gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Sign-off's figure
+   * - slack
+     - setup SS -171.1 ps (165 endpoints, TNS -4.67 ns) from agent_in_class into the node
+       port's view, TT -28.4 ps; output setup SS -87.4 ps at scan_out[3]; hold FF -1.0 ps at
+       u_apb_slave.rdata[16]/SI (1 endpoint). The register block's -260.6 ps of R09 is gone.
+   * - electrical
+     - slew 0.685 ns at SS on 156 pins; the scan enable now has its tree (R09: 115.5 ns)
+   * - clocks
+     - clock-pin slew 98.0 ps at TT at the APB slave's leaf (17 of 2,213 pins)
+   * - ir
+     - 6.82% on VDD and 5.97% on VSS at the node port's centre column (R09: 15.9% and 16.3%)
+   * - routing
+     - the router's 113 markers
+   * - passed
+     - lock, placement, size, structure, grid, design, equiv, crossings, parasitics, corners,
+       power, rtl, bench, constrained, exceptions, sdc, coverage, gatesim, macros (the last
+       failed only on its stale pending row, now removed)
+
+sign-off's drop check puts each partition's power into the supply node nearest its centre,
+so its figure follows one column of the node port, and it stays a 'tool:' row. The project's
+own check (make top-ir) gave 1.109% at the node port (0.277% at the top and 0.832% inside)
+and at most 0.703% at the ring stops, but 2.163% on VSS at the top's own cells in one channel
+row at (80.9, 132.8) um beside the clock buffers of u_stop_xp, where VDD reads 0.676%.
+
+5 Own checks
+============
+
+Each ran on the final netlists and sign-off's parasitics of this run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Check
+     - Result
+     - Figures
+   * - scan flush
+     - pass
+     - ring stop 3 chains of 1,501 flops, node port 2 of 4,117, top 16 chains (Verilator)
+   * - reset four-state
+     - pass
+     - core and APB reset, 130 samples each, no unknown control output
+   * - gate-level simulation
+     - pass
+     - 12 runs and the netlist reset check
+   * - targets
+     - fail
+     - node port skew 120.6 ps (insertion 410.3 to 530.8 ps, SLVT 8.2%, 55.0% at floorplan,
+       63.1% routed); the ring stop passes (55.3 ps, 345.5 ps, 8.3%, 53.3%)
+   * - flat timing
+     - fail
+     - setup SS -223.9 ps (TNS -267.6 ns), FF -15.6 ps; hold SS -3.5 ps, FF -30.6 ps; latency
+       549.8 to 662.8 ps at SS, skew 113.0 ps
+   * - idle power
+     - fail
+     - 6.490 mW standby against 36.000 mW, 18.03%
+   * - top drop
+     - fail
+     - 2.163% on VSS in one channel row
+
+Two own scripts stopped on the bench change before they gave these figures: the scan flush's
+Yosys read and the reset check's Icarus build met the register-file model's new backdoor, and
+now build it with PLAIN_MACRO_MODEL. The idle power's timer stopped on the bench's real
+variables in the activity dump (Error: stoll), which are now stripped.

@@ -10,47 +10,50 @@ register-file macros.
 
 ![Top level, routed](doc/layout_top.png)
 
-The picture shows the routed top of run R09 with the partitions' abstracts (blue): the
+The picture shows the routed top of run R11 with the partitions' abstracts (blue): the
 crossbar registers (red) and the register block (green) in the centre column and the channel
 above the node port, the APB slave (purple) at the west end of the south band, and the
-detailed router's 1,500 remaining violations (red squares) at the node port's north-edge pins
-and in the centre column (drawn by `scripts/layout_picture.py`). The routed ring stop is in
+detailed router's 113 remaining violations (red squares) at the middle stops' edges beside the
+centre column (drawn by `scripts/layout_picture.py`). The routed ring stop is in
 [doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port, with its
-violations, in [doc/layout_node_port.png](doc/layout_node_port.png).
+violations under its north-edge pins, in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 
-**Not signed off.** The third pass (run R09, an empty build folder on a new machine) took every
-level to GDS. The ring stop's whole sign-off is OPEN: every failure (setup -13.7 ps, hold
--11.1 ps, clock-pin and signal slew, IR drop 0.53%, mutants as a fault of the tool) is on the
-pending list. The node port's is FAIL: its route, capped at ten iterations, left 3,331
-violations in one column where the pin placer put a pin on every M3 and M5 track, and setup
-misses by 261.9 ps at SS. The top's whole sign-off was ended twice by the kernel for lack of
-memory; the checks that finished give setup -260.6 ps in the register block, hold met, an
-unbuffered scan_en and a 16% static drop. Every miss is in `signoff/pending` with its figure,
-and [runs/r09_third_pass.rst](runs/r09_third_pass.rst) has the diagnosis and the next fixes. The
+**Not signed off.** The fifth pass (run R11, commit db97563, an empty build folder on a new
+machine) took every level to GDS. The ring stop's whole sign-off is OPEN: its misses are hold
+(-14.1 ps at FF), clock-pin and signal slew and a 0.531% drop, and its mutants now pass (29 of
+30) with the bench's new clock-gate and error checks. The node port's is OPEN: its route,
+capped at six iterations, left 2,328 violations under the north-edge pins where about 500
+crossbar pins meet, and setup misses by 209.0 ps at SS on the agent inputs. The top's whole
+sign-off ran 26 checks and was then ended by the kernel for memory, with the sign-off
+command's own process at 44 GB; setup misses by 171.1 ps at SS (the node port's input path),
+hold by 1.0 ps at FF, and its drop figure is a fault of the command (a 'tool:' row), for which
+the project's own check stands in. Every miss is in `signoff/pending` with its figure, and
+[runs/r11_fifth_pass.rst](runs/r11_fifth_pass.rst) has the diagnosis and the next fixes. The
 RTL was frozen at commit e5ab96c; eb9312b takes the node port's inputs off its clock-gate
 enables, from the clock-tree timing report of R08. Each figure names its run, and
 [runs/index.rst](runs/index.rst) gives the commit of each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop -13.7 ps, node_port -261.9 ps, torus_interface -260.6 ps; hold at FF: -11.1 ps, -73.3 ps, met; flat timing -260.6 ps setup, -73.3 ps hold | R09 |
-| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R09 sign-off bench; staging-depth build |
-| Agent port, 995 flits per 1000 cycles | 1000 | R09 sign-off bench |
-| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460, 9,990 at synthesis; 23,516 and 51,526 placed cells in the routed partitions (fill excluded) | R09 (top synthesis R07) |
-| Partition starting utilization 53% | ring_stop 53.3% (62.7% routed), node_port 55.0% (63.5% routed) | R09 |
-| SLVT at most 35% of cells | ring_stop 8.3%, node_port 7.8% routed | R09 |
-| Skew within 100 ps | ring_stop 80.1 ps, node_port 165.2 ps (miss) over their flip-flops; 155.6 ps flat | R09 |
-| Insertion delay within 595 ps | ring_stop 370.0 ps, node_port 605.6 ps (miss) behind their clock pins; 654.5 ps flat at the top (miss) | R09 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +3.6 ps, node_port -209.0 ps, torus_interface -171.1 ps; hold at FF: -14.1 ps, -30.6 ps, -1.0 ps; flat timing -223.9 ps setup, -30.6 ps hold | R11 |
+| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R11 sign-off bench; staging-depth build |
+| Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
+| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460, 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07) |
+| Partition starting utilization 53% | ring_stop 53.3% (62.6% routed), node_port 55.0% (63.1% routed) | R11 |
+| SLVT at most 35% of cells | ring_stop 8.3%, node_port 8.2% routed | R11 |
+| Skew within 100 ps | ring_stop 55.3 ps, node_port 120.6 ps (miss) over their flip-flops; 113.0 ps flat (miss) | R11 |
+| Insertion delay within 595 ps | ring_stop 345.5 ps, node_port 530.8 ps behind their clock pins; 662.8 ps flat at the top (miss) | R11 |
 | Channels at most 12 um | 11.86 and 11.83 um | R06 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.53%, node_port 0.83%, torus_interface 16.3% (misses) | R09 |
-| Idle power at most 15% of full load | 18.42% on netlists identical to the routed ones, typical corner, no parasitics (miss) | R09 |
-| DRC | ring_stop 0 router markers, 0 deck violations; node_port 3,331 router markers, 341 deck violations; torus_interface 1,500 router markers, 433 deck violations on 147 of 735 windows | R09 |
+| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.531%, node_port 0.832% (misses); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R11 |
+| Idle power at most 15% of full load | 18.03% on the final netlists, typical corner, no parasitics (miss) | R11 |
+| DRC | ring_stop 0 router markers, 0 deck violations; node_port 2,328 router markers, 242 deck violations on 36 of 174 windows; torus_interface 113 router markers | R11 |
 
-The ring stop catches 23 of 30 mutants since the freeze, the node port 29 of 30 (R09) and the
-top 28 of 30 (R07); the node port's run covers 100% of lines and 99.4% of branches (R09).
+The ring stop catches 29 of 30 mutants (R11, run alone after the bench change), the node port
+29 of 30 (R11) and the top 28 of 30 (R07); the node port's run covers 100% of lines and 99.4%
+of branches (R11).
 
 ## Tools
 
@@ -77,13 +80,15 @@ off: the project's own scripts cover only what it does not measure.
 | `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 
-`make signoff` has not yet run end to end. Its stages took, in run R09 from an empty build
-folder: the ring stop 61 minutes from synthesis to GDS on four threads and 17 minutes of
-sign-off; the node port 3 h 27 min on eight threads (2 h 55 min of it in detailed routing,
-capped at ten iterations) and 20 minutes of sign-off; the top 13 minutes to global route and
-84 minutes of detailed routing (capped at three iterations) on four threads. The top's whole
-sign-off was ended twice by the kernel for memory (47.8 GB at the second stop) once its drc and
-mutants checks had started side by side, so `make signoff` cannot yet finish on this machine. `make ci` took 30 minutes on this 15-core
+`make signoff` has not yet run end to end. Its stages took, in run R11 from an empty build
+folder: the ring stop 48 minutes from synthesis to GDS on four threads and 12 minutes of
+sign-off; the node port 1 h 47 min from floorplan to GDS on eight threads (1 h 26 min of it in
+detailed routing, capped at six iterations) and 25 minutes of sign-off; the top 82 minutes to
+its filled layout on the partitions' clock-tree views on four threads (68 minutes of detailed
+routing, capped at six iterations) and 3 minutes to relink it and write its GDS. The top's
+whole sign-off was ended by the kernel for memory after 26 checks, with the sign-off command's
+own process at 44 GB of the machine's 47 (R09 stopped the same way), so `make signoff` cannot
+yet finish on this machine; its remaining checks were run one at a time. `make ci` took 30 minutes on this 15-core
 machine at commit 0ccb796 (11 steps passed, the three function checks side by side on four
 threads each). `build/` is the work area of every run and is not part of the repository.
 

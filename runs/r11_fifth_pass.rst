@@ -229,6 +229,14 @@ own check (make top-ir) gave 1.109% at the node port (0.277% at the top and 0.83
 and at most 0.703% at the ring stops, but 2.163% on VSS at the top's own cells in one channel
 row at (80.9, 132.8) um beside the clock buffers of u_stop_xp, where VDD reads 0.676%.
 
+Run alone afterwards, mutants passed (28 of 30, control 19 of 20) and levels is open only
+because both partitions are OPEN. The lvs check, alone with two threads, took the command's
+own process to 45.2 GB in 29 minutes and was killed by the kernel again::
+
+    Out of memory: Killed process 29496 (python3) total-vm:46071832kB, anon-rss:45178916kB
+
+so the top has no LVS figure, and its row is a 'tool:' row. DRC_RESULT
+
 5 Own checks
 ============
 
@@ -269,3 +277,35 @@ Two own scripts stopped on the bench change before they gave these figures: the 
 Yosys read and the reset check's Icarus build met the register-file model's new backdoor, and
 now build it with PLAIN_MACRO_MODEL. The idle power's timer stopped on the bench's real
 variables in the activity dump (Error: stoll), which are now stripped.
+
+6 Next fixes
+============
+
+The next pass should take these, each from a report of this run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Miss
+     - Fix
+   * - node port route, lvs and drc in the pin column
+     - wider pin spans for recv, arb, credit and extract_xm (about 500 pins in 37 um now),
+       with the top's centre column moved to match
+   * - node port setup from agent_in_class (-209.0 ps)
+     - the agent inputs fan out to all 240 bits of the landing stage's request and reply
+       flits: a buffer tree placed by the landing registers ahead of repair, or a register
+       stage on the class input, which needs an RTL reason from this report
+   * - node port setup at the write clock gate's enable (-110 ps after the tree)
+     - the gate's clock arrives early at the root of its branch: clone the gate next to its
+       enable logic or give it its own delayed branch
+   * - ring stop hold at FF and slews, and the ECO's reset and wire-buffer misses
+     - a second ECO round on the ECO's own extraction
+   * - partition drops (0.531%, 0.832%) and the top's channel row (2.163% on VSS)
+     - M5 straps at half the pitch over the register files, and straps over the top's
+       channel rows
+   * - idle power 18.03%
+     - the clock network is 3.39 mW of the 6.49 mW standby figure: the free clock's
+       branches that stay on when the stops are idle
+   * - top sign-off memory
+     - no fix in the project: the lvs check alone needs more than the machine's 47 GB

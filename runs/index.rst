@@ -288,7 +288,7 @@ a figure of the clock-tree stage with placement parasitics.
      - -4,667
      - -1.0
      - 5
-     - 113 (router)
+     - 113 (router), 62 (deck, 147 of 735 windows)
      - see record
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.

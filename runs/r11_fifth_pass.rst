@@ -235,7 +235,9 @@ own process to 45.2 GB in 29 minutes and was killed by the kernel again::
 
     Out of memory: Killed process 29496 (python3) total-vm:46071832kB, anon-rss:45178916kB
 
-so the top has no LVS figure, and its row is a 'tool:' row. DRC_RESULT
+so the top has no LVS figure, and its row is a 'tool:' row. The drc check, alone for 40
+minutes, found 62 deck violations on the 147 of 735 windows that it draws (R09: 433), all along
+the node port's north edge at y = 61 to 63 um, where the node port's own pin column lies.
 
 5 Own checks
 ============

@@ -49,7 +49,7 @@ enables, from the clock-tree timing report of R08. Each figure names its run, an
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
 | Static IR drop 2.5% per rail (0.5% per partition) | ring_stop 0.531%, node_port 0.832% (misses); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R11 |
 | Idle power at most 15% of full load | 18.03% on the final netlists, typical corner, no parasitics (miss) | R11 |
-| DRC | ring_stop 0 router markers, 0 deck violations; node_port 2,328 router markers, 242 deck violations on 36 of 174 windows; torus_interface 113 router markers | R11 |
+| DRC | ring_stop 0 router markers, 0 deck violations; node_port 2,328 router markers, 242 deck violations on 36 of 174 windows; torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R11 |
 
 The ring stop catches 29 of 30 mutants (R11, run alone after the bench change), the node port
 29 of 30 (R11) and the top 28 of 30 (R07); the node port's run covers 100% of lines and 99.4%

@@ -3,12 +3,12 @@
 .. Fifth pass: every level again on a new machine
 .. ============================================================================
 
-=====================================================
-R11 Fifth pass: node port buffers and a whole top run
-=====================================================
+======================================================
+R11 Fifth pass: node port buffers and the top's checks
+======================================================
 
 The machine was replaced, so every level was built again from synthesis on the RTL of commit
-eb9312b, with the flow of commit addc762. Runs were pinned at four threads (ring stop, top,
+eb9312b, with the flow of commit addc762 (the top's relink and final report from db97563). Runs were pinned at four threads (ring stop, top,
 sign-off) and eight (the node port's flow). Every figure rests on the register files'
 typical-only views and is an estimate.
 
@@ -30,8 +30,8 @@ typical-only views and is an estimate.
 
 Two floorplans of the node port were tried first and dropped at global route. With the
 inject store's pairs moved west under the extract pins (x = 100 um, and x = 110 um with 6 um
-between the pairs), the logic that the files serve stayed west of them, and the overflow grew
-to 1,467 and 339, all horizontal over the westmost file, against 45 in R10 with the pairs at
+between the pairs), the logic that the files serve stayed west of them, and after 15 congestion
+iterations the overflow stood at 1,467 and 339, all horizontal over the westmost file, against 45 in R10 with the pairs at
 x = 151.75 um. The pairs stand where they stood.
 
 2 Ring stop

@@ -88,9 +88,7 @@ its filled layout on the partitions' clock-tree views on four threads (68 minute
 routing, capped at six iterations) and 3 minutes to relink it and write its GDS. The top's
 whole sign-off was ended by the kernel for memory after 26 checks, with the sign-off command's
 own process at 44 GB of the machine's 47 (R09 stopped the same way), so `make signoff` cannot
-yet finish on this machine; its remaining checks were run one at a time. `make ci` took 30 minutes on this 15-core
-machine at commit 0ccb796 (11 steps passed, the three function checks side by side on four
-threads each). `build/` is the work area of every run and is not part of the repository.
+yet finish on this machine; its remaining checks were run one at a time. `make ci` took 16 minutes on this 15-core machine at commit 2bf947e (11 steps passed, the three function checks side by side on four threads each). `build/` is the work area of every run and is not part of the repository.
 
 ## Documents
 

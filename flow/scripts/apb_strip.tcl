@@ -32,4 +32,58 @@ foreach inst [$block getInsts] {
 if {$count == 0} {
     utl::error FLW 926 "apb_strip: no register-block instance found"
 }
+
+# The logic between the registers lost its names in synthesis. Left out of
+# the group, it stood just outside the strip's edges, and 2,859 cells filled
+# the channel above the strip and the node port's west end at 50 to 74% of
+# the rows, with the strip's middle nearly empty (run R15): 534 of the top
+# route's 1,350 violations after five iterations lay there. Each register's
+# input cone joins the group: from its data and select inputs back through
+# gates, up to flops, ports, partition pins and the nets that fan out to more
+# than 64 pins (reset, scan enable, clocks).
+proc apb_strip_cone {block group members} {
+    set seen [dict create]
+    set work {}
+    foreach inst $members {
+        dict set seen [$inst getId] 1
+        lappend work $inst
+    }
+    set added 0
+    while {[llength $work]} {
+        set inst [lindex $work end]
+        set work [lrange $work 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+            if {[llength [$net getITerms]] > 65} continue
+            if {[string match {*RESET*} [[$iterm getMTerm] getName]] ||
+                [string match {*SET*} [[$iterm getMTerm] getName]]} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set cell [$driver getInst]
+            if {[dict exists $seen [$cell getId]]} continue
+            dict set seen [$cell getId] 1
+            set master [$cell getMaster]
+            if {[$master isSequential] || [$master getType] ne "CORE" || [$cell getGroup] ne "NULL" ||
+                [regexp {^(reset_stage_|u_core_reset_sync\.)} [$cell getName]]} continue
+            $group addInst $cell
+            incr added
+            lappend work $cell
+        }
+    }
+    return $added
+}
+set members [$group getInsts]
+set cone [apb_strip_cone $block $group $members]
+set strip_area [expr {([$node_box xMin] - $halo - [[$block getCoreArea] xMin]) * double([$node_box getDY])}]
+set cell_area 0.0
+foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+}
+utl::info FLW 929 "apb_strip: [format %.1f [expr {100.0 * $cell_area / $strip_area}]]% of the strip's area held by $count registers and $cone gates of their input cones"
+if {$cell_area > 0.6 * $strip_area} {
+    utl::error FLW 924 "apb_strip: the register block's cells take more than 60% of the strip"
+}
 utl::info FLW 927 "apb_strip: $count register-block instances kept west of x = [expr {([$node_box xMin] - $halo) / double([$block getDbUnitsPerMicron])}] um"

@@ -146,6 +146,9 @@ foreach {stage name} {reset_stage_xp u_stop_xp reset_stage_xm u_stop_xm reset_st
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region release_$name]
     foreach inst $members {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
         $group addInst $inst
     }
     utl::info FLW 938 "top_regions: $stage and [[$driver getInst] getName] kept on the $side side of $name within 5.5 um of its rst_n pin"

@@ -390,6 +390,26 @@ a figure of the clock-tree stage with placement parasitics.
      - 38
      - 1,076 (router, 7th iteration)
      - -
+   * - R16
+     - 1fe8dcf (inputs of R15)
+     - node_port
+     - detailed route (29th iteration, running at landing)
+     - -
+     - -
+     - -
+     - 11
+     - 2 (router, 29th iteration)
+     - -
+   * - R16
+     - 1094db0
+     - torus_interface
+     - detailed route (clock-tree views)
+     - -71.4 (global route, own session)
+     - -381 (global route)
+     - +24.0 (global route, own session)
+     - 20
+     - see runs/r16_closure.rst
+     - -
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
@@ -423,3 +443,5 @@ The records are:
 - r15_rebuild.rst: the rebuild with the core reset release registers, the top's slew limit on
   partition pins, the node port's pin band, and the top's routing hot spot at the register
   block's corner
+- r16_closure.rst: the register block's input cones in the APB strip, the node port's route
+  past R15's, and the ECO stage's first trial

@@ -20,20 +20,23 @@ violations under its north-edge pins, in [doc/layout_node_port.png](doc/layout_n
 
 ## Status
 
-**Not signed off.** Run R15 ([runs/r15_rebuild.rst](runs/r15_rebuild.rst)) rebuilt the
-design from an empty build folder on a new machine with the core reset release registers
-(design review C12). The ring stop signs off again (SIGNOFF PASS, commit 884b6d5). The node
-port's detailed route, with a cell-free band under its north pins, went from 27,015 violations
-to 5 in seventeen iterations (43 after thirteen, where run R14's had 405 and never settled), and
-was still running when this session ended, so the node port has no GDS or sign-off. The top,
-built on the partitions' clock-tree views, now meets its reset paths at global route (+62.1 ps
-at worst, R13: -291.9 ps); its detailed route keeps a hot spot above the node port's north-west
-corner, at the register block's corner, and was stopped after seven iterations. The ECO
-revision, the hand-offs, the project's own checks and the release run have not run. The table
-below gives R15's figures for the ring stop and R11's, the last whole sign-off, for the other
-levels (commit db97563, RTL eb9312b). Every miss is in `signoff/pending` with its figure. The
-RTL was frozen at commit e5ab96c, and [runs/index.rst](runs/index.rst) gives every later RTL
-change with its reason and the commit of each run.
+**Not signed off.** Run R16 ([runs/r16_closure.rst](runs/r16_closure.rst)) reused R15's build
+folder on the same machine. The ring stop's R15 sign-off stands (SIGNOFF PASS, commit 884b6d5;
+its stage stamps matched, so it was not built again). The node port, built again from synthesis
+through `make signoff`'s own stage with R15's inputs, repeated R15's detailed route exactly
+(27,015 violations down to 5 in seventeen iterations) and went on to 2 by the 29th, each late
+iteration on about one thread's time; it had not ended when this session landed, so the node
+port still has no GDS or sign-off. The top's register block now keeps its gates as well as its
+registers in the APB strip (commit 1094db0): global-route overflow fell from 38 to 20 and the
+top's detailed route on the partitions' clock-tree views from 1,350 violations after five
+iterations to 423, and to 13 to 27 from the thirtieth on, none at the strip. At global route the
+top's functional setup is -71.4 ps on 13 endpoints, the agent handshake and the ring stops'
+scan inputs (own session). The ECO revision, the hand-offs, the project's own checks and the
+release run have not run. The table below gives R15's figures for the ring stop and R11's, the
+last whole sign-off, for the other levels (commit db97563, RTL eb9312b). Every miss is in
+`signoff/pending` with its figure. The RTL was frozen at commit e5ab96c, and
+[runs/index.rst](runs/index.rst) gives every later RTL change with its reason and the commit of
+each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|

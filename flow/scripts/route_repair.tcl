@@ -85,7 +85,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
 
     remove_fillers
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
 
     # Names, not handles, since the repair may delete cells
     set old_masters {}

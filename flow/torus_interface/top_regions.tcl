@@ -5,7 +5,7 @@
 
 # Both regions steer global placement only, and post_global_place.tcl
 # releases them once the cells are placed.
-source $::env(FLOW_DIR)/scripts/apb_strip.tcl
+source $::env(FLOW_DIR)/torus_interface/apb_strip.tcl
 
 # ------------------------------------------------------------------------------
 # Reset hub

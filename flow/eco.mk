@@ -32,8 +32,9 @@ ECO_FLOW = $(MAKE) -C $(FLOW_HOME) \
 
 # The variant is laid anew from the base's final layout each time, so the
 # base stays as the flow made it and the ECO always starts from it. The edit
-# session bends its own constraints for the repair, so the route runs in a
-# session of its own on the committed ones.
+# session moves the pins, repairs and routes the changed nets among the base's
+# wires; it bends its own constraints for the repair, so the ECO's figures
+# are read in a session of its own on the committed ones.
 eco-torus_interface:
 	test -f $(ECO_BASE)/6_final.odb
 	for folder in results logs reports objects; do \
@@ -44,7 +45,7 @@ eco-torus_interface:
 	printf 'set ::clock_tree_built 1\nsource $(ECO_ROOT)/constraints/torus_interface_eco.sdc\n' \
 	    > $(ECO_RESULTS)/6_0_eco.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_edit.tcl RUN_LOG_NAME_STEM=6_0_eco_edit
-	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route
+	$(ECO_FLOW) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_final.tcl RUN_LOG_NAME_STEM=6_0_eco_final
 	$(MAKE) -C $(ECO_ROOT) eco-finish
 
 # The flow's final report and GDS on the routed ECO

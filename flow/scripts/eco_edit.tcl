@@ -5,13 +5,17 @@
 
 # Nothing here is found by coordinate: ports go by name, the edge and its
 # southern half come from the die box, and each agent pin's height from the
-# partition pin behind it, so the script serves a rebuilt base as it is. The
-# session's constraints are bent for the repair, so the edited layout is
-# written for a session of its own to route.
+# partition pin behind it, so the script serves a rebuilt base as it is.
+# The changed nets are routed again in this session, incrementally, as the
+# partitions' post-route repair does (route_repair.tcl), and every other wire
+# stays as the base has it. The session's constraints are bent for the
+# repair, so the ECO's figures come from a session of its own
+# (eco_final.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/scripts/eco_report.tcl
 load_design 6_0_base.odb 6_0_eco.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set die   [$block getDieArea]
@@ -112,8 +116,45 @@ proc chain_of {bterm} {
 # Base figures
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-eco_report base $::env(OBJECTS_DIR)/6_0_base.spef
+# Extraction re-encodes the wires that it reads, and a database written
+# after it in the same session carried shorts (route_repair.tcl), so the base
+# is extracted in a session of its own and this one reads the SPEF
+set script [open $::env(OBJECTS_DIR)/6_0_base_extract.tcl w]
+puts $script "read_db $::env(RESULTS_DIR)/6_0_base.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $::env(OBJECTS_DIR)/6_0_base.spef"
+close $script
+exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(OBJECTS_DIR)/6_0_base_extract.tcl \
+    >& $::env(LOG_DIR)/6_0_base_extract.log
+eco_report base $::env(OBJECTS_DIR)/6_0_base.spef 0
+
+# Every change from here on is tracked by the global router, which then
+# routes the changed nets alone. top_global_route.tcl skips the incremental
+# pair, which the base flow does not need, so the pair here takes the
+# partitions as CORE masters itself, as that script does for a whole route,
+# so that M7 stays open over them. The partitions are blocks again between
+# the two calls, for placement and the detailed router.
+proc eco_global_route {args} {
+    set partitions {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master isBlock]} {
+                lappend partitions $master [$master getType]
+                $master setType CORE
+            }
+        }
+    }
+    set status [catch {uplevel 1 [list global_route {*}$args]} result options]
+    foreach {master type} $partitions {
+        $master setType $type
+    }
+    return -options $options $result
+}
+remove_fillers
+source $::env(FASTROUTE_TCL)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
+eco_global_route -start_incremental -allow_congestion
 
 # Ring endpoints that the new budgets break, by the extracted slack, with
 # the ring port and the pins on each path, and the wires on them that take
@@ -409,7 +450,6 @@ dict for {endpoint record} $broken {
 
 # Cells that kept their master and place are locked, so that only the ECO's
 # own cells move
-remove_fillers
 set changed 0
 set locked {}
 foreach inst [$block getInsts] {
@@ -434,4 +474,16 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: $changed cells added, moved or resized"
 
-write_db $::env(RESULTS_DIR)/6_0_edit.odb
+
+# ------------------------------------------------------------------------------
+# Route
+# ------------------------------------------------------------------------------
+
+# The changed nets get guides, and the detailed router routes them among the
+# base's wires, to its own limit of 64 iterations
+eco_global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 -droute_end_iter 64
+filler_placement $::env(FILL_CELLS)
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -3,11 +3,14 @@
 # Port slack and node port clock arrival
 # ==============================================================================
 
-# Extracts the loaded layout, then prints the worst slack through the ring
-# and agent ports and the node port's clock arrival at each corner
-proc eco_report {stage spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
+# Extracts the loaded layout (or reads the SPEF that another session wrote,
+# with extract 0), then prints the worst slack through the ring and agent
+# ports and the node port's clock arrival at each corner
+proc eco_report {stage spef {extract 1}} {
+    if {$extract} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    }
     read_spef $spef
     foreach corner $::env(CORNERS) {
         foreach {ports pattern} [list ring ring_* agent agent_*] {

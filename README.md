@@ -79,7 +79,7 @@ off: the project's own scripts cover only what it does not measure.
 | `make top-place`, `make top-route` | the top through placement or routing with the partitions' views |
 | `make top-relink`, `make top-finish-relinked` | the top's filled layout, built on the clock-tree views (PARTITION_VARIANT=cts), read again on the routed views once their outlines and pins are seen to be equal, then its final report and GDS |
 | `make repair-ring_stop`, `make repair-node_port` | the post-route repair on the routed partition (route_repair.tcl), then its final report and GDS: a stage of the base flow |
-| `make eco-torus_interface`, `make eco-signoff` | the ECO revision on the routed base top, in the flow variant `eco` (eco_edit.tcl, eco_route.tcl), and its sign-off with `signoff/torus_interface_eco.toml`; the partitions are unchanged by the ECO and keep their base sign-offs, because the frozen check refuses a layout as its own start |
+| `make eco-torus_interface`, `make eco-signoff` | the ECO revision on the routed base top, in the flow variant `eco` (eco_edit.tcl, eco_final.tcl), and its sign-off with `signoff/torus_interface_eco.toml`; the partitions are unchanged by the ECO and keep their base sign-offs, because the frozen check refuses a layout as its own start |
 | `make handoff`, `make handoff-verify` | the hand-off views of each level (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode, port budgets, pins and clocks, with a manifest) for REVISION=base or eco |
 | `make signoff` | both revisions of every level from a clean checkout: the partitions side by side, the top on their clock-tree views while they route and then relinked onto the routed views, the ECO beside the top's sign-off, `signoff` at each level and revision, the own checks and the hand-off views (hours). Stages and sign-offs are keyed by content; `ONLY_STAGE=NAME` rebuilds one stage, `RELEASE=1` applies the release bars |
 | `make scan-flush`, `make check-targets`, `make flat-timing`, `make gate-sim`, `make idle-power`, `make top-ir` | the project's own checks on the signed-off layouts (the top's scan flush runs in Verilator) |

@@ -39,10 +39,32 @@ lists what did not run.
 
 The node port's flow repeated R15 exactly where both ran: 27,015, 7,410, 6,182, 785, 328, 248,
 174, 154, 151, 133, 48, 43, 43, 9, 9, 5 and 5 violations in the first seventeen iterations of
-detailed routing (eight threads). From about the fifteenth iteration each one ran about as long
-on one thread's time as on the wall clock (2 to 6 minutes), the few regions left to route
-keeping one worker busy. The markers left after the fifteenth were five metal spacing
-violations on M3 and M4 at x = 140 to 160 um, y = 40 to 60 um, beside the inject macros.
+detailed routing (eight threads). It then went 5, 5, 4, 4, 3 (six times), 2 (four times) and
+1 from the 33rd iteration to the router's last, the 64th, and ended with one violation after
+4 h 34 min (23 h 5 min of processor time). From about the fifteenth iteration each one ran
+about as long on one thread's time as on the wall clock, the few regions left keeping one worker
+busy. The one left is a metal spacing on M3 at the die's north edge, between the pins
+extract_xm_flit[30] and clk at x = 149.5 um:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+       srcs: net:extract_xm_flit[30] net:clk
+       bbox = (149.5260, 53.9410) - (149.5440, 54.0000) on Layer M3
+
+Read with the extracted parasitics of the routed layout (own session, slow corner), setup was
+-219.6 ps (TNS -65.2 ns) and hold -50.7 ps. The worst paths run from agent_out_ready[1] into the
+output slices' reply_bits registers: after the port's 600 ps budget, the pin's buffer, three
+gates and two buffers reach a BUFx24 that drives 55 hold-mux selects, and its routed net takes
+205 ps to the farthest of them. At the tree, on placement parasitics, the same paths read
+-57.0 ps. The post-route repair reads the same figures in its round 0 (-218.5 ps, hold -52.4 ps,
+198 slew misses, six clock leaves over 60 ps).
+
+The first start of the post-route repair stopped in global_route -end_incremental on
+GRT-0232 (congestion): the global router takes -allow_congestion from the start of the
+incremental pair, not its end, and the node port's global route had 11 of overflow. The
+repair now starts the pair with it (1f3a9d4) and was started again by hand (make
+repair-node_port, make abstract-node_port), so its stage stamps are not written.
 
 3 Top
 =====
@@ -67,7 +89,10 @@ carries wires. On the same partition views as R15:
      - (stopped after 7: 1,076)
      - 31, none at the strip
 
-After thirty iterations the markers left lay at the node port's east end (x = 320 to 340 um,
+The route then stayed between 13 and 27 violations up to its 57th iteration (23). In its 58th
+iteration (a "guides tiles" pass) it reported 20% done at about 15:20 and nothing more for 85
+minutes on one thread, and it was stopped, so the top has no routed database in this run and
+the ECO trial queued behind it did not start. After thirty iterations the markers left lay at the node port's east end (x = 320 to 340 um,
 y = 30 to 70 um), shorts on M5 and M6 with the node port's clock-tree view, whose obstructions
 are fewer than the routed view's.
 
@@ -79,11 +104,15 @@ u_node_port/agent_in_valid (-11.7 ps) and u_stop_ym/ring_in_valid (-5.5 ps). The
 block's paths pass by more than 770 ps. Hold passes (+24.0 ps). The flow's own reports time
 scan_en against the core clock, so that it is buffered as a tree, and read -449.6 ps there.
 
-4 ECO trial
+4 ECO stage
 ===========
 
-The ECO stage (``make eco-torus_interface``) is tried on the top's filled layout from its
-clock-tree views, in a scratch build folder, once the route above ends. It has no result yet.
+The ECO stage was to be tried on the top's filled layout from its clock-tree views, in a
+scratch build folder, once the route above ended; the route did not end, so it did not run.
+The stage itself changed (973d5e5): it cleared every signal wire and routed the whole top again,
+which this run shows to take more than four hours here, so it now routes only the changed nets
+among the base's wires, tracked by an incremental global route in the edit session, as the
+partitions' post-route repair does. This version has not run.
 
 5 Figures
 =========
@@ -98,11 +127,11 @@ clock-tree views, in a scratch build folder, once the route above ends. It has n
      - torus_interface
    * - stage reached
      - not built again (R15 sign-off stands)
-     - detailed route, 2 violations at the 29th iteration, running
-     - detailed route on the tree views, 13 to 27 violations from the 30th iteration
+     - detailed route, 1 violation after 64 iterations; post-route repair running
+     - detailed route on the tree views, 23 violations at the 57th iteration, stopped in the 58th
    * - setup WNS, SS
      - +4.6 ps (R15 sign-off)
-     - -57.0 ps (R15, tree, own session)
+     - -219.6 ps (route, extracted, own session)
      - -71.4 ps (global route, own session)
    * - global-route overflow
      - 0

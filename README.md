@@ -15,8 +15,8 @@ crossbar registers (red) and the register block (green) in the centre column and
 above the node port, the APB slave (purple) at the west end of the south band, and the
 detailed router's 113 remaining violations (red squares) at the middle stops' edges beside the
 centre column (drawn by `scripts/layout_picture.py`). The routed ring stop of run R13, which R15 repeated exactly, is in
-[doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port, with its
-violations under its north-edge pins, in [doc/layout_node_port.png](doc/layout_node_port.png).
+[doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port of run R16 (before its post-route repair, one router violation
+left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 

@@ -391,15 +391,15 @@ a figure of the clock-tree stage with placement parasitics.
      - 1,076 (router, 7th iteration)
      - -
    * - R16
-     - 1fe8dcf (inputs of R15)
+     - 7428dfc, flow inputs of 1fe8dcf
      - node_port
-     - detailed route (29th iteration, running at landing)
-     - -
-     - -
-     - -
+     - sign-off of the route before its post-route repair
+     - -217.9
+     - -61,340
+     - -51.8
      - 11
-     - 2 (router, 29th iteration)
-     - -
+     - 0 (sign-off deck and routing; 1 router marker)
+     - 6,984
    * - R16
      - 1094db0
      - torus_interface

@@ -66,6 +66,33 @@ incremental pair, not its end, and the node port's global route had 11 of overfl
 repair now starts the pair with it (1f3a9d4) and was started again by hand (make
 repair-node_port, make abstract-node_port), so its stage stamps are not written.
 
+Sign-off of the routed layout before its repair (``signoff run signoff/node_port.toml -j 6
+--record``, checkout of 7428dfc, 20 min 6 s, peak 7.2 GB), so that the route's own figures
+stand on record while the repair runs:
+
+.. code-block:: text
+
+   SIGNOFF FAIL node_port (not signed off): 21 passed; failed: routing, ir, drc, lvs; open: slack, clocks, electrical
+   routing pass rules 0 violations / shorts 0 shorts / opens 0 of 45208 signal nets open
+   drc pass deck ran 258 rules
+   lvs pass shorts 0 shorts / opens 0 of 45210 nets open
+   ir pass drop/VDD 0.492 % (at most 0.5) / drop/VSS 0.47929 % (at most 0.5)
+   ir fail pending/*: nothing fails under the pending row node_port:ir: remove the row
+   slack fail setup/func/SS: -0.21793 ns, agent_out_ready[1] to u_eject_output.flit_slice[1].reply_bits[5]; 778 of 17383 endpoints miss, by 61.34 ns in all
+   slack fail hold/func/SS: -0.051826 ns, agent_in_flit[98] to u_landing.reply_flit[90]; 7 of 17383 endpoints miss
+   clocks fail port_skew/func/SS/core_clk: 0.073892 ns (at most 0.05); slew/func/TT: 172.65 ps (at most 60)
+   electrical fail slew/func/SS: 198 pins over; worst u_landing.reply_flit[48]/D 0.5539 ns (at most 0.32)
+
+Routing, DRC, LVS and the drop pass for the first time at the node port; they failed only
+because their pending rows, which R11's misses had left, were stale, and those rows are now
+removed. Setup at TT is -131.6 ps and at FF -89.2 ps; output setup at SS -48.7 ps at
+credit_out[4]; power 82.58 mW at TT; cell area 6,983.7 um2; mutants and coverage pass.
+
+The repair, started again at 16:06, took setup to -170.2 ps and hold to -31.2 ps in its first
+round (placement-parasitic estimate, 722 cells new or changed, 134 nets repaired with 204
+buffers) and was routing them again (11,283 and 2,999 violations in its first two
+iterations) when the session landed.
+
 3 Top
 =====
 
@@ -141,7 +168,7 @@ partitions' post-route repair does. This version has not run.
 6 Not run
 =========
 
-The node port's post-route repair, abstract and sign-off; the top's relink onto routed views,
+The node port's post-route repair, abstract and its sign-off after the repair; the top's relink onto routed views,
 GDS and sign-off; the ECO revision's sign-off and its three results; both hand-offs; the
 project's own checks (scan flush, flat timing, targets, gate-level simulation, idle power, top
 drop); the release run. ``make ci`` was started as one command beside the two routes and was

@@ -2,18 +2,18 @@ name,figure,value
 node_port,bench_cycles,16177
 node_port,bench_port_flits_per_kcycle,1000
 node_port,bench_ring_flits_per_kcycle,999
-node_port,cell_area_um2,7288
-node_port,core_area_um2,14803
-node_port,die_area_um2,15536.4
+node_port,cell_area_um2,6983.75
+node_port,core_area_um2,15183.7
+node_port,die_area_um2,15933
 node_port,excepted_endpoints,6
 node_port,exceptions,3
-node_port,hold_slack_ns,-0.030573
+node_port,hold_slack_ns,-0.051826
 node_port,period_ns,1
-node_port,power_mw,80.3482
-node_port,setup_slack_ns,-0.209008
-node_port,synth_cells,36460
-node_port,timed_endpoints,36904
-node_port,wire_length_um,424400
+node_port,power_mw,82.5788
+node_port,setup_slack_ns,-0.217935
+node_port,synth_cells,35590
+node_port,timed_endpoints,37274
+node_port,wire_length_um,433429
 ring_stop,bench_cycles,16177
 ring_stop,bench_port_flits_per_kcycle,1000
 ring_stop,bench_ring_flits_per_kcycle,999

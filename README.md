@@ -21,26 +21,29 @@ left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
 ## Status
 
 **Not signed off.** Run R16 ([runs/r16_closure.rst](runs/r16_closure.rst)) reused R15's build
-folder on the same machine. The ring stop's R15 sign-off stands (SIGNOFF PASS, commit 884b6d5;
-its stage stamps matched, so it was not built again). The node port, built again from synthesis
-through `make signoff`'s own stage with R15's inputs, repeated R15's detailed route exactly
-(27,015 violations down to 5 in seventeen iterations) and went on to 2 by the 29th, each late
-iteration on about one thread's time; it had not ended when this session landed, so the node
-port still has no GDS or sign-off. The top's register block now keeps its gates as well as its
-registers in the APB strip (commit 1094db0): global-route overflow fell from 38 to 20 and the
-top's detailed route on the partitions' clock-tree views from 1,350 violations after five
-iterations to 423, and to 13 to 27 from the thirtieth on, none at the strip. At global route the
-top's functional setup is -71.4 ps on 13 endpoints, the agent handshake and the ring stops'
-scan inputs (own session). The ECO revision, the hand-offs, the project's own checks and the
-release run have not run. The table below gives R15's figures for the ring stop and R11's, the
-last whole sign-off, for the other levels (commit db97563, RTL eb9312b). Every miss is in
-`signoff/pending` with its figure. The RTL was frozen at commit e5ab96c, and
+folder on the same machine. The ring stop's R15 sign-off stands (SIGNOFF PASS, commit 884b6d5).
+The node port, built again from synthesis with R15's inputs, routed to one router marker after
+64 iterations (4 h 34 min), and its sign-off on that layout, before the post-route repair
+(commit 7428dfc, 20 minutes on six threads), gives SIGNOFF FAIL with routing, DRC, LVS and IR
+drop (0.492% / 0.479%) now passing; those failed only as stale pending rows, which are removed.
+What is left is setup (-217.9 ps at SS, agent_out_ready into the output slices' hold muxes),
+hold (-51.8 ps on 7 endpoints), port-register skew (73.9 ps), clock-pin slew (172.7 ps at TT)
+and signal slew (198 pins), which the post-route repair, started again with a fix and still
+running when this session landed, addresses but for most of the setup miss. The top's register
+block now keeps its gates as well as its registers in the APB strip (commit 1094db0):
+global-route overflow fell from 38 to 20 and the top's detailed route on the partitions'
+clock-tree views from 1,350 violations after five iterations to 423, and 23 at the 57th, none at
+the strip; it then made no progress for 85 minutes in its 58th iteration and was stopped, so the
+top has no routed database in this run. The ECO stage now routes only its changed nets (commit
+973d5e5) and has not run; the hand-offs, the project's own checks and the release run have not
+run. The table below gives the latest sign-off figure of each level with its run. Every miss is
+in `signoff/pending` with its figure. The RTL was frozen at commit e5ab96c, and
 [runs/index.rst](runs/index.rst) gives every later RTL change with its reason and the commit of
 each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +4.6 ps (R15, met), node_port -209.0 ps, torus_interface -171.1 ps (R11); hold at FF: ring_stop +6.6 ps (R15), node_port -30.6 ps, torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R15 (commit 884b6d5), R11 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +4.6 ps (R15, met), node_port -217.9 ps (R16, before its post-route repair), torus_interface -171.1 ps (R11); hold at FF: ring_stop +6.6 ps (R15), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R15 (commit 884b6d5), R16 (sign-off on commit 7428dfc), R11 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R11 sign-off bench; staging-depth build |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
 | Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460, 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07) |
@@ -50,9 +53,9 @@ each run.
 | Insertion delay within 595 ps | ring_stop 345.5 ps, node_port 530.8 ps behind their clock pins; 662.8 ps flat at the top (miss) | R11 |
 | Channels at most 12 um | 11.86 and 11.83 um between the bands (R06); corridor east of the node port 11.95 um (R12 floorplan, 35.2 um before) | R06, R12 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop passes by sign-off (0.322% on VDD, 0.307% on VSS, R15); node_port 0.832% (miss, R11); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R11 |
+| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop passes by sign-off (0.322% on VDD, 0.307% on VSS, R15); node_port passes by sign-off (0.492% on VDD, 0.479% on VSS, R16); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R11, R16 |
 | Idle power at most 15% of full load | 18.03% on the final netlists, typical corner, no parasitics (miss) | R11 |
-| DRC | ring_stop 0 router markers, deck clean (R15); node_port 2,328 router markers, 242 deck violations on 36 of 174 windows; torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R11 |
+| DRC | ring_stop 0 router markers, deck clean (R15); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
 
 With the bench of commit 8333e39, sign-off's mutants catch 29 of 30 at the ring stop, 30 of 30 at
 the node port and 30 of 30 at the top, and coverage is 100% of lines and branches at the ring

@@ -129,8 +129,8 @@ exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(OBJECTS_DIR)/6_0_base
     >& $::env(LOG_DIR)/6_0_base_extract.log
 eco_report base $::env(OBJECTS_DIR)/6_0_base.spef 0
 
-# Every change from here on is tracked by the global router, which then
-# routes the changed nets alone. top_global_route.tcl skips the incremental
+# The global router tracks the changes from the port buffers' moves on
+# (below), and then routes the changed nets alone. top_global_route.tcl skips the incremental
 # pair, which the base flow does not need, so the pair here takes the
 # partitions as CORE masters itself, as that script does for a whole route,
 # so that M7 stays open over them. The partitions are blocks again between
@@ -154,7 +154,6 @@ proc eco_global_route {args} {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
-eco_global_route -start_incremental -allow_congestion
 
 # Ring endpoints that the new budgets break, by the extracted slack, with
 # the ring port and the pins on each path, and the wires on them that take
@@ -277,6 +276,30 @@ foreach bterm $agent_bterms {
     dict set chains [$bterm getName] $buffers
 }
 set targets [lsort -integer -index 1 $targets]
+
+# The wires of the agent nets, from each port through its buffers to the
+# partition pin, go before any pin or buffer moves: the global router reads
+# a changed net's routes from its wires, and a wire that no longer reaches
+# its moved pin stopped it (GRT-0703). Without wires these nets are routed
+# again from scratch.
+set unrouted 0
+foreach bterm $agent_bterms {
+    set nets [list [$bterm getNet]]
+    foreach buffer [dict get $chains [$bterm getName]] {
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+}
+puts "eco: $unrouted agent nets unrouted"
 set count [llength $targets]
 
 # The bus stays in one run: the one that takes it with least distance
@@ -311,22 +334,29 @@ puts "eco: $count agent pins from [microns [lindex $assigned 0]] to [microns [li
 
 # Each port buffer goes to its new pin. The repeaters that carried the bus
 # along the south margin go, since the run through the corridor is short.
+# The repeaters go before the global router starts tracking, since it reads
+# a changed net's routes from the wires that it loaded at its start, and the
+# agent nets' wires, gone above, no longer reach their moved pins (GRT-0703
+# when a repeater was removed while it tracked). The port buffers then move
+# while it tracks, which marks every agent net for routing.
 set repeaters {}
 foreach bterm $agent_bterms {
-    set buffers [dict get $chains [$bterm getName]]
-    set port_buffer [lindex $buffers 0]
+    foreach repeater [lrange [dict get $chains [$bterm getName]] 1 end] {
+        lappend repeaters [$repeater getName]
+    }
+}
+if {[llength $repeaters]} {
+    remove_buffers {*}$repeaters
+}
+eco_global_route -start_incremental -allow_congestion
+foreach bterm $agent_bterms {
+    set port_buffer [lindex [dict get $chains [$bterm getName]] 0]
     set box [$bterm getBBox]
     set master [$port_buffer getMaster]
     set x [expr {min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax] - [$master getWidth]) / 2)}]
     set y [expr {max([$core yMin], ([$box yMin] + [$box yMax] - [$master getHeight]) / 2)}]
     $port_buffer setLocation $x $y
     $port_buffer setPlacementStatus PLACED
-    foreach repeater [lrange $buffers 1 end] {
-        lappend repeaters [$repeater getName]
-    }
-}
-if {[llength $repeaters]} {
-    remove_buffers {*}$repeaters
 }
 puts "eco: [llength $agent_bterms] port buffers moved, [llength $repeaters] repeaters removed"
 # ------------------------------------------------------------------------------
@@ -481,6 +511,15 @@ puts "eco: $changed cells added, moved or resized"
 
 # The changed nets get guides, and the detailed router routes them among the
 # base's wires, to its own limit of 64 iterations
+# Pin access of the moved and new cells is found again, as the flow does
+# before its global route: the node port's repair of run R16 stopped in its
+# detailed route on a flop's scan-enable pin left without an access point
+# (DRT-1231)
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
 eco_global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 -droute_end_iter 64

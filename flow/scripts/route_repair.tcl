@@ -148,6 +148,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "route_repair: round $round, $changed new or changed cells"
 
+    # Pin access of the moved and new cells is found again, as the flow does
+    # before its global route: the node port's repair of run R16 stopped in its
+    # detailed route on a flop's scan-enable pin left without an access point
+    # (DRT-1231)
+    set access_args {}
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
     # The new cells' nets left global routing a few cells over capacity on
     # run R12, where the base route had none, and the detailed router, which
     # sees the real tracks, takes them

@@ -134,12 +134,34 @@ scan_en against the core clock, so that it is buffered as a tree, and read -449.
 4 ECO stage
 ===========
 
-The ECO stage was to be tried on the top's filled layout from its clock-tree views, in a
-scratch build folder, once the route above ended; the route did not end, so it did not run.
-The stage itself changed (973d5e5): it cleared every signal wire and routed the whole top again,
-which this run shows to take more than four hours here, so it now routes only the changed nets
-among the base's wires, tracked by an incremental global route in the edit session, as the
-partitions' post-route repair does. This version has not run.
+The ECO stage was to be tried on the top's filled layout from its clock-tree views once the
+route above ended; the route did not end. The stage itself changed (973d5e5): it cleared every
+signal wire and routed the whole top again, which this run shows to take more than four hours
+here, so it now routes only the changed nets among the base's wires, tracked by an incremental
+global route in the edit session, as the partitions' post-route repair does.
+
+It was then tried (``make eco-torus_interface`` with the partitions' clock-tree views, in a
+scratch folder) on R15's scratch top route capped at eight iterations (965 violations, no
+fill), which is no base for figures but exercises the scripts. The base's own extraction
+session and report ran. Twice the edit stopped with GRT-0703 where a repeater was removed
+while the global router tracked changes: it reads a changed net's routes from the wires it
+loaded at its start, and the agent nets' wires no longer reached their moved pins. The agent
+nets' wires now go and the repeaters are removed before it starts (004887e), and the edit then
+ran through:
+
+.. code-block:: text
+
+   eco: 875 ring endpoints within 20 ps of their budget
+   eco: 2132 agent nets unrouted
+   eco: 489 agent pins from 6.924 to 53.772 um, at most 11.376 um from the height of their partition pin
+   eco: 489 port buffers moved, 1154 repeaters removed
+   eco: 1954 cells free, 1440 other endpoints cut from the repair
+   eco: u_stop_ym/ring_in_valid -223.3 ps extracted, -87.7 ps after the repair
+   eco: 1262 cells added, moved or resized
+
+On this capped base the ring paths missed by up to 223.3 ps before the ECO, at the old budget,
+so the repair's -87.7 ps says nothing about the signed-off base. Its incremental detailed route
+was running when the session landed.
 
 5 Figures
 =========

@@ -90,8 +90,12 @@ credit_out[4]; power 82.58 mW at TT; cell area 6,983.7 um2; mutants and coverage
 
 The repair, started again at 16:06, took setup to -170.2 ps and hold to -31.2 ps in its first
 round (placement-parasitic estimate, 722 cells new or changed, 134 nets repaired with 204
-buffers) and was routing them again (11,283 and 2,999 violations in its first two
-iterations) when the session landed.
+buffers). Its incremental detailed route went 11,283 and 2,999 violations in its first two
+iterations and then stopped with DRT-1231 on the scan-enable pin of
+u_eject_output.u_reply_fifo.entry[0].flit[201], left without an access point after the
+detailed placement of the changed cells. The repair now runs pin_access before its route, as
+the flow does before its global route (004887e), and was started a third time at 17:21; it
+was in its first round's route when the session landed.
 
 3 Top
 =====
@@ -161,7 +165,10 @@ ran through:
 
 On this capped base the ring paths missed by up to 223.3 ps before the ECO, at the old budget,
 so the repair's -87.7 ps says nothing about the signed-off base. Its incremental detailed route
-was running when the session landed.
+stopped at 40% of its first iteration (841 violations) with DRT-1231 on five of u_stop_yp's
+configuration and status pins, which had no access point: the edit session had not run
+pin_access, which the old whole-route session did. The stage now runs it before the route
+(004887e), and the trial was started again with it.
 
 5 Figures
 =========

@@ -94,8 +94,11 @@ buffers). Its incremental detailed route went 11,283 and 2,999 violations in its
 iterations and then stopped with DRT-1231 on the scan-enable pin of
 u_eject_output.u_reply_fifo.entry[0].flit[201], left without an access point after the
 detailed placement of the changed cells. The repair now runs pin_access before its route, as
-the flow does before its global route (004887e), and was started a third time at 17:21; it
-was in its first round's route when the session landed.
+the flow does before its global route (004887e), and was started a third time at 17:21. With
+pin access found again for every cell, its first iteration stood at 20,819 violations at 80%
+(11,283 at the end of that iteration without it), so the existing wires meet new access points
+in many places; whether it converges, and whether the pin access of the changed cells alone
+would serve, is open. It was in that iteration when the session landed.
 
 3 Top
 =====
@@ -168,7 +171,9 @@ so the repair's -87.7 ps says nothing about the signed-off base. Its incremental
 stopped at 40% of its first iteration (841 violations) with DRT-1231 on five of u_stop_yp's
 configuration and status pins, which had no access point: the edit session had not run
 pin_access, which the old whole-route session did. The stage now runs it before the route
-(004887e), and the trial was started again with it.
+(004887e), and the trial was started again with it: its edit gave the same figures, and its
+route passed that point without DRT-1231 (7,058 violations at 40% and 11,400 at 50% of the
+first iteration at 17:57) and was still running when the session landed.
 
 5 Figures
 =========

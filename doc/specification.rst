@@ -327,8 +327,14 @@ class is set only when a flit held in that landing register leaves in the same c
 register never holds a flit that is still needed when it loads. Only landing_valid takes the
 accept. The write stage behind the landing registers loads whenever a flit is landed, from a
 registered copy of the landing state, and write_valid alone says whether the flit moved. The
-agent output slices sit behind gates opened by the registered terms of their
-loads, and agent_out_ready selects the hold mux. The receive registers run on the partition's
+agent output slices and the two next registers ahead of them are each kept as a new
+register, an old register and a select register. The new register loads its candidate
+whenever its gate, opened by the registered terms of the load, is open; the select register
+takes the full load term, agent_out_ready included, and picks the new register after a load
+and the old one after a hold; the old register takes the new one's flit at the edge after
+each load. The selected value equals that of one register with a hold mux at every edge, so
+the ports behave as before, and agent_out_ready reaches twelve select registers and the
+control flops instead of 710 hold muxes across the partition's width. The receive registers run on the partition's
 free clock with a hold mux on recv_valid, so 707 more flip-flops are clocked in an idle node
 than with gates enabled by the inputs.
 

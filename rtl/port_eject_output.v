@@ -235,9 +235,17 @@ module port_eject_output (
     // ------------------------------------------------------------------------
 
     // Each flit register is split over four gates to keep the load on each
-    // enable and gated clock small. A gate opens on the registered terms of
-    // its load, with agent_out_ready left out, and the hold mux takes the
-    // full load.
+    // enable and gated clock small, and each is kept as three registers so
+    // that agent_out_ready reaches no wide register. The new register loads
+    // its candidate at every edge where its gate is open, which its gate's
+    // registered terms decide. The select register takes the full load term,
+    // agent_out_ready included, and picks the new register where the flit
+    // moved and the old one where it was held. The old register takes the
+    // new one's flit at every edge after a load, so it always holds the flit
+    // that was presented before. The register's value is the same at every
+    // edge as a single register with a hold mux, and agent_out_ready now
+    // drives twelve select registers and the control flops, where it drove
+    // 710 hold muxes across the partition's width on run R16.
     wire out_load = (agent_out_ready[0] & present_request & next_any)
                   | (agent_out_ready[1] & present_reply & next_any)
                   | load_early
@@ -256,6 +264,9 @@ module port_eject_output (
     wire [3:0] out_clk;
     wire [3:0] reply_clk;
     wire [3:0] request_clk;
+    wire [3:0] out_old_clk;
+    wire [3:0] reply_old_clk;
+    wire [3:0] request_old_clk;
     wire       parked_clk;
 
     genvar slice;
@@ -264,9 +275,18 @@ module port_eject_output (
             localparam LOW   = 60 * slice;
             localparam WIDTH = (slice == 3) ? 55 : 60;
 
-            reg [59:0]      out_bits;
-            reg [WIDTH-1:0] reply_bits;
-            reg [WIDTH-1:0] request_bits;
+            reg [59:0]      out_new;
+            reg [59:0]      out_old;
+            reg [WIDTH-1:0] reply_new;
+            reg [WIDTH-1:0] reply_old;
+            reg [WIDTH-1:0] request_new;
+            reg [WIDTH-1:0] request_old;
+
+            // One select register a slice and register, kept apart so that
+            // each stays beside its slice
+            (* keep *) reg out_select;
+            (* keep *) reg reply_select;
+            (* keep *) reg request_select;
 
             clock_gate u_out_gate (
                 .clk         (free_clk),
@@ -289,27 +309,95 @@ module port_eject_output (
                 .gated_clk   (request_clk[slice])
             );
 
+            clock_gate u_out_old_gate (
+                .clk         (free_clk),
+                .enable      (root_enable & (out_select | gate_reset)),
+                .test_enable (scan_en),
+                .gated_clk   (out_old_clk[slice])
+            );
+
+            clock_gate u_reply_old_gate (
+                .clk         (free_clk),
+                .enable      (root_enable & (reply_select | gate_reset)),
+                .test_enable (scan_en),
+                .gated_clk   (reply_old_clk[slice])
+            );
+
+            clock_gate u_request_old_gate (
+                .clk         (free_clk),
+                .enable      (root_enable & (request_select | gate_reset)),
+                .test_enable (scan_en),
+                .gated_clk   (request_old_clk[slice])
+            );
+
+            // A load term implies its gate's term, so a new register has
+            // always taken its candidate where its select picks it
+            always @(posedge clk) begin
+                out_select     <= out_load;
+                reply_select   <= reply_load;
+                request_select <= request_load;
+            end
+
             always @(posedge out_clk[slice]) begin
-                if (out_load) begin
-                    out_bits <= out_flit[LOW +: 60];
-                end
+                out_new <= out_flit[LOW +: 60];
             end
 
             always @(posedge reply_clk[slice]) begin
-                if (reply_load) begin
-                    reply_bits <= reply_candidate[LOW +: WIDTH];
-                end
+                reply_new <= reply_candidate[LOW +: WIDTH];
             end
 
             always @(posedge request_clk[slice]) begin
-                if (request_load) begin
-                    request_bits <= request_candidate[LOW +: WIDTH];
-                end
+                request_new <= request_candidate[LOW +: WIDTH];
             end
 
-            assign agent_out_flit[LOW +: 60]       = out_bits;
-            assign next_reply_flit[LOW +: WIDTH]   = reply_bits;
-            assign next_request_flit[LOW +: WIDTH] = request_bits;
+            // With the select low the old register already holds the value,
+            // so it loads only after a load
+            always @(posedge out_old_clk[slice]) begin
+                out_old <= out_new;
+            end
+
+            always @(posedge reply_old_clk[slice]) begin
+                reply_old <= reply_new;
+            end
+
+            always @(posedge request_old_clk[slice]) begin
+                request_old <= request_new;
+            end
+
+            assign agent_out_flit[LOW +: 60]       = out_select ? out_new : out_old;
+            assign next_reply_flit[LOW +: WIDTH]   = reply_select ? reply_new : reply_old;
+            assign next_request_flit[LOW +: WIDTH] = request_select ? request_new : request_old;
+
+            // Check: the selected value equals that of a single register
+            // with a hold mux, as the design had it before. The copies are
+            // simulation only: synthesis removes the check and so their
+            // loads.
+            reg [59:0]      out_single;
+            reg [WIDTH-1:0] reply_single;
+            reg [WIDTH-1:0] request_single;
+            reg             single_known;
+
+            initial single_known = 1'b0;
+
+            always @(posedge clk) begin
+                if (out_load) begin
+                    out_single <= out_flit[LOW +: 60];
+                end
+                if (reply_load) begin
+                    reply_single <= reply_candidate[LOW +: WIDTH];
+                end
+                if (request_load) begin
+                    request_single <= request_candidate[LOW +: WIDTH];
+                end
+                if (gate_reset) begin
+                    single_known <= 1'b1;
+                end
+                if (single_known & ~gate_reset) begin
+                    assert (agent_out_flit[LOW +: 60] == out_single);
+                    assert (next_reply_flit[LOW +: WIDTH] == reply_single);
+                    assert (next_request_flit[LOW +: WIDTH] == request_single);
+                end
+            end
         end
     endgenerate
 

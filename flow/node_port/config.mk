@@ -37,13 +37,14 @@ export SDC_FILE      = $(PROJECT_ROOT)/constraints/node_port.sdc
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Outline from the synthesis of the settled RTL (35,418 cells, 7,377 um2 with
-# the macros). The floorplan of run R11 held 8,141 um2 of cells, scan flops,
-# taps and macros for 7,474 um2 synthesized, so about 8,044 um2 now. At 53 %
-# that takes 15,177 um2 of core, which the 51.84 um of rows in the 54 um band
-# give at 292.896 um (1,356 x 0.216 um).
-export DIE_AREA  = 0 0 295.056 54.0
-export CORE_AREA = 1.08 1.08 293.976 52.92
+# Outline from the synthesis of the settled RTL (run R17: 37,063 cells,
+# 7,620.9 um2 with the macros, after the eject output's select registers).
+# Its floorplan holds 6,277.3 um2 of cells and scan flops and 2,059.9 um2 of
+# macros, so 53 % takes 15,730 um2 of core, which the 51.84 um of rows in
+# the 54 um band give at 303.264 um (1,404 x 0.216 um): 53.03 %, and a die
+# of 305.424 x 54.0 um, 16,492.9 um2 against the 16,500 um2 goal.
+export DIE_AREA  = 0 0 305.424 54.0
+export CORE_AREA = 1.08 1.08 304.344 52.92
 
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/partition_floorplan.tcl
 export MACRO_PAIR_ORDER    = fakeregfile_64x64 fakeregfile_128x64
@@ -59,7 +60,7 @@ export MACRO_PLACE_HALO    = 2 2
 export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
 # The crossbar buses stand under the top's centre column (die x 146.9 to
-# 196.1, here 110.9 to 160.1, with the node port at die x 36.0) and up to
+# 196.1, here 117.38 to 166.58, with the node port at die x 29.52) and up to
 # 27 um to either side of it, so that
 # they rise nearly straight into it, with the west-facing stops' buses to the
 # west. Packed by the pin placer at two tracks, run R11 still had about 500
@@ -74,14 +75,16 @@ export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan
 # violations lay after five iterations (run R12). They now stand at the
 # west end of the north side, nearest the register block in the top's APB
 # strip.
-export PIN_SPANS     = extract_xp_* 84 104 extract_yp_* 104 123 recv_* 123 147 \
-                       arb_* 123 147 credit_* 123 147 extract_xm_* 147 166 extract_ym_* 166 186 \
+export PIN_SPANS     = extract_xp_* 90.48 110.48 extract_yp_* 110.48 129.48 recv_* 129.48 153.48 \
+                       arb_* 129.48 153.48 credit_* 129.48 153.48 extract_xm_* 153.48 172.48 \
+                       extract_ym_* 172.48 192.48 \
                        cfg_* 2 80 stat_* 2 80 rst_n 2 80 scan_* 2 80
-export BUS_PIN_SPANS = extract_xp_* 84 104 extract_yp_* 104 123 recv_*,arb_*,credit_* 123 147 \
-                       extract_xm_* 147 166 extract_ym_* 166 186
+export BUS_PIN_SPANS = extract_xp_* 90.48 110.48 extract_yp_* 110.48 129.48 \
+                       recv_*,arb_*,credit_* 129.48 153.48 extract_xm_* 153.48 172.48 \
+                       extract_ym_* 172.48 192.48
 export BUS_PIN_EDGE  = top
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/node_port/pin_band.tcl
-export PIN_BAND_SPAN  = 2 186
+export PIN_BAND_SPAN  = 2 192.48
 export PIN_BAND_DEPTH = 2.7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5

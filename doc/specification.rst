@@ -515,7 +515,8 @@ with their pin edges (M4) facing a 12 um logic strip. The pairs are set back 20 
 east side, where the ring output and crossbar logic sits. The width of each outline was set by
 53% starting utilization, counting the flops as scan flops, the macros and the taps, as the
 following table shows. The node port's outline was derived again from the synthesis of the
-settled RTL (section 4.3), and its floorplan measures 53.0%.
+settled RTL (section 4.3), and again after the eject output's select registers (section 4.3,
+run R17), and its floorplan measures 53.03%.
 
 .. list-table::
    :header-rows: 1
@@ -534,14 +535,14 @@ settled RTL (section 4.3), and its floorplan measures 53.0%.
      - 6,986
      - 136.944 x 54.0
    * - node_port
-     - 35,418
-     - 5,985
-     - 2,126
-     - 15,180
-     - 295.056 x 54.0
+     - 37,063
+     - 6,277
+     - 2,130
+     - 15,730
+     - 305.424 x 54.0
 
-The node port came out 60% wider than the first estimate of 180 um, because its synthesized
-size is 1.75 times the planned 20,000 cells.
+The node port came out 70% wider than the first estimate of 180 um, because its synthesized
+size is 1.85 times the planned 20,000 cells.
 
 7.2 Pins of a partition
 -----------------------
@@ -567,27 +568,27 @@ buses that turn in the 11.88 um channel above need at most 320 of its horizontal
 
    * - Buses
      - Pins
-     - Span (um)
+     - Span (die x, um)
      - Pitch (um)
    * - extract_xp
      - 243
-     - 100 to 120
+     - 120.0 to 140.0
      - 0.082
    * - extract_yp
      - 243
-     - 120 to 139
+     - 140.0 to 159.0
      - 0.078
    * - recv, arb, credit
      - 285
-     - 139 to 163
+     - 159.0 to 183.0
      - 0.084
    * - extract_xm
      - 243
-     - 163 to 182
+     - 183.0 to 202.0
      - 0.078
    * - extract_ym
      - 243
-     - 182 to 202
+     - 202.0 to 222.0
      - 0.082
 
 7.3 Die and bands
@@ -598,9 +599,11 @@ from an 11.88 um south margin for the agent bus, the node port band, an 11.88 um
 X stop band, a second 11.88 um channel, the Y stop band and a 10.26 um north margin. The
 widths add up from a 9.99 um strip at each end of the north band, which carries the Y ring
 inputs, two ring stops and a 49.14 um centre column for the crossbar registers and the clock
-trunk. The south band holds a 36.0 um APB and scan strip at the west end, the node port and an
-11.952 um corridor to the east edge, which stays a plain channel of at most 12 um. The node
-port stands on the M3 and M5 track grid (0.144 um) one channel's width from the east edge. The
+trunk. The south band holds a 29.52 um APB and scan strip at the west end, the node port and an
+8.064 um corridor to the east edge, which stays a plain channel of at most 12 um. The node
+port stands on the M3 and M5 track grid (0.144 um) about 8 um from the east edge. With the
+node port of run R17, one channel's width there would have left a 25.6 um strip, too narrow
+for the register block (63% of its rows). The
 register block, the APB slave and the statistics counters are kept in the APB strip, beside
 the APB and scan pins. The placements are listed in the following table.
 
@@ -630,7 +633,7 @@ the APB and scan pins. The placements are listed in the following table.
      - north, east
    * - u_node_port
      - R0
-     - 36.00, 11.90
+     - 29.52, 11.90
      - south, after the APB strip
 
 7.4 Layers and power

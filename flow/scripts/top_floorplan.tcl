@@ -46,8 +46,8 @@ set centre_width  [expr {$die_width - 2 * ($strip_width + $ring_width)}]
 # 53 % after the eject output's select registers). One channel's width east
 # of it would leave the strip 25.6 um, where the register block's cells
 # would take 63 % of the rows (apb_strip.tcl stops at 60 %); 8 um leaves
-# 29.5 um and 54 %. The agent bus also crosses over the node port on M7 and
-# M8, above the partition's top routing layer.
+# 29.5 um and 54 %. The agent bus also crosses over the node port on M7,
+# above the partition's top routing layer.
 set corridor_target 8.0
 set apb_width [expr {floor(($die_width - $node_width - $corridor_target) / 0.144 + 1e-6) * 0.144}]
 set corridor  [expr {$die_width - $apb_width - $node_width}]

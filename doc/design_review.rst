@@ -459,3 +459,82 @@ The following were worked through and found sound.
   inputs are 1, so their place on chain 14 does not matter to the destinations.
 - Merging. The seven registers carry keep, so that synthesis does not merge registers with the
   same data input, and the constraints stop on any count other than seven.
+
+6 Review of the eject output's select registers
+===============================================
+
+Commit dbe8b45 keeps each flit register of the eject output (the four agent output slices and
+the next reply and next request registers ahead of them) as three: a new register that loads its
+candidate whenever its gate is open, an old register that takes the new register's flit at the
+edge after each load, and a select register that takes the full load term and picks between
+them. The change was read against the specification (sections 4.2 and 4.3), the interface
+chapter (agent ejection), the functional constraints and the assertion runs. What was run on
+it: the assertion runs (12 of 12 pass; with the old reply register's gate tied to the reset
+term alone, 9 of 12 fail on the new check) and the node port's synthesis (12 select registers
+kept, the simulation-only copies removed). The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 12 8 26 18
+
+   * - Id
+     - Failing case
+     - Affects
+     - Severity
+     - Disposition
+     - Covered by
+   * - E1
+     - agent_out_flit now leaves through a 2:1 mux behind its registers, whose select
+       register drives 60 muxes. The output budget leaves about 400 ps inside the partition,
+       which a register at the pin used alone before.
+     - Node port output setup
+     - moderate
+     - Open until the node port's sign-off of run R17. The four select registers are kept
+       apart (one a slice) so that each stands beside its slice.
+     - Sign-off's output setup at the node port.
+   * - E2
+     - The old registers' gates open at the edge after every load, so at full load 710 more
+       flops are clocked each cycle. In idle no load term is set, every select register holds
+       0 and the old gates stay shut.
+     - Power
+     - minor
+     - Accepted: full-load power rises, idle power does not.
+     - The idle power script and sign-off's power figure of the next full run.
+   * - E3
+     - The new-to-old register hop has no logic between two registers on different gated
+       clocks, so it needs hold margin wherever the two gates' trees differ.
+     - Node port hold
+     - minor
+     - Left to the hold repair; the record gives the hold-buffer count.
+     - Sign-off's hold at the node port.
+   * - E4
+     - The check that the selected value equals the single register with a hold mux runs only
+       in the project's assertion runs, starts at the first reset edge, and is removed by
+       synthesis. Sign-off's bench builds without assertions, so a netlist that broke the
+       equality would be caught only by a bench result at the ports.
+     - Verification
+     - minor
+     - Test gap, accepted. Sign-off's equivalence check compares the netlist with this RTL.
+     - Assertion runs; sign-off's bench and equivalence check.
+   * - E5
+     - 722 more scan flops lengthen the node port's two chains.
+     - Scan
+     - minor
+     - Accepted.
+     - The scan flush of the next full run.
+
+The following were worked through and found sound.
+
+- Equality. A load term implies the term that opens its new register's gate (out_load within
+  out_may_load, pop within the next registers' gate terms), so a new register always holds its
+  candidate of the cycle before whenever its select register is 1. With the select register 0
+  the old register already holds the value presented the cycle before, which is why it loads
+  only after a load, and from the new register alone. The selected value therefore follows
+  R(t+1) = load(t) ? candidate(t) : R(t) at every edge, as the single register did, and the
+  ports' behaviour is unchanged cycle for cycle, so the interface, the reference model and the
+  bench stand as they are.
+- Root gate. The select registers run on the root-gated clock and every new and old gate
+  takes root_enable, so with the root gate shut all three registers hold together.
+- Reset. The reset term opens every gate and sets every load term, so after the first reset
+  edge every select register is 1 and every new register holds its reset value, and the
+  outputs are known from that edge, as before.

@@ -185,3 +185,57 @@ set_io_pin_constraint -region bottom:[span [expr {$die_width - 60.0}] $die_width
     -pin_names [ring_pins ym in]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Rows beside the node port's agent pins
+# ----------------------------------------------------------------------------
+
+# The node port's agent pins stand on M4 along its east side, about one on
+# every other track. The rails follow the rows, and where a rail crosses an
+# M5 strap its via stack to M5 lands a pad on M4. On run R16 the first
+# straps stood 2.4 um east of the node port, so about a third of the pins
+# met a pad on their own track within 2.4 um and had to leave on M5 in that
+# gap; the detailed route kept 11 of its last 13 violations there, M6 wires
+# stacked over the pins inside the partition. The rows now end 2.7 um east
+# of the node port over its height, so no rail and no via stack stands
+# there and every pin's M4 track runs free to the straps beyond. The cut
+# comes before the tap cells and the grid, which both follow the rows.
+set row_block   [ord::get_db_block]
+set row_dbu     [$row_block getDbUnitsPerMicron]
+set node_box    [[$row_block findInst u_node_port] getBBox]
+set keep_low    [$node_box xMax]
+set keep_high   [expr {[$node_box xMax] + round(2.7 * $row_dbu)}]
+set keep_bottom [expr {[$node_box yMin] - round(1.08 * $row_dbu)}]
+set keep_top    [expr {[$node_box yMax] + round(1.08 * $row_dbu)}]
+set rows_cut 0
+foreach row [$row_block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keep_bottom || [$box yMin] >= $keep_top ||
+        [$box xMax] <= $keep_low || [$box xMin] >= $keep_high} {
+        continue
+    }
+    set site    [$row getSite]
+    set width   [$site getWidth]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    lassign [$row getOrigin] x0 y0
+    set x1 [$box xMax]
+    odb::dbRow_destroy $row
+    if {$x0 < $keep_low} {
+        set count [expr {($keep_low - $x0) / $spacing}]
+        if {$count > 0} {
+            odb::dbRow_create $row_block ${name}_w $site $x0 $y0 $orient HORIZONTAL $count $spacing
+        }
+    }
+    set start [expr {$x0 + (($keep_high - $x0 + $spacing - 1) / $spacing) * $spacing}]
+    set count [expr {($x1 - $start) / $spacing}]
+    if {$count > 0} {
+        odb::dbRow_create $row_block ${name}_e $site $start $y0 $orient HORIZONTAL $count $spacing
+    }
+    incr rows_cut
+}
+if {$rows_cut == 0} {
+    utl::error FLW 962 "top_floorplan: no row east of the node port to cut"
+}
+utl::info FLW 963 "top_floorplan: $rows_cut rows end [format %.3f [expr {($keep_high - $keep_low) / double($row_dbu)}]] um east of the node port"

@@ -599,11 +599,13 @@ from an 11.88 um south margin for the agent bus, the node port band, an 11.88 um
 X stop band, a second 11.88 um channel, the Y stop band and a 10.26 um north margin. The
 widths add up from a 9.99 um strip at each end of the north band, which carries the Y ring
 inputs, two ring stops and a 49.14 um centre column for the crossbar registers and the clock
-trunk. The south band holds a 29.52 um APB and scan strip at the west end, the node port and an
-8.064 um corridor to the east edge, which stays a plain channel of at most 12 um. The node
-port stands on the M3 and M5 track grid (0.144 um) about 8 um from the east edge. With the
-node port of run R17, one channel's width there would have left a 25.6 um strip, too narrow
-for the register block (63% of its rows). The
+trunk. The south band holds a 25.632 um APB and scan strip at the west end, the node port and
+an 11.952 um corridor to the east edge, which stays a plain channel of at most 12 um. The node
+port stands on the M3 and M5 track grid (0.144 um) one channel's width from the east edge. The
+corridor carries the agent bus from the node port's east side to the south margin: at 8 um
+global routing overflowed by 1,922 there (run R17), against 20 at 11.95 um (run R16). The
+rows end 2.7 um east of the node port over its height, so that no rail's via stack stands on
+the agent pins' M4 tracks. The
 register block, the APB slave and the statistics counters are kept in the APB strip, beside
 the APB and scan pins. The placements are listed in the following table.
 
@@ -633,7 +635,7 @@ the APB and scan pins. The placements are listed in the following table.
      - north, east
    * - u_node_port
      - R0
-     - 29.52, 11.90
+     - 25.63, 11.90
      - south, after the APB strip
 
 7.4 Layers and power

@@ -60,7 +60,7 @@ export MACRO_PLACE_HALO    = 2 2
 export PINS_EAST   = agent_*
 export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan_*
 # The crossbar buses stand under the top's centre column (die x 146.9 to
-# 196.1, here 117.38 to 166.58, with the node port at die x 29.52) and up to
+# 196.1, here 121.268 to 170.468, with the node port at die x 25.632) and up to
 # 27 um to either side of it, so that
 # they rise nearly straight into it, with the west-facing stops' buses to the
 # west. Packed by the pin placer at two tracks, run R11 still had about 500
@@ -75,16 +75,16 @@ export PINS_NORTH  = extract_* recv_* arb_* credit_* cfg_* stat_* clk rst_n scan
 # violations lay after five iterations (run R12). They now stand at the
 # west end of the north side, nearest the register block in the top's APB
 # strip.
-export PIN_SPANS     = extract_xp_* 90.48 110.48 extract_yp_* 110.48 129.48 recv_* 129.48 153.48 \
-                       arb_* 129.48 153.48 credit_* 129.48 153.48 extract_xm_* 153.48 172.48 \
-                       extract_ym_* 172.48 192.48 \
+export PIN_SPANS     = extract_xp_* 94.368 114.368 extract_yp_* 114.368 133.368 \
+                       recv_* 133.368 157.368 arb_* 133.368 157.368 credit_* 133.368 157.368 \
+                       extract_xm_* 157.368 176.368 extract_ym_* 176.368 196.368 \
                        cfg_* 2 80 stat_* 2 80 rst_n 2 80 scan_* 2 80
-export BUS_PIN_SPANS = extract_xp_* 90.48 110.48 extract_yp_* 110.48 129.48 \
-                       recv_*,arb_*,credit_* 129.48 153.48 extract_xm_* 153.48 172.48 \
-                       extract_ym_* 172.48 192.48
+export BUS_PIN_SPANS = extract_xp_* 94.368 114.368 extract_yp_* 114.368 133.368 \
+                       recv_*,arb_*,credit_* 133.368 157.368 extract_xm_* 157.368 176.368 \
+                       extract_ym_* 176.368 196.368
 export BUS_PIN_EDGE  = top
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/node_port/pin_band.tcl
-export PIN_BAND_SPAN  = 2 192.48
+export PIN_BAND_SPAN  = 2 196.368
 export PIN_BAND_DEPTH = 2.7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5

@@ -40,16 +40,13 @@ set north_y  [expr {$middle_y + $ring_height + $channel}]
 set height_needed [expr {$north_y + $ring_height + $north_margin}]
 set centre_width  [expr {$die_width - 2 * ($strip_width + $ring_width)}]
 
-# The node port stands about 8 um from the east edge, on the M3 and M5 track
-# grid (0.144 um), and the APB strip takes the rest of the band. The node
-# port of run R17 is 10.368 um wider than R16's (its outline re-derived at
-# 53 % after the eject output's select registers). One channel's width east
-# of it would leave the strip 25.6 um, where the register block's cells
-# would take 63 % of the rows (apb_strip.tcl stops at 60 %); 8 um leaves
-# 29.5 um and 54 %. The agent bus also crosses over the node port on M7,
-# above the partition's top routing layer.
-set corridor_target 8.0
-set apb_width [expr {floor(($die_width - $node_width - $corridor_target) / 0.144 + 1e-6) * 0.144}]
+# The node port stands one channel's width from the east edge, on the M3 and
+# M5 track grid (0.144 um), and the APB strip takes the rest of the band, so
+# that the corridor stays a plain channel of at most 12 um. The corridor
+# carries the agent bus from the node port's east side down to the south
+# margin: at 8 um (run R17's first floorplan) global routing overflowed by
+# 1,922 there, against 20 at 11.95 um in run R16.
+set apb_width [expr {floor(($die_width - $node_width - $channel) / 0.144 + 1e-6) * 0.144}]
 set corridor  [expr {$die_width - $apb_width - $node_width}]
 
 if {abs($height_needed - $die_height) > 0.27} {

@@ -68,8 +68,8 @@ export TOP_FLOW_SCAN_FREE = 1
 # Three bands of 54 um partitions, two 11.88 um channels, an 11.88 um south
 # margin for the agent bus and a 10.26 um north margin give 207.9 um. Two
 # 9.99 um strips, two 136.944 um ring stops and a 49.14 um centre column give
-# 343.008 um. The south band then holds a 29.52 um APB strip, the 305.424 um
-# node port and an 8.064 um corridor. top_floorplan.tcl stops if the
+# 343.008 um. The south band then holds a 25.632 um APB strip, the 305.424 um
+# node port and an 11.952 um corridor. top_floorplan.tcl stops if the
 # partition outlines no longer fit these figures.
 export DIE_AREA  = 0 0 343.008 207.9
 export CORE_AREA = 1.08 1.08 341.928 206.82

@@ -54,6 +54,57 @@ proc figures {round limit} {
     return [expr {$setup < 0 || $hold < 0 || $slews || $loads || $leaves}]
 }
 
+# The detailed route keeps the base's wires. Run R16's node port stopped in
+# it with DRT-1231 on an untouched flop's scan-enable pin, left without an
+# access point next to the changed cells. Finding every cell's pin access
+# again (pin_access) got past that, but moved the access points under the
+# existing wires: the ring stop's incremental route then began at 12,785
+# violations instead of 4,414, like a route from nothing, and came out 13 ps
+# slower (run R17). So the route runs as it was, and on DRT-1231 the wires
+# of the nets named are removed and the route runs again.
+proc route_changed {name} {
+    set block [ord::get_db_block]
+    set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log $::env(LOG_DIR)/${name}_route_$attempt.log
+        file delete $log
+        if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt \
+                                          -verbose 1 -droute_end_iter $end_iteration}} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message]} {
+            error $message $::errorInfo
+        }
+        set stream [open $log]
+        set text [read $stream]
+        close $stream
+        set nets {}
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                utl::error FLW 965 "route_repair: DRT-1231 names $pin, which is not in the database"
+            }
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                utl::error FLW 965 "route_repair: DRT-1231 names $pin, which has no net"
+            }
+            set net [$iterm getNet]
+            if {[lsearch -exact $nets [$net getName]] < 0} {
+                lappend nets [$net getName]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+        if {![llength $nets]} {
+            utl::error FLW 965 "route_repair: DRT-1231 named no pin in $log"
+        }
+        utl::warn FLW 964 "route_repair: detailed route $attempt stopped on DRT-1231; wires of [llength $nets] nets removed ([lrange $nets 0 4]), routing again"
+    }
+    utl::error FLW 966 "route_repair: detailed route stopped on DRT-1231 four times"
+}
+
 # ------------------------------------------------------------------------------
 # Budgets on the routed tree
 # ------------------------------------------------------------------------------
@@ -148,21 +199,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "route_repair: round $round, $changed new or changed cells"
 
-    # Pin access of the moved and new cells is found again, as the flow does
-    # before its global route: the node port's repair of run R16 stopped in its
-    # detailed route on a flop's scan-enable pin left without an access point
-    # (DRT-1231)
-    set access_args {}
-    append_env_var access_args dbProcessNode -db_process_node 1
-    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    pin_access {*}$access_args
     # The new cells' nets left global routing a few cells over capacity on
     # run R12, where the base route had none, and the detailed router, which
     # sees the real tracks, takes them
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1 \
-        -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+    route_changed 5_4_repair_$round
     filler_placement $::env(FILL_CELLS)
     global_connect
     write_db $::env(OBJECTS_DIR)/5_4_repair_$round.odb

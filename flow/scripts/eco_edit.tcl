@@ -510,19 +510,50 @@ puts "eco: $changed cells added, moved or resized"
 # ------------------------------------------------------------------------------
 
 # The changed nets get guides, and the detailed router routes them among the
-# base's wires, to its own limit of 64 iterations
-# Pin access of the moved and new cells is found again, as the flow does
-# before its global route: the node port's repair of run R16 stopped in its
-# detailed route on a flop's scan-enable pin left without an access point
-# (DRT-1231)
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
+# base's wires, to its own limit of 64 iterations. The trial on a scratch
+# top stopped with DRT-1231 at five of u_stop_yp's pins (run R16). Finding
+# every cell's pin access again got past it, but moves the access points
+# under the existing wires, and the ring stop's incremental route then
+# started like a route from nothing (12,785 violations against 4,414, run
+# R17). On DRT-1231 the named pins' nets lose their wires and the route runs
+# again instead.
 eco_global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 -droute_end_iter 64
+set route_block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $::env(LOG_DIR)/5_route_eco_$attempt.log
+    file delete $route_log
+    if {![catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+                                           -verbose 1 -droute_end_iter 64}} message]} {
+        break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 4} {
+        error $message $::errorInfo
+    }
+    set stream [open $route_log]
+    set text [read $stream]
+    close $stream
+    set cleared {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        set inst [$route_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            utl::error FLW 965 "eco: DRT-1231 names $pin, which has no net in the database"
+        }
+        set net [$iterm getNet]
+        if {[lsearch -exact $cleared [$net getName]] < 0} {
+            lappend cleared [$net getName]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    if {![llength $cleared]} {
+        utl::error FLW 965 "eco: DRT-1231 named no pin in $route_log"
+    }
+    utl::warn FLW 964 "eco: detailed route $attempt stopped on DRT-1231; wires of [llength $cleared] nets removed ([lrange $cleared 0 4]), routing again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

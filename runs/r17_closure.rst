@@ -1,0 +1,52 @@
+.. ============================================================================
+.. r17_closure.rst
+.. The eject output's select registers, the node port's outline at 53%, and
+.. the rows beside its agent pins
+.. ============================================================================
+
+======================================================================================
+R17 The eject output's select registers, the node port's outline, the agent pins' rows
+======================================================================================
+
+Run R17 reused the build folder of run R16 on the same machine. It made one RTL change, at the
+cause of the node port's largest miss, re-derived the node port's outline from the new
+synthesis, moved the top's south band to match, and rebuilt the ring stop, whose stage keys had
+changed with R16's flow scripts. Every figure rests on the register files' typical-only views
+and is an estimate. Section 6 lists what did not run.
+
+1 Changes
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Cause
+   * - Each flit register of the eject output (four agent output slices, the next reply and
+       next request registers) is kept as a new register on its gate, an old register that
+       takes the new one after a load, and a select register that takes the full load term
+       (dbe8b45). agent_out_ready now reaches twelve select registers and the control flops.
+     - R16 sign-off of the routed node port: setup -217.9 ps at SS on 778 endpoints, all from
+       agent_out_ready[1] into the hold muxes of the 710 output and next registers, through a
+       BUFx24 driving 55 selects with 205 ps of routed wire. The selected value equals the
+       single register with a hold mux at every edge (design review section 6).
+   * - Node port outline 305.424 x 54.0 um (6ee0664, 0a36dd1): 1,404 columns of core, 53.03% at
+       the floorplan, 16,492.9 um2 against the 16,500 um2 goal
+     - The change adds 722 flops: synthesis gives 37,063 cells and 7,620.9 um2 (R16: 35,418,
+       7,377), and on R16's outline the floorplan stood at 54.9%, outside the 53% target's
+       half-point tolerance.
+   * - The top's APB strip 25.632 um (was 36.0), the node port at die x 25.632, its crossbar
+       pin spans 10.368 um east in the partition so that they stay at die x 120 to 222 under
+       the centre column; the register block's share of the strip may reach 65% (d22bbf4)
+     - The node port is 10.368 um wider and the corridor east of it stays one channel wide. A
+       first floorplan with an 8 um corridor, which kept the strip at 54%, overflowed global
+       routing by 1,922 at x = 320 to 340 um (M6 1,403): the agent bus climbs the corridor from
+       repeaters in the south margin to the node port's east pins, and R16 routed it at 11.95
+       um with an overflow of 20.
+   * - The top's rows end 2.7 um east of the node port over its height (1f67c34)
+     - R16's detailed route kept 11 of its last 13 violations at the node port's east edge,
+       M6 wires stacked over agent pins inside the partition. The first M5 straps stood 2.4 um
+       east of the edge, and their via stacks to the rails put an M4 pad at every rail on
+       about a third of the agent pins' tracks. Without rows there, no rail and no via stack
+       stands in the first 2.7 um.

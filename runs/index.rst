@@ -414,7 +414,7 @@ a figure of the clock-tree stage with placement parasitics.
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
 since the freeze: f010bff, the reset-edge history of three simulation-only assertions, from the
-ring stop's gate-level sign-off runs in R07; eb9312b, the node port's gate enables taken off its inputs, from the clock-tree timing report of R08; 0bae8a4 and f1d147f, the node port's landing stage without hold muxes and its write gate on the landing state, from the sign-off slack report of R11 (design review C1 and C2); 79fbe6f, the top's core reset release registers, from the top's tree-stage slack report of R13 (design review C12).
+ring stop's gate-level sign-off runs in R07; eb9312b, the node port's gate enables taken off its inputs, from the clock-tree timing report of R08; 0bae8a4 and f1d147f, the node port's landing stage without hold muxes and its write gate on the landing state, from the sign-off slack report of R11 (design review C1 and C2); 79fbe6f, the top's core reset release registers, from the top's tree-stage slack report of R13 (design review C12); dbe8b45, the eject output's flit registers each kept as new, old and select registers so that agent_out_ready reaches no wide register, from the node port's sign-off slack report of R16 (design review section 6).
 
 The records are:
 
@@ -445,3 +445,6 @@ The records are:
   block's corner
 - r16_closure.rst: the register block's input cones in the APB strip, the node port's route
   past R15's, and the ECO stage's first trial
+- r17_closure.rst: the eject output's select registers, the node port's outline at 53% and the
+  top's south band, the rows beside the agent pins, and the post-route repair without
+  pin_access

@@ -50,3 +50,48 @@ and is an estimate. Section 6 lists what did not run.
        east of the edge, and their via stacks to the rails put an M4 pad at every rail on
        about a third of the agent pins' tracks. Without rows there, no rail and no via stack
        stands in the first 2.7 um.
+   * - Post-route repair and the ECO route without pin_access; on DRT-1231 the named pins'
+       nets lose their wires and the route runs again (4b8517e, 3ee1019)
+     - The ring stop's repair with pin access found again for every cell (R16's fix for the
+       node port's DRT-1231) began its incremental route at 12,785 violations, against 4,414
+       without it in R15, as a route from nothing does, and ended at -9.3 ps after its second
+       round, against +4.1 ps in R15 (section 2).
+
+2 Ring stop
+===========
+
+The ring stop's stage keys had changed with R16's flow scripts, so it was built again from
+synthesis (six threads). Its route repeated R15 exactly: 11,122, 1,941, 1,616, 78 ... 0
+violations, and the repair's round 0 read setup -63.4 ps, hold +0.7 ps, 183 slew misses and
+two clock leaves over 60 ps, as in R15.
+
+With pin access found again before the repair's route, the two rounds went:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R15 (no pin_access)
+     - R17 (pin_access)
+   * - round 1: cells new or changed
+     - 210
+     - 210
+   * - round 1: route, violations after each iteration
+     - 4,414, 513, 368, 24, 4, 4, 0
+     - 12,785, 2,358, 1,618, 56, 16, 15, 15, 6, 0
+   * - round 1: setup / hold after the route (extracted)
+     - -0.3 / +3.4 ps
+     - -1.1 / +3.9 ps
+   * - round 2: cells new or changed
+     - not kept
+     - 5
+   * - round 2: route, violations after each iteration
+     - 152, 7, 0
+     - 12,738, 2,402, 1,886 ... 1, 0
+   * - after round 2: setup / hold (extracted)
+     - +4.1 ps / not kept
+     - -9.3 / +5.0 ps
+
+Five changed cells cost a route from nothing, and the reroute moved setup by 8 ps. The stage
+was therefore changed back (section 1) and run again.

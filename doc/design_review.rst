@@ -409,9 +409,13 @@ are listed in the following table.
        leaf as late, while its run to the partition's pin has 300 ps from the mean arrival.
      - Node port reset, top clock tree
      - moderate
-     - Open until the top's tree stage gives the slack of both runs and the release
-       registers' clock arrivals.
-     - The top's tree-stage timing of the next run.
+     - Measured, not closed. At the top's global route of run R17 (own session, slow
+       corner, functional mode, placement parasitics) the runs from the synchronizer to the
+       seven release registers, timed for two cycles, pass by 1,591.8 to 1,783.9 ps, and the
+       runs from the release registers to the partitions' rst_n pins by 149.6 ps
+       (u_stop_xp) to 240.5 ps (u_node_port); R13 missed the latter by up to 291.9 ps.
+       Closed only by sign-off on the routed top, which has not run.
+     - The top's sign-off (slack).
    * - D7
      - reset_stage_crossbar and reset_stage_registers have no placement region. The crossbar's
        reset masks its port selects and opens its clock gates (gate_enable = any_valid |
@@ -421,9 +425,11 @@ are listed in the following table.
        placement.
      - Crossbar and register block reset
      - minor
-     - Open. In run R13 these flops took the same reset in one cycle from the hub, and no top
-       endpoint other than the two rst_n pins was worse than -115.9 ps.
-     - The top's tree-stage timing of the next run.
+     - Measured, not closed. At the top's global route of run R17 (same session as D6) the
+       worst path from reset_stage_crossbar passes by 385.7 ps (into
+       u_crossbar.u_port_node.recv_valid) and from reset_stage_registers by 309.6 ps (into
+       u_registers.u_eject_check.pair_sum[31]). Closed only by sign-off on the routed top.
+     - The top's sign-off (slack).
    * - D8
      - The Y stops stand mirrored in the X stops' columns, so the rst_n pins of u_stop_xp and
        u_stop_yp (and of u_stop_xm and u_stop_ym) lie at the same x and face each other across

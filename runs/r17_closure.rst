@@ -95,3 +95,105 @@ With pin access found again before the repair's route, the two rounds went:
 
 Five changed cells cost a route from nothing, and the reroute moved setup by 8 ps. The stage
 was therefore changed back (section 1) and run again.
+
+3 Node port
+===========
+
+Synthesis of dbe8b45 gave 37,063 cells and 7,620.9 um2 with the macros; the flow kept the
+twelve select registers apart (keep) and removed the simulation-only copies of the check. On
+R16's outline the floorplan stood at 54.9%, so the outline was derived again (section 1): the
+floorplan of the run holds 6,277.3 um2 of cells and scan flops, 2,059.9 um2 of macros and 70.5
+um2 of taps in 15,721.2 um2 of core, 53.03%.
+
+The tree stage, in the flow's own session (slow and fast corners, placement parasitics), and
+the global route, in the flow's report (several corners, global-route parasitics, no repair
+at global route):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R16
+     - R17 (d22bbf4)
+   * - tree stage: setup before its repair
+     - not kept
+     - -277.2 ps (clock gate enables, agent_out_flit)
+   * - tree stage: setup after it
+     - -57.0 ps (agent_out_ready into the output slices)
+     - -8.5 ps (u_eject_output.u_request_fifo.fill[0], 16 endpoints, TNS -8.5 ps)
+   * - tree stage: hold after it
+     - not kept
+     - +9.2 ps, 3,186 hold buffers (+4.2% area)
+   * - global-route overflow
+     - 11
+     - 45
+   * - global route: setup
+     - not kept
+     - -13.1 ps (out_select to agent_out_flit[10], TNS -0.22 ns)
+   * - global route: hold
+     - not kept
+     - -76.2 ps (u_receive.write_flit[156] into an eject register file's write data)
+
+agent_out_ready no longer appears among the worst paths. The outputs agent_out_flit, which now
+leave through the select muxes (design review E1), are the worst setup endpoints at global
+route, by 13 ps. A first build with the crossbar spans for an 8 um corridor (6ee0664) was
+stopped after its global route, when the top's floorplan changed back (section 4); its tree
+stage read -318.7 ps before and -9.1 ps after repair with 1,409 hold buffers, and its global
+route 20 overflow, -49.7 ps of setup (an eject register file into u_eject_store.poisoned) and
+-69.5 ps of hold (into an inject register file's write data).
+
+4 Top
+=====
+
+The top was built to global route twice on the partitions' clock-tree views, with six threads.
+The first floorplan stood the node port 8 um from the east edge (APB strip 29.52 um, the
+register block at 54.4% of it), on the views of the node port's first R17 build. Its global
+route overflowed by 1,922 (M6 1,403, M3 218, M5 150, M7 125), all at x = 320 to 340 um and y
+= 10 to 70 um. The nets named there run from repeaters in the south margin (x = 288 to 292 um)
+to the node port's agent pins, and their horizontal runs cross the partition, where the top has
+no horizontal layer (M8 and M9 carry the grid). The corridor went back to one channel's width
+(d22bbf4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (global route)
+     - R16
+     - R17 (d22bbf4)
+   * - APB strip, register block's share
+     - 36.0 um, 44.0%
+     - 25.632 um, 63.4%
+   * - corridor
+     - 11.952 um, rows from 1.08 um east of the node port
+     - 11.952 um, rows from 2.7 um east of it (209 rows cut)
+   * - overflow
+     - 20
+     - 8 (M4 4, M6 4)
+   * - setup, own session (functional, slow, placement parasitics)
+     - -71.4 ps, TNS -0.38 ns, 13 endpoints
+     - -71.3 ps, TNS -4.93 ns
+   * - hold, same session
+     - +24.0 ps
+     - +18.4 ps
+
+The worst setup endpoints are now the agent_out_flit outputs (-47.3 to -71.3 ps), then
+u_stop_ym/scan_in[1] (-47.4 ps). For agent_out_flit[93] the node port's view gives 817.3 ps from
+its clock pin to the pin, and the top's run to the south edge takes 209.3 ps through three
+BUFx6f repeaters and the BUFx2 port buffer (51.2, 68.7, 38.5 and 50.4 ps), against the 150 ps
+of wire that the budgets allow; the node port meets its own 400 ps inside. The select muxes add
+their delay to these paths (design review E1), and the route to the south edge is longer than
+the budget's wire allowance.
+
+The core reset's runs, same session (design review D6 and D7):
+
+.. code-block:: text
+
+   u_core_reset_sync.stage2 to the seven release registers (two cycles): +1,591.8 to +1,783.9 ps
+   release registers to rst_n:  u_stop_xp +149.6, u_stop_ym +180.7, u_stop_xm +183.4,
+                                u_stop_yp +216.1, u_node_port +240.5 ps
+   reset_stage_crossbar onward: +385.7 ps;  reset_stage_registers onward: +309.6 ps
+
+The top's detailed route was not started: with the node port's route (about 20 GB) and the
+ring stop's rebuild beside it, a third route would not have fitted the machine's memory.

@@ -523,8 +523,9 @@ set route_block [ord::get_db_block]
 for {set attempt 1} {1} {incr attempt} {
     set route_log $::env(LOG_DIR)/5_route_eco_$attempt.log
     file delete $route_log
-    if {![catch {tee -file $route_log {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-                                           -verbose 1 -droute_end_iter 64}} message]} {
+    set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+                     -verbose 1 -droute_end_iter 64]
+    if {![catch {tee -file $route_log $command} message]} {
         break
     }
     if {![string match *DRT-1231* $message] || $attempt == 4} {

@@ -68,8 +68,11 @@ proc route_changed {name} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set log $::env(LOG_DIR)/${name}_route_$attempt.log
         file delete $log
-        if {![catch {tee -file $log {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt \
-                                          -verbose 1 -droute_end_iter $end_iteration}} message]} {
+        # tee runs its command at the global level, so the command goes as a
+        # list with its values in it
+        set command [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt \
+                         -verbose 1 -droute_end_iter $end_iteration]
+        if {![catch {tee -file $log $command} message]} {
             return
         }
         if {![string match *DRT-1231* $message]} {

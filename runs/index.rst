@@ -410,6 +410,36 @@ a figure of the clock-tree stage with placement parasitics.
      - 20
      - see runs/r16_closure.rst
      - -
+   * - R17
+     - 0cae2c7, flow inputs of d22bbf4
+     - ring_stop
+     - sign-off (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 3,178
+   * - R17
+     - d22bbf4
+     - node_port
+     - detailed route (running at landing)
+     - -8.5 (tree, flow session)
+     - -8.5 (tree)
+     - +9.2 (tree, flow session)
+     - 45
+     - see runs/r17_closure.rst
+     - -
+   * - R17
+     - d22bbf4
+     - torus_interface
+     - global route (clock-tree views)
+     - -71.3 (global route, own session)
+     - -4,929 (global route)
+     - +18.4 (global route, own session)
+     - 8
+     - -
+     - -
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes

@@ -94,7 +94,41 @@ With pin access found again before the repair's route, the two rounds went:
      - -9.3 / +5.0 ps
 
 Five changed cells cost a route from nothing, and the reroute moved setup by 8 ps. The stage
-was therefore changed back (section 1) and run again.
+was therefore changed back (section 1). Its first run after the change stopped at once with
+STA-0574: tee runs its command at the global level, where the iteration limit was not defined,
+so the command now goes to tee as a list (0cae2c7). The top's floorplan script had changed
+meanwhile, and as a file of flow/scripts it keys the partitions' routes, so the ring stop was
+built once more from synthesis (six threads, 21:27 to 22:29): the route again repeated R15
+exactly (11,122, 1,941, 1,616, 78, 22, 15, 21, 12, 12, 0). The repair then repeated R15 too:
+
+.. code-block:: text
+
+   route_repair: round 0, setup -63.4 ps, hold 0.7 ps, 183 slew and 0 load misses, 2 clock leaves over 60 ps
+   route_repair: round 1, 210 new or changed cells        (route: 4,414, 513, 368, 24, 4, 4, 0)
+   route_repair: round 1, setup -0.3 ps, hold 3.4 ps, 0 slew and 0 load misses, 0 clock leaves over 60 ps
+   route_repair: round 2, 3 new or changed cells          (route: 152, 7, 0)
+   route_repair: round 2, setup 4.1 ps, hold 5.3 ps, 0 slew and 0 load misses, 0 clock leaves over 60 ps
+
+The repair's route did not meet DRT-1231, so the new retry has not yet run on a real stop.
+
+Sign-off of this layout (``signoff run signoff/ring_stop.toml -j 6 --record``, checkout of
+0cae2c7, 14 min 37 s, peak 5.6 GB):
+
+.. code-block:: text
+
+   SIGNOFF PASS ring_stop: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   slack  setup/func/SS +0.004629 ns, arb_gnt_in[1] to u_credits.r3_granted; TT +0.05121 ns
+   slack  hold/func/SS +0.015105 ns; TT +0.007753 ns
+   clocks port_skew/func/SS 0.049577 ns (at most 0.05); slew/func/TT 47.918 ps (at most 60)
+   ir     drop/VDD 0.32214 %, drop/VSS 0.307 % (at most 0.5)
+
+The figures equal R15's (runs/signoff.csv rows unchanged): setup +4.6 ps, hold +15.1 ps at SS,
+port-register skew 49.6 ps, clock-pin slew 47.9 ps, power 24.11 mW, cell area 3,177.6 um2.
+
+lvs alone on the same layout (``/usr/bin/time -v signoff run signoff/ring_stop.toml --only lvs
+--out build/signoff/lvs-ring_stop``) passed in 28.5 s with a peak of 1.34 GB, for the
+measurement that the top's lvs row asks of each partition; the node port's was not measured in
+R17, as it has no layout.
 
 3 Node port
 ===========
@@ -197,3 +231,28 @@ The core reset's runs, same session (design review D6 and D7):
 
 The top's detailed route was not started: with the node port's route (about 20 GB) and the
 ring stop's rebuild beside it, a third route would not have fitted the machine's memory.
+
+5 Node port's detailed route
+============================
+
+The node port's detailed route (eight threads, no cap) started at 20:37 beside the ring stop's
+rebuild and went 33,127, 10,665, 9,360, 2,825 and 1,486 violations in its first five iterations (the first two took about an hour each, beside the ring stop's runs). It converges more slowly than R16's (27,015, 7,410, 6,182),
+which matches the global route's 45 overflow against 11: 38 of it lies at x = 160 to 180 um, y =
+20 to 30 um, beside the macro pairs, where R15's last violations also stood. It was still
+running when this session landed, so the node port has no routed layout, no post-route repair
+and no sign-off in R17, and its route stage's stamp is written only if the route finishes
+before the machine stops.
+
+6 Not run
+=========
+
+- The node port's post-route repair, abstract and sign-off; with them its E1 to E5 figures
+  (design review section 6), the hold-buffer count after routing, skew and slews.
+- The top's detailed route, relink, sign-off, own drop check and the retry of its two 'tool:'
+  rows (both need a routed top); lvs memory was measured on the ring stop only (section 2).
+- The ECO on a routed base and its three results, both hand-offs, the project's own checks on
+  final netlists (scan flush, reset four-state run, gate-level runs, flat timing, targets, idle
+  power), the release run.
+- make ci as one command. Its steps ran one by one on this session's RTL: the function checks
+  of the node port and the top (bench, coverage, mutants; two threads each), and the early
+  checks of the node port and the top (pass). The ring stop's RTL and bench did not change.

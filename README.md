@@ -20,48 +20,50 @@ left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 
-**Not signed off.** Run R16 ([runs/r16_closure.rst](runs/r16_closure.rst)) reused R15's build
-folder on the same machine. The ring stop's R15 sign-off stands (SIGNOFF PASS, commit 884b6d5).
-The node port, built again from synthesis with R15's inputs, routed to one router marker after
-64 iterations (4 h 34 min), and its sign-off on that layout, before the post-route repair
-(commit 7428dfc, 20 minutes on six threads), gives SIGNOFF FAIL with routing, DRC, LVS and IR
-drop (0.492% / 0.479%) now passing; those failed only as stale pending rows, which are removed.
-What is left is setup (-217.9 ps at SS, agent_out_ready into the output slices' hold muxes),
-hold (-51.8 ps on 7 endpoints), port-register skew (73.9 ps), clock-pin slew (172.7 ps at TT)
-and signal slew (198 pins), which the post-route repair, started again with a fix and still
-running when this session landed, addresses but for most of the setup miss. The top's register
-block now keeps its gates as well as its registers in the APB strip (commit 1094db0):
-global-route overflow fell from 38 to 20 and the top's detailed route on the partitions'
-clock-tree views from 1,350 violations after five iterations to 423, and 23 at the 57th, none at
-the strip; it then made no progress for 85 minutes in its 58th iteration and was stopped, so the
-top has no routed database in this run. The ECO stage now routes only its changed nets (commit
-973d5e5) and has not run; the hand-offs, the project's own checks and the release run have not
-run. The table below gives the latest sign-off figure of each level with its run. Every miss is
+**Not signed off.** Run R17 ([runs/r17_closure.rst](runs/r17_closure.rst)) reused R16's build
+folder on the same machine. The node port's largest miss, setup -217.9 ps at SS from
+agent_out_ready into 710 hold muxes (R16 sign-off), is settled at its cause by an RTL change
+(commit dbe8b45, design review section 6): each of the eject output's flit registers is kept as
+a new, an old and a select register, so agent_out_ready reaches only twelve select registers and
+the control flops, and the ports behave as before, cycle for cycle (bench, coverage and mutants
+pass at the node port and the top). The node port's tree stage now reads -8.5 ps of setup
+(R16: -57.0 ps). Its outline was derived again at 53% (305.424 x 54.0 um, 53.03% at the
+floorplan), and the top's south band moved to match (APB strip 25.632 um, corridor 11.952 um);
+the top's rows now end 2.7 um east of the node port, where R16's route kept its last violations,
+and its global route on the partitions' clock-tree views has 8 overflow (R16: 20), with setup
+-71.3 ps at the agent_out_flit outputs, whose run to the south edge exceeds the budgets' wire
+allowance. The post-route repair routes without pin_access again and handles DRT-1231 by
+clearing the named nets' wires (commit 4b8517e): with pin_access, the ring stop's repair route
+started as a route from nothing and ended 13 ps slower. The ring stop, built again from synthesis with these scripts, repeats R15 exactly and signs off again: SIGNOFF PASS (sign-off on commit 0cae2c7, setup +4.6 ps and hold +15.1 ps at SS). The node port's detailed
+route was still running when this session landed, so the node port and the top have no new
+layout or sign-off; the ECO, the hand-offs, the own checks and the release run have not run.
+The table below gives the latest sign-off figure of each level with its run. Every miss is
 in `signoff/pending` with its figure. The RTL was frozen at commit e5ab96c, and
 [runs/index.rst](runs/index.rst) gives every later RTL change with its reason and the commit of
 each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +4.6 ps (R15, met), node_port -217.9 ps (R16, before its post-route repair), torus_interface -171.1 ps (R11); hold at FF: ring_stop +6.6 ps (R15), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R15 (commit 884b6d5), R16 (sign-off on commit 7428dfc), R11 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +4.6 ps (R15 and R17, met), node_port -217.9 ps (R16, before its post-route repair; -8.5 ps at the tree in R17 after the select registers, not signed off), torus_interface -171.1 ps (R11); hold at FF: ring_stop +6.6 ps (R15), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R15 (commit 884b6d5), R17 (sign-off on commit 0cae2c7), R16 (sign-off on commit 7428dfc), R11 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R11 sign-off bench; staging-depth build |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
-| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460, 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07) |
-| Partition starting utilization 53% | ring_stop 53.3% (62.6% routed, R11); node_port 53.0% at floorplan (R12, 55.0% in R11) | R11, R12 |
+| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460 (37,063 in R17), 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07), R17 |
+| Partition starting utilization 53% | ring_stop 53.3% (62.6% routed, R11); node_port 53.03% at floorplan on its outline of 305.424 x 54.0 um (R17; 54.9% on R16's outline after the RTL change) | R11, R17 |
 | SLVT at most 35% of cells | ring_stop 8.3%, node_port 8.2% routed | R11 |
 | Skew within 100 ps | ring_stop 55.3 ps, node_port 120.6 ps (miss) over their flip-flops; 113.0 ps flat (miss) | R11 |
 | Insertion delay within 595 ps | ring_stop 345.5 ps, node_port 530.8 ps behind their clock pins; 662.8 ps flat at the top (miss) | R11 |
-| Channels at most 12 um | 11.86 and 11.83 um between the bands (R06); corridor east of the node port 11.95 um (R12 floorplan, 35.2 um before) | R06, R12 |
+| Channels at most 12 um | 11.86 and 11.83 um between the bands (R06); corridor east of the node port 11.952 um (R17 floorplan; an 8 um corridor overflowed global routing by 1,922) | R06, R17 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
 | Static IR drop 2.5% per rail (0.5% per partition) | ring_stop passes by sign-off (0.322% on VDD, 0.307% on VSS, R15); node_port passes by sign-off (0.492% on VDD, 0.479% on VSS, R16); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R11, R16 |
 | Idle power at most 15% of full load | 18.03% on the final netlists, typical corner, no parasitics (miss) | R11 |
 | DRC | ring_stop 0 router markers, deck clean (R15); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
 
-With the bench of commit 8333e39, sign-off's mutants catch 29 of 30 at the ring stop, 30 of 30 at
-the node port and 30 of 30 at the top, and coverage is 100% of lines and branches at the ring
-stop, 100% and 99.4% at the node port, and 98.7% and 98.6% at the top (the RTL of f1d147f, runs
-of the mutants and coverage checks alone). The two surviving mutants change nothing at the
-ports.
+With the RTL of dbe8b45, sign-off's mutants catch 30 of 30 at the node port (19 of 20 of the
+control mutants) and 30 of 30 at the top, and coverage is 100% of lines and 99.4% of branches
+at the node port and 98.8% and 98.6% at the top (run R17, the function checks alone with two
+threads). The ring stop's RTL did not change: 29 of 30 mutants, 100% of lines and branches with
+the bench of commit 8333e39. The surviving mutants change nothing at the ports; the node port's survivor
+holds its inject store's data register gate open, which costs only clock power.
 
 ## Tools
 

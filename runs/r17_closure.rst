@@ -256,3 +256,15 @@ before the machine stops.
 - make ci as one command. Its steps ran one by one on this session's RTL: the function checks
   of the node port and the top (bench, coverage, mutants; two threads each), and the early
   checks of the node port and the top (pass). The ring stop's RTL and bench did not change.
+
+7 Open
+======
+
+- The top's own scripts in flow/scripts (top_floorplan.tcl, top_pdn.tcl and the others) key
+  the partitions' route stages, so this run's change to the top's floorplan cost the ring stop
+  a rebuild from synthesis. Keying the partitions by their own scripts alone changes both
+  partitions' keys once, so it waits for the next change that rebuilds them anyway.
+- The node port's agent_out_flit paths: the node port meets its 400 ps inside, the top's run to
+  the south edge takes about 209 ps against 150 ps of wire in the budgets (section 4).
+- The node port's global-route overflow beside its macro pairs (45, against 11 in R16) and its
+  slower detailed route.

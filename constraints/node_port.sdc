@@ -161,14 +161,18 @@ if {$mode eq "shift"} {
 
 # Hold
 # Every input may change at the mean arrival, and every output is captured
-# there. A grant is the exception: it comes from this partition's own request
-# register through two top wires and the destination's arbiter, at least a
-# clock-to-output and two gates after the mean arrival (about 70 ps at the
-# fast corner), and its setup window leaves no room for 60 ps of hold delay
-# on the root-gated grant registers (run R12).
+# there. The X stops' grants are the exception. Their arbiters serve this
+# partition alone, so a grant changes only after this partition's own request
+# register, two top wires and the arbiter, at least a clock-to-output and two
+# gates after the mean arrival (about 70 ps at the fast corner). The Y stops'
+# arbiters also take the X stops' turn requests and their own retry and fresh
+# masks, so their grants can change from a Y stop register at any time and
+# keep the hold check from the mean arrival.
+set own_grants    [matching ports {arb_gnt_in[0] arb_gnt_in[1]}]
+set shared_grants [matching ports {arb_gnt_in[2] arb_gnt_in[3]}]
 set_input_delay  {*}$outside -min 0 [concat $agent_inputs $recv_inputs $request_inputs \
-    $credit_inputs $config_inputs $reset_input $scan_enable $scan_inputs]
-set_input_delay  {*}$outside -min 50 $grant_inputs
+    $shared_grants $credit_inputs $config_inputs $reset_input $scan_enable $scan_inputs]
+set_input_delay  {*}$outside -min 50 $own_grants
 set_output_delay {*}$outside -min 0 [concat $agent_outputs $extract_outputs $request_outputs \
     $grant_outputs $credit_outputs $status_outputs $scan_outputs]
 

@@ -150,9 +150,23 @@ output_ns = [0.0, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
-# A grant answers this partition's own request register through the top's
-# wires and the destination's arbiter, so it changes no sooner than 50 ps
-# after the mean arrival
+# The Y stops' arbiters also serve the X stops' turn requests and their own
+# masks, so their grants keep the hold check from the mean arrival
+[[timing.port]]
+name     = "arb_gnt_in[2]"
+input_ns = [0.0, 0.8]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+[[timing.port]]
+name     = "arb_gnt_in[3]"
+input_ns = [0.0, 0.8]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 5
+
+# An X stop's grant answers this partition's own request register through the
+# top's wires and the arbiter, so it changes no sooner than 50 ps after the
+# mean arrival
 [[timing.port]]
 name     = "arb_gnt_in*"
 input_ns = [0.05, 0.8]

@@ -90,6 +90,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M3 M5
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
+# The agent bus on M4 and M6, layer and track step
+export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/node_port/agent_pins.tcl
+export EAST_PIN_TRACKS       = M4 4 M6 3
+
 export PDN_TCL = $(FLOW_DIR)/scripts/partition_pdn.tcl
 
 # Port buffers stand within 10 um of their pins (port_buffers.tcl): at the
@@ -120,6 +124,13 @@ export SCAN_ORDER_BY_LEAF = 1
 # from 12,749 to 10,078 (runs R12a and R12b).
 export CLOCK_GATE_SINKS = 32
 export CLOCK_GATE_KEEP  = u_root_gate*
+
+# The inject register files' 50 ps input hold took 730 hold buffers at a
+# lead of 30 ps (run R18), packed with the ECC encoders in front of the
+# macros at 74 to 78% of the rows, where the detailed route kept its last
+# violations for 20 iterations. The write data paths are short, so the
+# register files are clocked 60 ps ahead of the registers' mean instead.
+export MACRO_CLOCK_LEAD = 60
 
 # ------------------------------------------------------------------------------
 # Routing

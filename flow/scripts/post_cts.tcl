@@ -16,6 +16,7 @@ estimate_parasitics -placement
 # Gated groups, register file and partition clock pins
 # ------------------------------------------------------------------------------
 
+source $::env(FLOW_DIR)/scripts/leaf_reach.tcl
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -739,7 +739,7 @@ registers are left to placement, and their runs to the top's own flops also have
 run has been made with the release registers yet, so the slack of these paths is pending.
 
 scan_mode releases the internal resets and must be low in functional mode. Every flop, the
-release registers included, holds scan data after a test, so a core reset must be applied
+release registers included, holds scan data after a test, so both resets must be applied
 before functional use. A core reset alone clears the node's configuration, and the node leaves
 the torus until software enables it again.
 The link layer must quiesce the rings before it resets a node, because slots that arrive

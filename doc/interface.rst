@@ -259,10 +259,12 @@ not lost to a stop that holds only requests.
 4.2 Reply slot
 --------------
 
-Each ring keeps a reply slot, into which no stop inserts a request. The stop whose ring
-coordinate is 0 marks token bit 1 on the first empty slot after its node is enabled, and
-marks another empty slot whenever no marked slot has passed it for RING_LEN cycles. Two
-marked slots cost only request bandwidth.
+Each ring keeps one reply slot, into which no stop inserts a request. While its node is
+enabled, the stop whose ring coordinate is 0 marks token bit 1 on the next empty slot without
+a reservation when no marked slot has passed it for RING_LEN cycles, counted from the enable
+or from the last marked slot that passed. A reply slot is never removed, so a ring keeps its
+reply slot across a disable and an enable, and a new one is marked only on a ring that has
+none.
 
 4.3 Reservations
 ----------------
@@ -274,8 +276,11 @@ owned by its ring coordinate. For requests an eligible slot is an ordinary slot 
 reservation, for replies the reply slot without a reservation. No other stop inserts into a
 reserved slot, and any stop may extract from it. When the slot returns to its owner empty,
 the owner inserts a flit of that class and clears the reservation. When it returns while the
-owner has no waiting flit of that class, the owner clears it. When it returns full, the
-reservation stays. A limit of 0 disables reservations.
+owner has no waiting flit of that class, the owner clears it. When it returns full to an
+enabled owner that still holds a waiting flit of that class, the reservation stays. While its
+node is disabled, the owner clears each reservation that it has outstanding when the slot
+passes, full or empty. A reservation is outstanding from its mark until its owner clears it,
+across a disable and a configuration load. A limit of 0 disables reservations.
 
 4.4 Credit hold
 ---------------
@@ -363,8 +368,11 @@ it takes.
 ---------------
 
 CTRL.enable is cleared by a core reset. While it is clear every stop passes every slot
-unchanged (tokens included), sets no reservation and marks no reply slot, no flit is
-extracted or inserted, and agent_in_ready is low. Flits already in the injection buffer move on
+unchanged, except that it clears its own outstanding reservations (section 4.3). It sets no
+reservation and marks no reply slot, no flit is extracted or inserted, and agent_in_ready is
+low. A stop handles each slot wholly with the value of the enable that it held when the slot
+entered it. STATUS.idle rises after the enable is cleared only once the stop's own
+reservations have passed it, within one lap. Flits already in the injection buffer move on
 to the stops' transfer buffers, where they wait, and ejection to the agent goes on. The registers marked RW* in section 7 can be written only
 while the node is disabled and idle (STATUS.idle). Setting the enable reloads every credit
 counter when the node is idle. It is refused only when the shares of a buffer add up to more
@@ -390,9 +398,14 @@ The assertion reaches the partitions asynchronously, so a ring or agent transfer
 edge shortly after core_rst_n falls may or may not take place. A flit that moves into the node
 at such an edge is lost with the rest of the core state. The link layer must quiesce the rings
 before it resets a node. After the reset ends the node is disabled, so it passes every slot and
-refuses agent flits from the fourth edge on, until software enables it. The APB side sees the
-end of the core reset up to three apb_clk cycles after the fourth edge, and an APB access that
-starts before then is answered with PSLVERR.
+refuses agent flits from the fourth edge on, until software enables it. A core register access
+that the reset cuts before it completes, or whose request reaches the core while the reset is
+asserted, is answered with PSLVERR (reads return 0) and has no effect. An access that completed
+in the core before the reset keeps its answer, and the reset then clears what it wrote. The APB
+side sees the end of the reset up to three apb_clk cycles after the fourth edge, or after a
+refused request has fallen, and answers an access that starts while it still sees the reset
+with PSLVERR. An access whose request reaches the core after the fourth edge of a reset too
+short for the APB side to see is served normally.
 
 6.3 APB reset alone
 -------------------

@@ -117,7 +117,8 @@ The header is decoded between R0 and R1. A valid slot is an extraction candidate
 coordinate in the stop's dimension equals the stop's coordinate. An X stop ejects a candidate
 whose y matches the node and turns the others to the Y ring that the header names. A Y stop
 ejects every candidate. The destination of a candidate is one of three: ejection, turn to
-Y+, turn to Y-.
+Y+, turn to Y-. The enable that the stop holds when a slot enters R0 moves with the slot to R3,
+and the decode, the open flags at R2 and the release, mark and retry at R3 all use that value.
 
 3.2 Credits and lookahead arbitration
 -------------------------------------
@@ -181,7 +182,9 @@ the top's wires again to a register in the first partition. No other logic sits 
 A credit is returned when a flit is read out of its region. The loop from taking a credit to
 counting its return is eight cycles when the reader drains at once: request and grant (2),
 extraction and crossbar (2), recv register and write (2), read issue (1) and the registered
-credit pulse (1). A share of eight flits therefore sustains one flit per cycle into a region.
+credit pulse (1). The holder counts a credit pulse in the cycle in which it arrives at its pin,
+so the credit can be taken at R1 in the next cycle. A share of eight flits therefore sustains
+one flit per cycle into a region.
 The defaults are 16 for the injection regions of a transfer buffer and for every ejection
 region, and 8 for turn regions and injection buffer regions, whose loops are the same length
 but whose sources are shared.
@@ -193,7 +196,9 @@ Credits return at the rate at which the reader drains. When a ring's length is a
 that interval, the same slots meet every returned credit, and other flits for the region lap
 for ever. A candidate that is not extracted, for lack of a credit at R1 or of a grant at R3,
 therefore starts a hold for its destination, unless one is active there. While the hold is
-active, one credit of the held class is kept back from ordinary candidates. A counter of
+active, one credit of the held class is kept back from ordinary candidates, except in the two
+cycles after the held slot has taken its credit at R1, when it already holds one. A missed
+grant gives that credit back at R3, where it is kept again. A counter of
 RING_LEN cycles, restarted on every pass, marks the slot's return to R1, where it may take the
 kept credit. The held slot is the only request that a stop makes at retry priority, so the
 arbiters' round robin among sources at that level serves every held flit within a bounded
@@ -248,9 +253,9 @@ are unchanged, and a deferred reply counts towards its class's starvation count.
 An agent that holds requests off while it waits for a reply would otherwise let refused
 requests fill every slot. Each ring therefore keeps one reply slot, into which no stop
 inserts a request, and every staging structure keeps one entry open to replies. The stop at
-ring coordinate 0 marks the reply slot after its node is enabled and marks a new one if it
-has not seen the mark for RING_LEN cycles, which can happen only after a node on the ring was
-reset. The mark goes only on an empty slot without a reservation, because a token has no
+ring coordinate 0 marks a reply slot when it has not seen one for RING_LEN cycles while its
+node is enabled, counting from the enable. The reply slot survives a disable of any node, so
+toggling the enable never adds a second one. The mark goes only on an empty slot without a reservation, because a token has no
 class bit and a reserved slot that became a reply slot would change the reservation's class.
 A stop inserts no request after its node is enabled until a reply slot has passed it. Without
 that rule, nodes enabled before the coordinate 0 node could fill the ring with refused
@@ -260,6 +265,9 @@ A stop whose waiting flit of one class has not been inserted for STARVE.limit cy
 a slot for that class. A waiting request reserves only an ordinary slot and a waiting reply
 only the reply slot, and each class has at most one reservation outstanding. A request could
 otherwise reserve the reply slot, which it can never use, and block every reply on the ring.
+The outstanding flag of a class is cleared only when the stop clears that reservation, never by
+a disable or a configuration load. A disabled stop cannot use its reservations, so it clears
+each outstanding one as its slot passes.
 
 3.7 Transfer buffer and read staging
 ------------------------------------
@@ -270,15 +278,17 @@ request and reply. X stops use only the two injection regions. The write side ta
 per cycle from the recv port. The read side reads one flit per cycle, rotating among
 non-empty regions, corrects it and fills the read staging of STAGING_DEPTH flits. The staging
 keeps a request head and a reply head in order within each class. Requests hold at most
-STAGING_DEPTH - 1 entries, reads in flight included, so a request that cannot be inserted
-never holds back a reply.
+STAGING_DEPTH - 1 entries, reads in flight included. Until a reply slot has passed the stop
+after its node is enabled (section 3.6), no request can be inserted, and requests hold at most
+STAGING_DEPTH - 3 entries. The three entries left cover a reply's three cycles from read issue
+to insertion, so requests that cannot be inserted never slow the replies.
 
 3.8 Clock gating
 ----------------
 
 Each stop has a root clock gate near its clock input and a fine gate on every wide data
-register, enabled by that register's valid or load. The valid, class and token bits of R0 to
-R4 and the reply-mark counter run on the free clock, so that reservations and reply marks
+register, enabled by that register's valid or load. The valid, class, token and enable bits of R0
+to R4 and the reply-mark counter run on the free clock, so that reservations and reply marks
 carried by empty slots pass an idle stop. A link in standby then costs only those bits and the
 gate enables. The root gate opens for a valid slot in the pipeline, a flit arriving from the
 crossbar, a stored or staged flit, a credit not home, a request or grant in flight, a credit
@@ -373,7 +383,9 @@ and acknowledge handshake through two-flop synchronizers, with the address, data
 held stable in the APB domain while the request is up, and the read data and error held in the
 core domain until it falls. The core reset state crosses to the APB domain through a
 synchronizer, so that core register accesses are answered with PSLVERR while the core is in
-reset. Configuration reaches the partitions from registers. Their status pulses feed the
+reset. A core reset does not cut the handshake. The core answers a request that the reset cut,
+or that arrives during the reset, with an error, and holds an answer that it has given until
+the request falls. Configuration reaches the partitions from registers. Their status pulses feed the
 counters.
 
 6 Clocks, resets, modes and test
@@ -407,7 +419,8 @@ The clocks are listed in the following table. There are no divided or generated 
 core_rst_n and apb_rst_n are active low, asserted asynchronously and released over two flops
 in their own domain. The two reset synchronizers hold the only asynchronous flops of the
 design. Every other flop uses synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. Outputs that must be idle in reset are forced by the synchronized reset
+asynchronous one. The register block's request synchronizer and answer registers follow the
+request, which the APB reset clears, and take no core reset. Outputs that must be idle in reset are forced by the synchronized reset
 directly.
 
 The core reset synchronizer (u_core_reset_sync) stands in the centre column and drives
@@ -768,7 +781,10 @@ origin of a 6 x 5 torus and away from it.
      - Sustained mixed requests and three-flit replies. Prints FIGURE ring_flits_per_kcycle
        and FIGURE port_flits_per_kcycle and gives the activity for power.
    * - refuse
-     - An agent that refuses requests until a reply arrives, with the rings saturated.
+     - An agent that refuses requests until a reply arrives, with the rings saturated. A
+       disable and enable while a request reservation is away (no second one), the enable
+       cleared as a reserved slot comes back emptied, and a disabled stop's reply
+       reservation, which must leave the ring.
    * - ecc
      - Error injection into each code word of each buffer kind.
    * - idle
@@ -778,23 +794,31 @@ origin of a 6 x 5 torus and away from it.
    * - core_reset
      - A core reset alone in mid-traffic, and an access in the first cycle after it. The
        node then rejoins with only NODE and the table written, and its reservations are
-       timed against the reset value of STARVE.
+       timed against the reset value of STARVE. APB writes and reads across short core
+       resets at many offsets (a write answered with PSLVERR leaves no trace, a read is never
+       0 without PSLVERR).
    * - apb_reset
      - An APB reset alone in mid-traffic, and an access in the first cycle after it.
    * - registers
      - The register map, strobes, range checks and PSLVERR rules.
    * - routing
      - Turns and ejection on every ring in both classes, a flit to the node itself, an
-       invalid table entry, reservations and the reply slot.
+       invalid table entry, reservations and the reply slot. At the origin, fourteen enable
+       toggles leave one reply slot on each ring.
    * - lapping
      - A lapping flit that meets no credit for many laps is still delivered, one lap after
        its hold starts, on the ejection and both turn destinations.
    * - counters
-     - Errors reported by several buffers in one cycle are all counted.
+     - Turned replies on a ring without a reply slot, with and without requests waiting for
+       it (FIGURE turned_replies_per_kcycle), one flit per cycle turned into a region of share
+       8 and ejected from one (FIGURE turn_flits_per_kcycle), then errors reported by several
+       buffers in one cycle, which must all be counted.
 
 The throughput figures are the least of eight counts per 1000 cycles (insertions into each
 ring in a phase that offers it empty slots and one flit per cycle from the agent, and
 extractions from each ring in a phase that offers it one flit per cycle for this node) and
 the lesser of agent injections and ejections in a phase that offers both at one flit per
 cycle. The specification's goal for both is at least 995. The sign-off bench cannot override
-parameters, so the project's own script repeats the workload at staging depths 4 and 8.
+parameters, so the project's own script repeats the workload at staging depths 4 and 8, with
+the insert_rate run (one flit per cycle from the agent, requests and replies at random, on
+each X ring, at least 995 insertions in every window of 1000 cycles).

@@ -59,7 +59,7 @@ module apb_slave (
     // A transfer starts on apb_psel alone, so one whose setup phase fell in
     // the reset is still served. The next request waits for the previous
     // acknowledge to fall, which keeps the four phases in order after an
-    // access cut short by a core reset.
+    // access cut short by an APB reset.
     always @(posedge clk) begin
         if (!rst_n) begin
             state           <= STATE_IDLE;
@@ -103,13 +103,11 @@ module apb_slave (
                     end
                 end
 
+                // Once the request is up only the core answers it, with an
+                // error if a core reset cut or preceded the access there. The
+                // reset state seen here may be older than the request.
                 STATE_WAIT: begin
-                    if (core_in_reset) begin
-                        request <= 1'b0;
-                        ready   <= 1'b1;
-                        error   <= 1'b1;
-                        state   <= STATE_IDLE;
-                    end else if (acknowledge_sync) begin
+                    if (acknowledge_sync) begin
                         request <= 1'b0;
                         ready   <= 1'b1;
                         error   <= core_error;

@@ -70,16 +70,18 @@ module ring_stop #(
     // Input registers
     // ------------------------------------------------------------------------
 
-    // Enable, reload, arm and credit returns are taken on the free clock and
-    // used one cycle later. The injection word and type pass through one flop
-    // as well, so they line up with the registered arm pulse.
+    // Enable, reload and arm are taken on the free clock and used one cycle
+    // later. The injection word and type pass through one flop as well, so
+    // they line up with the registered arm pulse. Credit returns go straight
+    // to the counters, which keeps the credit loop at eight cycles. The root
+    // gate is open whenever a credit arrives, because the credit is away
+    // until it is counted.
     reg       enabled;
     reg       reload;
     reg       reload_delayed;
     reg       inject_arm;
     reg       inject_word;
     reg       inject_double;
-    reg [5:0] credit_return;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -87,13 +89,11 @@ module ring_stop #(
             reload <= 1'b0;
             reload_delayed <= 1'b0;
             inject_arm <= 1'b0;
-            credit_return <= 6'b000000;
         end else begin
             enabled <= cfg_enable;
             reload <= cfg_load;
             reload_delayed <= reload;
             inject_arm <= cfg_inject_arm;
-            credit_return <= credit_in;
         end
     end
 
@@ -165,6 +165,7 @@ module ring_stop #(
     wire         r0_y_minus;
     wire         r1_reply;
     wire         r3_valid;
+    wire         r3_enabled;
     wire [1:0]   r3_class;
     wire [5:0]   r3_token;
     wire [239:0] r3_flit;
@@ -196,6 +197,7 @@ module ring_stop #(
         .r0_y_minus             (r0_y_minus),
         .r1_reply               (r1_reply),
         .r3_valid               (r3_valid),
+        .r3_enabled             (r3_enabled),
         .r3_class               (r3_class),
         .r3_token               (r3_token),
         .r3_flit                (r3_flit),
@@ -264,7 +266,7 @@ module ring_stop #(
         .r1_destination   (r1_destination),
         .r1_class         (r1_reply),
         .r3_class         (r3_class[0]),
-        .credit_return    (credit_return),
+        .credit_return    (credit_in),
         .arb_gnt_in       (arb_gnt_in),
         .request_next     (request_next),
         .retry_next       (retry_next),
@@ -319,9 +321,9 @@ module ring_stop #(
         .root_enable            (root_enable),
         .rst_n                  (rst_n),
         .scan_en                (scan_en),
-        .enabled                (enabled),
         .coord                  (coord),
         .r3_valid               (r3_valid),
+        .r3_enabled             (r3_enabled),
         .r3_class               (r3_class),
         .r3_token               (r3_token),
         .r3_flit                (r3_flit),
@@ -473,6 +475,7 @@ module ring_stop #(
         .read_data_reply    (read_data_region[0]),
         .read_data_flit     (read_data_flit),
         .read_data_discard  (read_data_discard),
+        .requests_blocked   (~reply_seen),
         .pop_reply          (insert[1]),
         .pop_request        (insert[0]),
         .reply_head_valid   (reply_head_valid),
@@ -577,8 +580,7 @@ module ring_stop #(
     wire wake_next = ring_in_valid | recv_valid | (|credit_in) | (|arb_req_in)
                    | cfg_load | cfg_inject_arm | cfg_gate_force;
 
-    wire arriving = upstream_valid | next_valid | write_valid | (|credit_return) | inject_arm
-                  | reload | reload_delayed;
+    wire arriving = upstream_valid | next_valid | write_valid | inject_arm | reload | reload_delayed;
 
     wire working = ~store_empty | staging_busy | inject_pending | credits_away | holding
                  | requests_busy | (|outstanding);

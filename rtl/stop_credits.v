@@ -57,6 +57,7 @@ module stop_credits (
     wire [2:0] hold_class_next_flag;
     wire [2:0] due_flag;
     wire [2:0] held_request;
+    wire [2:0] lent_next_flag;
 
     // ------------------------------------------------------------------------
     // Request decision at R1
@@ -168,6 +169,16 @@ module stop_credits (
             assign hold_class_next_flag[d] = hold_class_next;
             assign due_flag[d] = due;
             assign held_request[d] = held_slot & (|pair_take);
+
+            // No credit is kept back while the held request is in flight,
+            // because the held slot already has one. A missed grant gives it
+            // back at R3, where it is kept again. Keeping a second one would
+            // make the next slot miss and hand the hold on for ever, at seven
+            // flits in eight cycles. held_taking is formed from the nonzero
+            // flag to keep it off the take path.
+            wire held_taking = held_slot & (hold_class ? nonzero_flag[2*d+1] : nonzero_flag[2*d]);
+
+            assign lent_next_flag[d] = held_taking | r2_held[d];
         end
     endgenerate
 
@@ -212,7 +223,8 @@ module stop_credits (
             wire [7:0] initial_value = initial_credit[8*k +: 8] & WIDTH_MASK;
             wire [7:0] loaded_value = loaded_credit[8*k +: 8] & WIDTH_MASK;
             wire       r3_match = (k % 2 == 1) ? r3_class : ~r3_class;
-            wire       kept_next = hold_next_flag[k/2] & ((k % 2 == 1) ? hold_class_next_flag[k/2] : ~hold_class_next_flag[k/2]);
+            wire       kept_next = hold_next_flag[k/2] & ~lent_next_flag[k/2]
+                                 & ((k % 2 == 1) ? hold_class_next_flag[k/2] : ~hold_class_next_flag[k/2]);
 
             reg  [7:0] count;
             reg        away;

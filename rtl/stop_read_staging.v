@@ -20,6 +20,7 @@ module stop_read_staging #(
     input  wire [239:0] read_data_flit,
     input  wire         read_data_discard,
 
+    input  wire         requests_blocked,
     input  wire         pop_reply,
     input  wire         pop_request,
     output reg          reply_head_valid,
@@ -53,8 +54,10 @@ module stop_read_staging #(
     reg  [STAGING_DEPTH-1:0] total_level;
     reg  [STAGING_DEPTH-2:0] request_level;
 
+    // Requests that may not be inserted yet leave three entries to replies,
+    // because a reply takes three cycles from its read to its insertion.
     wire total_below = ~total_level[STAGING_DEPTH-1];
-    wire request_below = ~request_level[STAGING_DEPTH-2];
+    wire request_below = requests_blocked ? ~request_level[STAGING_DEPTH-4] : ~request_level[STAGING_DEPTH-2];
 
     // An insertion in this cycle frees its entry before the read issued now
     // returns, so the pop is counted here. Without it a depth of 4 cannot

@@ -27,29 +27,28 @@ module stop_reply_mark (
     wire active = enabled & (coord == 3'd0);
 
     reg  [7:0] since_mark;
-    reg        was_active;
     reg        armed;
 
     // Only a slot without a reservation is marked, so a reservation never
     // changes class on its way round.
     assign mark = armed & r3_blank;
 
+    // The count starts at the enable as well. The reply slot of the last
+    // enable is still on the ring, and marking at every enable would add one.
     wire passed = r3_reply_slot | mark;
     wire lost = (since_mark == ring_len);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             since_mark <= 8'd0;
-            was_active <= 1'b0;
             armed <= 1'b0;
         end else begin
-            was_active <= active;
             if (!active || passed) begin
                 since_mark <= 8'd0;
             end else if (!lost) begin
                 since_mark <= since_mark + 8'd1;
             end
-            armed <= active & ~mark & (armed | ~was_active | lost);
+            armed <= active & ~mark & (armed | lost);
         end
     end
 

@@ -54,10 +54,18 @@ module stop_reservation (
                 if (!rst_n || !enabled || reload) begin
                     wait_count <= 10'd0;
                     starve <= 1'b0;
-                    pending <= 1'b0;
                 end else begin
                     wait_count <= wait_count_next;
                     starve <= limit_set & (wait_count_next == starve_limit);
+                end
+            end
+
+            // The reservation stays on the ring across a disable and a
+            // reload, so only its release clears the flag.
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    pending <= 1'b0;
+                end else begin
                     pending <= mark[c] | (pending & ~release_mark[c]);
                 end
             end

@@ -9,10 +9,10 @@ module stop_slot_grab (
     input  wire         root_enable,
     input  wire         rst_n,
     input  wire         scan_en,
-    input  wire         enabled,
     input  wire [2:0]   coord,
 
     input  wire         r3_valid,
+    input  wire         r3_enabled,
     input  wire [1:0]   r3_class,
     input  wire [5:0]   r3_token,
     input  wire [239:0] r3_flit,
@@ -88,14 +88,20 @@ module stop_slot_grab (
     // Reservations
     // ------------------------------------------------------------------------
 
+    // A disabled stop can't use its reservation, so it clears the one it
+    // has outstanding of that class when the slot passes. A slot of a
+    // reservation that this stop doesn't hold (one set before a core reset)
+    // is left to the stop that holds it.
     wire own_class_waiting = r3_token[1] ? reply_head_valid : request_head_valid;
-    wire release_own = enabled & r3_own_reservation & (inserting | ~own_class_waiting);
+    wire own_class_pending = r3_token[1] ? outstanding[1] : outstanding[0];
+    wire release_unused = r3_enabled ? ~own_class_waiting : own_class_pending;
+    wire release_own = r3_own_reservation & (inserting | release_unused);
 
     assign release_mark = {release_own & r3_token[1], release_own & ~r3_token[1]};
 
     wire unreserved = ~r3_token[2];
-    wire mark_request = enabled & starving[0] & ~outstanding[0] & unreserved & ~reply_slot & ~insert_request;
-    wire mark_reply = enabled & starving[1] & ~outstanding[1] & unreserved & reply_slot & ~insert_reply;
+    wire mark_request = r3_enabled & starving[0] & ~outstanding[0] & unreserved & ~reply_slot & ~insert_request;
+    wire mark_reply = r3_enabled & starving[1] & ~outstanding[1] & unreserved & reply_slot & ~insert_reply;
     wire reserve = mark_request | mark_reply;
 
     assign mark = {mark_reply, mark_request};
@@ -104,7 +110,8 @@ module stop_slot_grab (
     // R4 slot
     // ------------------------------------------------------------------------
 
-    wire retry = keep & (r3_token[0] | (r3_candidate & enabled));
+    // The candidate was decoded with this slot's enable
+    wire retry = keep & (r3_token[0] | r3_candidate);
 
     assign next_valid = keep | inserting;
 

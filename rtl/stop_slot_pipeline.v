@@ -20,6 +20,7 @@ module stop_slot_pipeline (
     output wire         r0_y_minus,
     output wire         r1_reply,
     output reg          r3_valid,
+    output reg          r3_enabled,
     output reg  [1:0]   r3_class,
     output reg  [5:0]   r3_token,
     output reg  [239:0] r3_flit,
@@ -96,13 +97,35 @@ module stop_slot_pipeline (
     end
 
     // ------------------------------------------------------------------------
+    // Slot enable
+    // ------------------------------------------------------------------------
+
+    // The enable seen by the decode at R0 travels with the slot, so the open
+    // flags at R2 and the release, mark and retry at R3 act on the same value
+    // even when CTRL.enable changes while the slot is in the stop.
+    reg r1_enabled;
+    reg r2_enabled;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            r1_enabled <= 1'b0;
+            r2_enabled <= 1'b0;
+            r3_enabled <= 1'b0;
+        end else begin
+            r1_enabled <= enabled;
+            r2_enabled <= r1_enabled;
+            r3_enabled <= r2_enabled;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Token flags for the slot grab
     // ------------------------------------------------------------------------
 
     // Taken from R2 so that the decision at R3 starts from flops. They sit on
     // the free clock with the tokens they are derived from.
     wire r2_owner_match = (r2_token[5:3] == coord);
-    wire r2_open = enabled & ~(r2_token[2] & ~r2_owner_match);
+    wire r2_open = r2_enabled & ~(r2_token[2] & ~r2_owner_match);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -123,24 +146,31 @@ module stop_slot_pipeline (
     // ------------------------------------------------------------------------
 
     // An empty reply slot that no other stop has reserved stays open to this
-    // stop until R3. reply_window[0] is set when at least one such slot is in
-    // R0 to R2, reply_window[1] when two or more are. Both are taken a stage
-    // early so that the slot grab reads flops only.
+    // stop until R3. reply_window[1] is set when two or more such slots are
+    // in R0 to R2. reply_window[0] is set when one is, and also for the whole
+    // lap after the reply slot last passed R2 open to this stop, so that a
+    // lone reply waits for it while requests take the ordinary slots. Both
+    // are taken a stage early so that the slot grab reads flops only.
     wire in_owner_match = (ring_in_token[5:3] == coord);
     wire in_free_reply = ring_in_token[1] & ~ring_in_valid & ~(ring_in_token[2] & ~in_owner_match);
 
     reg r0_free_reply;
     reg r1_free_reply;
+    reg reply_slot_open;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             r0_free_reply <= 1'b0;
             r1_free_reply <= 1'b0;
+            reply_slot_open <= 1'b0;
             reply_window <= 2'b00;
         end else begin
             r0_free_reply <= in_free_reply;
             r1_free_reply <= r0_free_reply;
-            reply_window[0] <= in_free_reply | r0_free_reply | r1_free_reply;
+            if (r2_token[1]) begin
+                reply_slot_open <= r2_open & ~r2_valid;
+            end
+            reply_window[0] <= in_free_reply | r0_free_reply | r1_free_reply | reply_slot_open;
             reply_window[1] <= (in_free_reply & r0_free_reply) | (in_free_reply & r1_free_reply) | (r0_free_reply & r1_free_reply);
         end
     end

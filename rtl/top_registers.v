@@ -98,9 +98,11 @@ module top_registers (
 
     wire request_sync;
 
+    // The handshake outlives a core reset, so the synchronizer is left out of
+    // it. It fills with the APB side's request, which is low from apb_rst_n.
     sync_2ff #(.WIDTH(1)) u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (request),
         .q     (request_sync)
     );
@@ -112,6 +114,9 @@ module top_registers (
     reg [3:0]  access_strobe;
     reg        access_write;
 
+    // A request still up from before a core reset is refused, never run
+    wire start = step == STEP_IDLE && request_sync && !acknowledge && !reset_state;
+
     // The APB side holds the request fields from before the request rises
     // until the acknowledge is seen, so they are taken once here.
     always @(posedge clk) begin
@@ -120,7 +125,7 @@ module top_registers (
             access_wdata   <= 32'd0;
             access_strobe  <= 4'd0;
             access_write   <= 1'b0;
-        end else if (step == STEP_IDLE && request_sync && !acknowledge) begin
+        end else if (start) begin
             access_address <= request_address;
             access_wdata   <= request_wdata;
             access_strobe  <= request_strobe;
@@ -129,9 +134,10 @@ module top_registers (
     end
 
     // Core reset state for the APB side, taken from a flop to feed its
-    // synchronizer cleanly
+    // synchronizer cleanly. It stays up after the release until the request
+    // is down, so that a request held across the reset is refused.
     always @(posedge clk) begin
-        reset_state <= ~rst_n;
+        reset_state <= ~rst_n | (reset_state & request_sync);
     end
 
     // ------------------------------------------------------------------------
@@ -147,7 +153,7 @@ module top_registers (
         end else begin
             case (step)
                 STEP_IDLE: begin
-                    if (request_sync && !acknowledge) begin
+                    if (start) begin
                         step <= STEP_DECODE;
                     end
                 end
@@ -397,20 +403,23 @@ module top_registers (
     // Response
     // ------------------------------------------------------------------------
 
+    // The answer is cleared by the falling request, not by the core reset,
+    // so that it is held until the APB side has taken it. An access that
+    // committed before a reset keeps its answer, and one cut by the reset,
+    // or still up after it, is answered with an error and read data 0.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!request_sync) begin
             acknowledge    <= 1'b0;
             response_rdata <= 32'd0;
             response_error <= 1'b0;
-        end else begin
-            if (step == STEP_COMMIT) begin
-                acknowledge    <= 1'b1;
-                response_rdata <= (access_write || error) ? 32'd0 : current_value;
-                response_error <= error;
-            end
-            if (step == STEP_RESPOND && !request_sync) begin
-                acknowledge <= 1'b0;
-            end
+        end else if (!acknowledge && reset_state) begin
+            acknowledge    <= 1'b1;
+            response_rdata <= 32'd0;
+            response_error <= 1'b1;
+        end else if (!acknowledge && rst_n && step == STEP_COMMIT) begin
+            acknowledge    <= 1'b1;
+            response_rdata <= (access_write || error) ? 32'd0 : current_value;
+            response_error <= error;
         end
     end
 

@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run_staging_depths.sh
-# Workload run at read staging depths 4 and 8
+# Workload and insertion runs at staging depths 4 and 8
 # ============================================================================
 
 set -uo pipefail
@@ -41,13 +41,15 @@ for depth in 4 8; do
     continue
   fi
 
-  "$work/obj/bench" +verilator+seed+1 +test=workload +period_ns=1.0 > "$work/workload.log" 2>&1
-  verdict=$(grep -v -E '^- |^FIGURE |^$' "$work/workload.log" | tail -n 1)
-  grep '^FIGURE ' "$work/workload.log" | sed "s/^/depth $depth: /"
-  echo "depth $depth: $verdict"
-  if [ "$verdict" != "BENCH PASS" ]; then
-    failed=1
-  fi
+  for run in workload insert_rate; do
+    "$work/obj/bench" +verilator+seed+1 +test=$run +period_ns=1.0 > "$work/$run.log" 2>&1
+    verdict=$(grep -v -E '^- |^FIGURE |^$' "$work/$run.log" | tail -n 1)
+    grep '^FIGURE ' "$work/$run.log" | sed "s/^/depth $depth $run: /"
+    echo "depth $depth $run: $verdict"
+    if [ "$verdict" != "BENCH PASS" ]; then
+      failed=1
+    fi
+  done
 done
 
 exit $failed

@@ -79,17 +79,17 @@ reason = "both resets are asserted asynchronously and released through reset_syn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_slave.request", "u_registers.acknowledge", "u_registers.reset_state"]
-reason = "request, acknowledge and the core's reset state are levels, each taken through sync_2ff"
+reason = "request, acknowledge and the core's reset state are levels, each taken through sync_2ff; a core reset clears neither the request's synchroniser nor the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_slave.request_address", "u_apb_slave.request_wdata", "u_apb_slave.request_strobe", "u_apb_slave.request_write"]
-reason = "held from before request rises until acknowledge is seen; the core takes them once on the synchronised request"
+reason = "held from before request rises until acknowledge is seen, which a core reset never brings early; the core takes them once, on the synchronised request, and a request still up after a core reset is refused, not taken again"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.response_rdata", "u_registers.response_error"]
-reason = "held from before acknowledge rises until request falls; the APB side takes them on the synchronised acknowledge"
+reason = "set on the edge that raises acknowledge and held until the synchronised request falls, a core reset clearing neither; the APB side takes them on the synchronised acknowledge"
 
 [[allow]]
 what   = "unread_input"

@@ -21,9 +21,11 @@ package tb_ring_control;
   int    node_stride        [4] = '{1, 1, 1, 1};
   int    pass_percent       [4] = '{default: 0};
   int    pass_reply_percent [4] = '{50, 50, 50, 50};
+  bit    reply_mark_off     [4] = '{default: 0};
   int    reserve_percent    [4] = '{default: 0};
   int    gap_period         [4] = '{default: 0};
   bit    drop_reply_mark    [4] = '{default: 0};
+  bit    free_own_request   [4] = '{default: 0};
   int    release_fill       [4] = '{default: 0};
   slot_t directed           [4][$];
 
@@ -32,7 +34,6 @@ package tb_ring_control;
   // ==========================================================================
 
   bit     strict_reservations [4] = '{1, 1, 1, 1};
-  bit     first_mark_allowed  [4] = '{default: 0};
   bit     reply_slot_passed   [4] = '{default: 0};
   int     own_reservations    [4][2];
   longint last_mark_out       [4] = '{-100000, -100000, -100000, -100000};
@@ -41,6 +42,11 @@ package tb_ring_control;
   int     refused             [4] = '{default: 0};
   int     candidate_passes    [4] = '{default: 0};
   int     node_inflight       [4] = '{default: 0};
+
+  // Own reservations leaving the stop, per ring and class, and insertions
+  // by the other stops into the reply slot
+  longint own_reserved_out    [4][2];
+  int     reply_slot_fills    [4] = '{default: 0};
 
   // Passes of watched flits at their destination stop
   int     watched_passes [int unsigned];
@@ -75,13 +81,20 @@ package tb_ring_control;
       end
   endfunction
 
-  // Called at every enable: the node may mark one reply slot at once, and
-  // inserts no request before a reply slot has passed each stop
-  function automatic void allow_first_mark();
+  // Reservation counts that start from a drained ring, where every own
+  // reservation has come home
+  function automatic void trust_reservations();
     for (int ring = 0; ring < 4; ring++) begin
-      first_mark_allowed[ring] = 1;
-      reply_slot_passed[ring]  = 0;
+      own_reservations[ring][0] = 0;
+      own_reservations[ring][1] = 0;
+      strict_reservations[ring] = 1;
     end
+  endfunction
+
+  // Called at every enable: the node inserts no request before a reply slot
+  // has passed each stop
+  function automatic void await_reply_slot();
+    for (int ring = 0; ring < 4; ring++) reply_slot_passed[ring] = 0;
   endfunction
 
 endpackage
@@ -204,7 +217,17 @@ module tb_ring_model #(
     slot_t fresh;
     bit    fresh_ready = 0;
 
-    // Destination stops
+    // Destination stops. A test may have the slot of the node's own request
+    // reservation emptied on one chosen lap.
+    dut_reserved = slot.token[2] && int'(slot.token[5:3]) == coordinate;
+    if (free_own_request[RING] && dut_reserved && !slot.token[1] && slot.valid && !for_dut(slot.flit)) begin
+      free_own_request[RING] = 0;
+      model_extracted(RING, slot);
+      slot.valid      = 0;
+      slot.slot_class = 0;
+      slot.token[0]   = 0;
+      slot.flit       = 0;
+    end
     if (slot.valid && !for_dut(slot.flit)) begin
       if (int'($urandom_range(99)) < accept_percent[RING]) begin
         model_extracted(RING, slot);
@@ -227,13 +250,12 @@ module tb_ring_model #(
         last_mark_model = now;
       end
     end
-    if (coordinate != 0 && !slot.valid && !slot.token[1] && now - last_mark_model > lap[RING]) begin
+    if (coordinate != 0 && !reply_mark_off[RING] && !slot.valid && !slot.token[1] && now - last_mark_model > lap[RING]) begin
       slot.token[1]   = 1;
       last_mark_model = now;
     end
 
     // Reservations of the other stops
-    dut_reserved = slot.token[2] && int'(slot.token[5:3]) == coordinate;
     if (slot.token[2] && !dut_reserved && !slot.valid) slot.token[5:2] = 0;
     if (!slot.token[2] && reserve_percent[RING] > 0 && int'($urandom_range(99)) < reserve_percent[RING]) begin
       slot.token[2]   = 1;
@@ -279,6 +301,7 @@ module tb_ring_model #(
       fresh_ready = !(slot.token[1] && !fresh.slot_class[0]) && (is_x_ring(RING) ? x_size() : y_size()) > 1;
     end
     if (!fresh_ready) return slot;
+    if (slot.token[1]) reply_slot_fills[RING]++;
     if (for_dut(fresh.flit)) node_flits[flit_id(fresh.flit)] = 1;
     fresh.token = {slot.token[5:1], 1'b0};
     model_inserted(RING, fresh);
@@ -364,6 +387,7 @@ module tb_ring_model #(
     bit    inserted = 0;
     bit    own_in;
     bit    reply_kind;
+    bit    released;
 
     if (insert_stale[RING]) begin
       own_insert[0]      = -1;
@@ -397,12 +421,25 @@ module tb_ring_model #(
 
     if (state != NODE_ENABLED) clear_holds();
 
-    // Disabled node
+    // Disabled node: every slot passes unchanged, except that the stop
+    // releases its own reservations
+    own_in     = entered.token[2] && int'(entered.token[5:3]) == coordinate;
+    reply_kind = entered.token[1];
     if (state == NODE_DISABLED) begin
-      if (left.valid != entered.valid || left.token != entered.token ||
+      released = own_in && !left.token[2] && left.token[1:0] == entered.token[1:0] &&
+                 (left.token[5:3] == entered.token[5:3] || left.token[5:3] == 0);
+      if (left.valid != entered.valid || (left.token != entered.token && !released) ||
           (entered.valid && (left.slot_class != entered.slot_class || left.flit != entered.flit)))
         error($sformatf("%s slot changed by a disabled node (in %0d/%02h, out %0d/%02h)", name,
                         entered.valid, entered.token, left.valid, left.token));
+      if (released) begin
+        if (own_reservations[RING][reply_kind] > 0) own_reservations[RING][reply_kind]--;
+      end else if (own_in && own_reservations[RING][reply_kind] > 0) begin
+        error($sformatf("%s %s reservation of this stop passed it while disabled and was not released", name,
+                        class_name(reply_kind)));
+      end
+      if (entered.token[1]) last_mark_in = now - 5;
+      if (left.token[1]) last_mark_out[RING] = cycle;
       return;
     end
 
@@ -417,6 +454,12 @@ module tb_ring_model #(
                           entered.token[0] | candidate));
         if (left.token[0] < entered.token[0])
           error($sformatf("%s flit %0d lost its retry bit", name, flit_id(entered.flit)));
+        // Around an enable change a candidate that the stop marks or reserves
+        // was handled by an enabled stop, so it must carry retry as well
+        if (state == NODE_CHANGING && candidate && !left.token[0] &&
+            ((left.token[2] && !entered.token[2]) || (left.token[1] && !entered.token[1])))
+          error($sformatf("%s flit %0d left with token %02h (in %02h) but without retry: slot handled with both values of the enable",
+                          name, flit_id(entered.flit), left.token, entered.token));
         if (candidate) begin
           candidate_passes[RING]++;
           if (watched_passes.exists(flit_id(entered.flit))) watched_passes[flit_id(entered.flit)]++;
@@ -448,7 +491,8 @@ module tb_ring_model #(
       if (!left.slot_class[0] && !reply_slot_passed[RING] && state == NODE_ENABLED)
         error($sformatf("%s request %0d inserted before a reply slot passed the stop", name, flit_id(left.flit)));
       if (own_in) begin
-        if (left.token[2]) error($sformatf("%s own reservation kept after insertion", name));
+        if (left.token[2]) error($sformatf("%s flit %0d inserted into the stop's own reservation, which it kept", name,
+                                           flit_id(left.flit)));
         if (left.slot_class[0] != entered.token[1])
           error($sformatf("%s reserved slot took class %0d", name, left.slot_class[0]));
       end
@@ -456,15 +500,15 @@ module tb_ring_model #(
       dut_inserted(RING, left);
     end
 
-    // Reply-slot mark
+    // Reply-slot mark, also after an enable only when no mark has passed for
+    // a lap, so that a ring keeps one reply slot
     if (entered.token[1] && !left.token[1]) error($sformatf("%s reply-slot mark removed", name));
     if (!entered.token[1] && left.token[1]) begin
       dut_marks[RING]++;
       if (coordinate != 0)
         error($sformatf("%s reply slot marked by a stop at coordinate %0d", name, coordinate));
-      else if (!first_mark_allowed[RING] && now - 5 - last_mark_in < lap[RING])
+      else if (now - 5 - last_mark_in < lap[RING])
         error($sformatf("%s extra reply slot marked %0d cycles after the last mark passed", name, now - 5 - last_mark_in));
-      first_mark_allowed[RING] = 0;
     end
     if (entered.token[1]) last_mark_in = now - 5;
     if (left.token[1]) reply_slot_passed[RING] = 1;
@@ -472,6 +516,7 @@ module tb_ring_model #(
 
     // Reservations
     reply_kind = left.token[1];
+    if (left.token[2] && int'(left.token[5:3]) == coordinate) own_reserved_out[RING][reply_kind] = cycle;
     if (entered.token[2] && !own_in) begin
       if (left.token[5:2] != entered.token[5:2])
         error($sformatf("%s reservation of stop %0d changed to %02h", name, entered.token[5:3], left.token));
@@ -483,7 +528,8 @@ module tb_ring_model #(
       if (int'(left.token[5:3]) != coordinate)
         error($sformatf("%s reservation placed with owner %0d", name, left.token[5:3]));
       if (strict_reservations[RING] && own_reservations[RING][reply_kind] > 0)
-        error($sformatf("%s second %s reservation placed", name, reply_kind ? "reply" : "request"));
+        error($sformatf("%s second %s reservation placed while the first is on the ring", name,
+                        class_name(reply_kind)));
       own_reservations[RING][reply_kind]++;
       dut_reservations[RING]++;
       dut_class_reservations[RING][reply_kind]++;
@@ -498,6 +544,10 @@ module tb_ring_model #(
     // counts as exact only when the slot before the marked one was eligible
     previous_eligible[0] = !entered.token[1] && !entered.token[2];
     previous_eligible[1] = entered.token[1] && !entered.token[2];
+  endfunction
+
+  function automatic string class_name(bit reply);
+    return reply ? "reply" : "request";
   endfunction
 
   function automatic bit extracted_here(slot_t entered, slot_t left);

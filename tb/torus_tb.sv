@@ -15,8 +15,7 @@ module torus_tb;
   // Clocks and resets
   // ==========================================================================
 
-  localparam real APB_PERIOD = 10.0;
-
+  real  apb_period = 10.0;
   real  core_period;
   logic core_clk;
   logic apb_clk;
@@ -35,7 +34,7 @@ module torus_tb;
   initial begin
     apb_clk = 0;
     #(0.3);
-    forever #(APB_PERIOD / 2.0) apb_clk = ~apb_clk;
+    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
   end
 
   // Core reset release, three core_clk edges after core_rst_n rises
@@ -367,7 +366,7 @@ module torus_tb;
     bit [31:0]   read_data;
     bit          slave_error;
     node_state = NODE_CHANGING;
-    allow_first_mark();
+    await_reply_slot();
     expected = apb_access(1, ADDR_CTRL, data, 4'hF);
     apb_transfer(1, ADDR_CTRL, data, 4'hF, read_data, slave_error);
     if (slave_error != expected.error) begin
@@ -383,7 +382,6 @@ module torus_tb;
     reg_write(ADDR_CTRL, {23'b0, gate_force, 4'b0});
     wait_cycles(10);
     node_state = NODE_DISABLED;
-    forget_reservations();
   endtask
 
   task automatic start_node(int x, int y, int xs, int ys, int x_length, int y_length, int starve);
@@ -592,6 +590,221 @@ module torus_tb;
   endtask
 
   // ==========================================================================
+  // Rate checks
+  // ==========================================================================
+
+  // Flits for the node placed by a ring model. With all ten bits of the
+  // pattern set the queue is kept four deep, so every empty slot takes one.
+  // Otherwise one flit is queued in each cycle whose bit (cycle modulo 10)
+  // is set, which fixes the offered rate whatever the ring does with it.
+  int       stream_destination [4] = '{-1, -1, -1, -1};
+  bit       stream_reply       [4] = '{default: 1};
+  bit [9:0] stream_pattern     [4] = '{default: '1};
+
+  always @(posedge core_clk)
+    for (int ring = 0; ring < 4; ring++) begin
+      if (stream_destination[ring] < 0) continue;
+      if (stream_pattern[ring] == '1) begin
+        while (directed[ring].size() < 4)
+          directed[ring].push_back(node_flit(ring, stream_destination[ring], stream_reply[ring]));
+      end else if (stream_pattern[ring][cycle % 10]) begin
+        directed[ring].push_back(node_flit(ring, stream_destination[ring], stream_reply[ring]));
+      end
+    end
+
+  // Agent flits to the destinations of one ring, presented in every cycle,
+  // each a reply with the given chance
+  int agent_stream_ring  = -1;
+  int agent_stream_reply = 50;
+
+  always @(posedge core_clk)
+    if (agent_stream_ring >= 0)
+      while (agent.pending.size() < 4)
+        void'(agent.send(6'(destinations_by_ring[agent_stream_ring][$urandom_range(destinations_by_ring[agent_stream_ring].size() - 1)]),
+                         int'($urandom_range(99)) < agent_stream_reply, 2'd0));
+
+  localparam int COUNT_INSERTS   = 0;
+  localparam int COUNT_EXTRACTS  = 1;
+  localparam int COUNT_EJECTIONS = 2;
+
+  function automatic int event_count(int kind, int ring);
+    case (kind)
+      COUNT_INSERTS:  return dut_inserts[ring];
+      COUNT_EXTRACTS: return dut_extracts[ring];
+      default:        return agent_ejections;
+    endcase
+  endfunction
+
+  // Least count of two events over every window of 1000 cycles in the next
+  // span. Counts are sampled at the falling edge, after the models have
+  // taken the rising one.
+  task automatic least_per_kcycle(int span, int kind [2], int ring [2], output int least [2]);
+    int history [2][$];
+    least = '{1000000, 1000000};
+    for (int index = 0; index <= span; index++) begin
+      @(negedge core_clk);
+      for (int which = 0; which < 2; which++) begin
+        history[which].push_back(event_count(kind[which], ring[which]));
+        if (history[which].size() > 1000) begin
+          if (history[which][1000] - history[which][0] < least[which])
+            least[which] = history[which][1000] - history[which][0];
+          void'(history[which].pop_front());
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: turn and ejection regions at share 8
+  // ==========================================================================
+
+  // Every slot arriving on X+ holds a reply that turns to Y+ (or, in the
+  // second phase, one for the node), so the stop extracts one flit per cycle
+  // only if a share of eight covers the credit loop. The ejection region of
+  // X+ replies is set to 8 for the second phase.
+  task automatic test_turn_rate();
+    int least [2];
+    int turn_figure;
+    int eject_figure;
+
+    max_cycles = cycle + 12000;
+    configure(1, 2, 4, 4, 20, 24, 64);
+    reg_write(ADDR_EJ_SHARE_LO, 32'h1010_0810);
+    enable_node();
+
+    // Turn to Y+
+    traffic_off();
+    stream_destination[RING_XP] = DEST_PLUS;
+    wait_cycles(200);
+    least_per_kcycle(2000, '{COUNT_EXTRACTS, COUNT_INSERTS}, '{RING_XP, RING_YP}, least);
+    stream_destination[RING_XP] = -1;
+    note($sformatf("turn X+ to Y+: least %0d extracted from X+ and %0d inserted on Y+ per 1000 cycles", least[0],
+                   least[1]));
+    turn_figure = least[0] < least[1] ? least[0] : least[1];
+    if (turn_figure < 995)
+      error($sformatf("turn X+ to Y+ at share 8: %0d flits per 1000 cycles, expected at least 995", turn_figure));
+    drain(2000);
+
+    // Ejection of replies
+    stream_destination[RING_XP] = DEST_EJECT;
+    wait_cycles(200);
+    least_per_kcycle(2000, '{COUNT_EXTRACTS, COUNT_EJECTIONS}, '{RING_XP, RING_XP}, least);
+    stream_destination[RING_XP] = -1;
+    note($sformatf("eject X+ replies: least %0d extracted from X+ and %0d taken by the agent per 1000 cycles",
+                   least[0], least[1]));
+    eject_figure = least[0] < least[1] ? least[0] : least[1];
+    if (eject_figure < 995)
+      error($sformatf("ejection of X+ replies at share 8: %0d flits per 1000 cycles, expected at least 995",
+                      eject_figure));
+    drain(2000);
+
+    $display("FIGURE turn_flits_per_kcycle %0d", turn_figure);
+    $display("FIGURE eject_share8_flits_per_kcycle %0d", eject_figure);
+  endtask
+
+  // ==========================================================================
+  // Run: insertion with a mix of classes
+  // ==========================================================================
+
+  // The X rings arrive empty and the agent presents one flit per cycle to
+  // the destinations of one of them, each a request or a reply at random.
+  // The least count in any window of 1000 cycles must reach 995. The reply
+  // slot must take a reply whenever one waits behind the staged requests,
+  // which the read staging depth of 4 puts to the test.
+  task automatic test_insert_rate();
+    int least [2];
+    int figure = 1000;
+
+    max_cycles = cycle + 20000;
+    start_node(1, 2, 4, 4, 20, 24, 64);
+
+    for (int ring = RING_XP; ring <= RING_XM; ring++) begin
+      traffic_off();
+      agent_stream_ring = ring;
+      wait_cycles(300);
+      least_per_kcycle(4000, '{COUNT_INSERTS, COUNT_INSERTS}, '{ring, ring}, least);
+      agent_stream_ring = -1;
+      note($sformatf("ring %s: least %0d insertions per 1000 cycles", ring_name(ring), least[0]));
+      if (least[0] < 995)
+        error($sformatf("ring %s: %0d insertions per 1000 cycles from a mixed agent stream, expected at least 995",
+                        ring_name(ring), least[0]));
+      if (least[0] < figure) figure = least[0];
+      drain(3000);
+    end
+
+    $display("FIGURE insert_flits_per_kcycle %0d", figure);
+  endtask
+
+  // ==========================================================================
+  // Run: replies past requests that wait for a reply slot
+  // ==========================================================================
+
+  // Y+ has no reply slot, as when its coordinate 0 node is not enabled, so
+  // the stop inserts no request there. Replies from both X rings turn to Y+
+  // at 0.6 per cycle, three in every ten cycles from each. The turned
+  // replies are counted once alone and once while the agent presents a
+  // request for Y+ in every cycle. The offered stream is the same in both
+  // phases, so requests that never hold back a reply leave the count
+  // unchanged but for the flits in flight at the window's ends. The bar is
+  // the reference count less 1%.
+  task automatic reply_phase(bit requests, output int least);
+    int window [2];
+    traffic_off();
+    if (requests) begin
+      agent_stream_ring  = RING_YP;
+      agent_stream_reply = 0;
+      wait_cycles(200);
+    end
+    stream_pattern[RING_XP]     = 10'b0001001001;
+    stream_pattern[RING_XM]     = 10'b0100100100;
+    stream_destination[RING_XP] = DEST_PLUS;
+    stream_destination[RING_XM] = DEST_PLUS;
+    wait_cycles(300);
+    least_per_kcycle(2000, '{COUNT_INSERTS, COUNT_INSERTS}, '{RING_YP, RING_YP}, window);
+    stream_destination[RING_XP] = -1;
+    stream_destination[RING_XM] = -1;
+    least = window[0];
+  endtask
+
+  task automatic test_reply_pass();
+    int alone;
+    int beside;
+
+    max_cycles = cycle + 15000;
+    reply_mark_off[RING_YP] = 1;
+    start_node(1, 2, 4, 4, 20, 24, 0);
+
+    reply_phase(0, alone);
+    drain(2000);
+    reply_phase(1, beside);
+    note($sformatf("turned replies on Y+: least %0d per 1000 cycles alone, %0d beside waiting requests", alone,
+                   beside));
+    if (alone < 600 - 600 / 100)
+      error($sformatf("turned replies on Y+: %0d per 1000 cycles with no request waiting, 600 offered", alone));
+    if (beside < alone - alone / 100)
+      error($sformatf("turned replies on Y+: %0d per 1000 cycles beside waiting requests, expected at least %0d",
+                      beside, alone - alone / 100));
+
+    // The reply slot comes back and the requests leave
+    agent_stream_ring       = -1;
+    agent_stream_reply      = 50;
+    reply_mark_off[RING_YP] = 0;
+    drain(4000);
+    stream_pattern = '{default: '1};
+
+    $display("FIGURE turned_replies_per_kcycle %0d", beside);
+  endtask
+
+  // Both runs in one process, so that they take a single run of the
+  // sign-off bench. Y+ must start without a reply slot, so the reply run
+  // goes first.
+  task automatic test_rates();
+    test_reply_pass();
+    disable_node();
+    test_turn_rate();
+  endtask
+
+  // ==========================================================================
   // Run: agent refusing requests while waiting for a reply
   // ==========================================================================
 
@@ -601,7 +814,7 @@ module torus_tb;
     slot_t       slot;
     int          waited = 0;
 
-    max_cycles = 20000;
+    max_cycles = 40000;
     start_node(5, 2, 8, 8, 40, 40, 64);
 
     // Own request goes out first
@@ -646,6 +859,12 @@ module torus_tb;
 
     replies_held_off();
     reply_pressure();
+
+    // Reservations across a disable
+    long_rings();
+    reservation_across_disable();
+    enable_at_insertion();
+    disabled_reply_reservation();
   endtask
 
   // The agent takes no reply for a while as replies for the node keep
@@ -1320,7 +1539,7 @@ module torus_tb;
     bit [31:0] first_node;
     int        offset;
 
-    max_cycles = 30000;
+    max_cycles = 50000;
     require_backdoor();
 
     // STARVE away from its reset value of 64, for the check after the reset
@@ -1413,6 +1632,10 @@ module torus_tb;
     reg_check(ADDR_CTRL);
     reg_check(ADDR_NODE);
     reg_check(ADDR_TABLE + 12'(4 * remote_destinations[0]));
+
+    // APB accesses that a core reset meets
+    write_across_reset();
+    read_across_reset();
   endtask
 
   // ==========================================================================
@@ -2039,6 +2262,9 @@ module torus_tb;
 
     whole_table();
     drain(4000);
+
+    // Repeated enables at the origin of a small torus
+    if (origin) enable_toggles();
   endtask
 
   // ==========================================================================
@@ -2284,13 +2510,327 @@ module torus_tb;
   endtask
 
   task automatic test_counters();
-    max_cycles = 25000;
+    max_cycles = cycle + 25000;
     start_node(5, 2, 8, 8, 40, 40, 0);
     stops_together(0);
     stops_together(1);
 
     // Both reads meet at a delay of 44 cycles
     for (int delay = 41; delay <= 47; delay++) port_together(delay);
+  endtask
+
+  // ==========================================================================
+  // APB accesses across a short core reset
+  // ==========================================================================
+
+  // Keeps a reset edge a tenth of a period away from every core_clk edge, so
+  // that the bench's release count and the design's see the same edges
+  function automatic real off_edge(real delay);
+    real half = core_period / 2.0;
+    real when = $realtime + delay;
+    real phase = when - half * $floor(when / half);
+    if (phase < 0.2 * half || phase > 0.8 * half) return delay + 0.5 * half;
+    return delay;
+  endfunction
+
+  task automatic reset_pulse(real delay, real length);
+    #(off_edge(delay));
+    core_rst_n = 0;
+    node_state = NODE_DISABLED;
+    reset_registers();
+    forget_reservations();
+    drop_inside_node();
+    #(off_edge(length));
+    core_rst_n = 1;
+  endtask
+
+  // The APB side sees the end of a core reset at most three apb_clk cycles
+  // after the fourth core_clk edge
+  task automatic settle_after_reset();
+    repeat (CORE_RELEASE_EDGES + 1) @(posedge core_clk);
+    repeat (4) @(posedge apb_clk);
+  endtask
+
+  // One APB access whose setup phase starts at an apb_clk falling edge, with
+  // core_rst_n low from delay ns after that edge for length ns
+  task automatic access_across_reset(input bit write, input bit [11:0] address, input bit [31:0] data, input real delay,
+                                     input real length, output bit [31:0] read_data, output bit slave_error);
+    @(posedge apb_clk);
+    fork
+      apb.access(write, address, data, write ? 4'hF : 4'h0, read_data, slave_error);
+      begin
+        @(negedge apb_clk);
+        reset_pulse(delay, length);
+      end
+    join
+    settle_after_reset();
+  endtask
+
+  // A write answered with PSLVERR must leave the configuration as the reset
+  // left it. Node disabled and idle, STARVE at its reset value of 64.
+  task automatic write_across_reset();
+    real       lengths [3] = '{1.5, 6.0, 24.0};
+    bit [31:0] value;
+    bit        slave_error;
+    bit        read_error;
+    int        refused = 0;
+    int        trials = 0;
+
+    traffic_off();
+    foreach (lengths[index]) begin
+      for (real delay = 1.0; delay < 40.0; delay += 4.0) begin
+        access_across_reset(1, ADDR_STARVE, 32'd740, delay, lengths[index], value, slave_error);
+        apb.access(0, ADDR_STARVE, 32'h0, 4'h0, value, read_error);
+        trials++;
+        if (slave_error) refused++;
+        if (read_error)
+          error("STARVE read after a core reset answered with PSLVERR");
+        else if (slave_error && value != 32'd64)
+          error($sformatf("APB write of 740 to STARVE across a core reset (low %0.1f ns after setup for %0.1f ns): PSLVERR, but STARVE reads %0d after the reset, expected 64",
+                          delay, lengths[index], value));
+        else if (!slave_error && value != 32'd740 && value != 32'd64)
+          error($sformatf("APB write of 740 to STARVE across a core reset (low %0.1f ns after setup for %0.1f ns): STARVE reads %0d",
+                          delay, lengths[index], value));
+        image[word_index(ADDR_STARVE)] = value;
+      end
+    end
+    note($sformatf("STARVE writes across a core reset: %0d of %0d answered with PSLVERR", refused, trials));
+    reg_write(ADDR_STARVE, 32'd64);
+  endtask
+
+  // A read is answered with the register's value, or with PSLVERR and 0. The
+  // APB clock runs slightly slow, so that the reset meets the handshake at
+  // many phases of the two clocks.
+  task automatic read_across_reset();
+    real       lengths [3] = '{1.1, 6.0, 40.0};
+    bit [31:0] value;
+    bit        slave_error;
+    int        refused = 0;
+    int        trials = 0;
+
+    traffic_off();
+    apb_period = 10.034;
+    foreach (lengths[index]) begin
+      for (real delay = 30.0; delay < 52.0; delay += 2.5) begin
+        access_across_reset(0, ADDR_ID, 32'h0, delay, lengths[index], value, slave_error);
+        trials++;
+        if (slave_error) refused++;
+        if (slave_error ? value != 32'h0 : value != ID_VALUE)
+          error($sformatf("APB read of ID across a core reset (low %0.1f ns after setup for %0.1f ns): PRDATA %08h with PSLVERR %0d, expected %08h without PSLVERR or 0 with it",
+                          delay, lengths[index], value, slave_error, ID_VALUE));
+      end
+    end
+    apb_period = 10.0;
+    note($sformatf("ID reads across a core reset: %0d of %0d answered with PSLVERR", refused, trials));
+  endtask
+
+  // ==========================================================================
+  // Reservations and the enable
+  // ==========================================================================
+
+  function automatic bit waiting_at_stop(int unsigned id);
+    return records.exists(id) && records[id].state == STATE_TO_RING;
+  endfunction
+
+  // Waits for the stop's own reservation of one class to leave it, and
+  // returns the cycle, or -1 after limit cycles
+  task automatic own_reservation_leaves(int ring, bit reply, longint since, int limit, output longint seen);
+    int waited = 0;
+    while (own_reserved_out[ring][reply] <= since && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    seen = own_reserved_out[ring][reply] > since ? own_reserved_out[ring][reply] : -1;
+  endtask
+
+  // Y rings of 250 slots keep a reservation away for longer than a disable
+  // and an enable take. X rings of 41 slots move the slot's arrival against
+  // the 10-cycle APB grid by one cycle each lap.
+  task automatic long_rings();
+    traffic_off();
+    drain(4000);
+    disable_node();
+    reg_write(ADDR_RING_LEN, {16'b0, 8'd250, 8'd41});
+    reg_write(ADDR_STARVE, 32'd8);
+    lap[RING_XP] = 41;
+    lap[RING_XM] = 41;
+    lap[RING_YP] = 250;
+    lap[RING_YM] = 250;
+    enable_node();
+    wait_cycles(lap[RING_YP] + 10);
+    trust_reservations();
+  endtask
+
+  // Y- full of passing flits and one request waiting. The enable is cleared
+  // and set again while the request reservation is on the rest of the ring,
+  // and the stop must not place a second one before the first comes home.
+  task automatic reservation_across_disable();
+    int unsigned ids [$];
+    longint      seen;
+
+    traffic_off();
+    pass_percent[RING_YM]       = 100;
+    pass_reply_percent[RING_YM] = 50;
+    wait_cycles(lap[RING_YM] + 10);
+    ids.push_back(agent.send(6'(destinations_by_ring[RING_YM][0]), 0, 2'd0));
+    own_reservation_leaves(RING_YM, 0, cycle, 200, seen);
+    if (seen < 0) error("ring Y-: no request reservation on a full ring");
+    disable_node();
+    enable_node();
+    if (cycle - seen >= lap[RING_YM]) error($sformatf("ring Y-: disable and enable took %0d cycles, longer than a lap", cycle - seen));
+    wait_delivered(ids, 2 * lap[RING_YM], "request reserved before a disable and an enable");
+    drain(4000);
+  endtask
+
+  // X- full of passing flits, one request and one reply waiting, and the
+  // request reservation out on a slot that its destination empties on a
+  // chosen lap. The write that clears the enable starts offset cycles before
+  // the slot would leave with the request, swept over the time the write
+  // takes to reach the stop. The slot must leave as an enabled stop or as a
+  // disabled stop leaves it, never with the request and the reservation.
+  localparam int FIRST_OFFSET = 23;
+  localparam int OFFSETS      = 14;
+
+  task automatic enable_at_insertion();
+    int unsigned request;
+    int unsigned reply;
+    longint      seen;
+    longint      apb_edges;
+    int          apb_cycles = int'(apb_period / core_period);
+    int          offset;
+    int          candidate;
+    bit          tried [OFFSETS];
+    int          inserted = 0;
+    bit [31:0]   value;
+    bit          slave_error;
+
+    traffic_off();
+    pass_percent[RING_XM]       = 100;
+    pass_reply_percent[RING_XM] = 50;
+    accept_percent[RING_XM]     = 0;
+    wait_cycles(lap[RING_XM] + 10);
+    request = agent.send(6'(destinations_by_ring[RING_XM][0]), 0, 2'd0);
+    reply   = agent.send(6'(destinations_by_ring[RING_XM][1]), 1, 2'd0);
+
+    for (int trial = 0; trial < OFFSETS; trial++) begin
+      if (!waiting_at_stop(request)) request = agent.send(6'(destinations_by_ring[RING_XM][0]), 0, 2'd0);
+      own_reservation_leaves(RING_XM, 0, cycle, 4 * lap[RING_XM], seen);
+      if (seen < 0) begin
+        error("ring X-: no request reservation on a full ring");
+        break;
+      end
+
+      // The slot is emptied on its next pass and comes back with the request
+      // two laps after it was seen. The setup phase starts five core cycles
+      // after an apb_clk rising edge, and the first offset not yet tried that
+      // this lap allows is taken.
+      offset = -1;
+      for (int edge_count = 0; edge_count < 150 && offset < 0; edge_count++) begin
+        @(posedge apb_clk);
+        seen = own_reserved_out[RING_XM][0];
+        if (cycle + 2 >= seen + lap[RING_XM]) continue;
+        for (apb_edges = 0; apb_edges <= 2 * lap[RING_XM]; apb_edges += apb_cycles) begin
+          candidate = int'(seen + 2 * lap[RING_XM] - 5 - cycle - apb_edges);
+          if (candidate >= FIRST_OFFSET && candidate < FIRST_OFFSET + OFFSETS && !tried[candidate - FIRST_OFFSET]) begin
+            offset = candidate;
+            break;
+          end
+        end
+      end
+      if (offset < 0) begin
+        error("ring X-: request reservation lost between trials of a disable against its insertion");
+        break;
+      end
+      tried[offset - FIRST_OFFSET] = 1;
+      free_own_request[RING_XM] = 1;
+      repeat (apb_edges / apb_cycles) @(posedge apb_clk);
+      node_state = NODE_CHANGING;
+      apb.access(1, ADDR_CTRL, 32'h0, 4'hF, value, slave_error);
+      if (slave_error) error("CTRL write clearing the enable answered with PSLVERR");
+      image[word_index(ADDR_CTRL)] = 32'h0;
+      wait_cycles(10);
+      node_state = NODE_DISABLED;
+      wait_cycles(lap[RING_XM] + 10);
+      free_own_request[RING_XM] = 0;
+      if (!waiting_at_stop(request)) inserted++;
+      enable_node();
+    end
+    note($sformatf("ring X-: request inserted in %0d of %0d trials of a disable against its insertion", inserted, OFFSETS));
+    traffic_off();
+    drain(4000);
+  endtask
+
+  // X+ full of passing replies, so this stop's waiting reply reserves the
+  // reply slot. Once the node is disabled the reservation must be released
+  // when it passes, and the other stops must then use the reply slot.
+  task automatic disabled_reply_reservation();
+    int unsigned ids [$];
+    longint      seen;
+    int          fills;
+
+    traffic_off();
+    pass_percent[RING_XP]       = 100;
+    pass_reply_percent[RING_XP] = 100;
+    accept_percent[RING_XP]     = 0;
+    wait_cycles(lap[RING_XP] + 10);
+    ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][0]), 1, 2'd0));
+    own_reservation_leaves(RING_XP, 1, cycle, 4 * lap[RING_XP], seen);
+    if (seen < 0) error("ring X+: no reply reservation on a ring full of replies");
+    disable_node();
+    fills = reply_slot_fills[RING_XP];
+    accept_percent[RING_XP] = 50;
+    wait_cycles(4 * lap[RING_XP]);
+    if (own_reservations[RING_XP][1] > 0)
+      error("ring X+: reply reservation of the disabled stop still on the ring after 4 laps");
+    if (reply_slot_fills[RING_XP] == fills)
+      error("ring X+: no other stop inserted into the reply slot in 4 laps while the node was disabled");
+    enable_node();
+    traffic_off();
+    wait_delivered(ids, 4 * lap[RING_XP], "reply reserved before a disable");
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Reply slots over repeated enables
+  // ==========================================================================
+
+  // Slots carrying token bit 1 over one lap at each ring output
+  task automatic count_reply_slots(output int counts [4]);
+    int longest = 0;
+    counts = '{default: 0};
+    for (int ring = 0; ring < 4; ring++) if (lap[ring] > longest) longest = lap[ring];
+    for (int index = 0; index < longest; index++) begin
+      @(posedge core_clk);
+      for (int ring = 0; ring < 4; ring++)
+        if (index < lap[ring] && ring_out_token[ring][1]) counts[ring]++;
+    end
+  endtask
+
+  // Node at the origin of a 2 x 2 torus on short rings, enabled fifteen times
+  // with the other stops passing empty slots. Each ring must keep one reply
+  // slot, and requests must still go in.
+  task automatic enable_toggles();
+    int unsigned ids [$];
+    int          counts [4];
+
+    traffic_off();
+    drain(4000);
+    disable_node();
+    configure(0, 0, 2, 2, 10, 12, 24);
+    enable_node();
+    wait_cycles(36);
+    for (int toggle = 0; toggle < 14; toggle++) begin
+      disable_node();
+      wait_cycles(10);
+      enable_node();
+      wait_cycles(26);
+    end
+    count_reply_slots(counts);
+    for (int ring = 0; ring < 4; ring++)
+      if (counts[ring] != 1) error($sformatf("ring %s: %0d reply slots after 15 enables, expected 1", ring_name(ring), counts[ring]));
+    for (int ring = 0; ring < 4; ring++) ids.push_back(agent.send(6'(destinations_by_ring[ring][0]), 0, 2'd0));
+    wait_delivered(ids, 200, "one request to each ring after 15 enables");
+    drain(2000);
   endtask
 
   // ==========================================================================
@@ -2387,7 +2927,41 @@ module torus_tb;
   initial begin
     wait (bench_ready);
     if (test_name == "counters") begin
+      test_rates();
+      disable_node();
       test_counters();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "turn_rate") begin
+      test_turn_rate();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "insert_rate") begin
+      test_insert_rate();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reply_pass") begin
+      test_reply_pass();
+      run_done = 1;
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "rates") begin
+      test_rates();
       run_done = 1;
     end
   end
@@ -2399,8 +2973,7 @@ module torus_tb;
     apb_rst_n   = 1;
     reset_registers();
     clear_route_counts();
-    forget_reservations();
-    for (int ring = 0; ring < 4; ring++) strict_reservations[ring] = 1;
+    trust_reservations();
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     #(0.1);
@@ -2414,7 +2987,8 @@ module torus_tb;
     repeat (3) @(posedge apb_clk);
     tb_register_files::access_check = 1;
     if (!(test_name inside {"workload", "refuse", "ecc", "idle", "shares", "core_reset", "apb_reset", "registers",
-                            "routing", "lapping", "counters"})) begin
+                            "routing", "lapping", "counters", "turn_rate", "insert_rate", "reply_pass",
+                            "rates"})) begin
       error($sformatf("unknown test %s", test_name));
       run_done = 1;
     end

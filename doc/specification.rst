@@ -247,6 +247,14 @@ empty slot is not changed before R3 and the deferred reply stays at the head of 
 it leaves in its reply slot at most three cycles later. The reply-slot and reservation rules
 are unchanged, and a deferred reply counts towards its class's starvation count.
 
+At one insertion per cycle a read takes three cycles from issue to insertion, so the staging
+holds one flit and two reads in flight, and a reply slot would be used only when a reply had
+been read in the four cycles before it. For the lap after the reply slot has passed R2 empty
+and without another stop's reservation, an ordinary slot therefore also takes the request
+head instead of a single staged reply, which then waits at most one lap for the reply slot. At
+a staging depth of 4 the held reply fills the spare entry. The flag (reply_slot_open) is a
+register loaded from R2 flops.
+
 3.6 Reservations and reply slot
 -------------------------------
 

@@ -70,9 +70,10 @@ module stop_slot_grab (
     wire open_slot = r3_open_empty | (r3_open_full & extract);
 
     // An ordinary slot takes a request instead of the reply head when no more
-    // replies are staged than empty reply slots are in R0 to R2. The reply
-    // then leaves in its reply slot at most three cycles later, and the
-    // reply slot is not lost to a staging that holds only requests.
+    // replies are staged than empty reply slots are in R0 to R2, and takes it
+    // instead of a lone reply for the lap after the reply slot passed open.
+    // The reply then leaves in the reply slot, which is not lost to a staging
+    // that holds only requests.
     wire reply_coming = (reply_window[0] & reply_single) | (reply_window[1] & reply_double);
     wire request_ready = request_head_valid & reply_seen;
     wire defer_reply = reply_coming & request_ready & ~reply_slot & ~r3_own_reservation;

@@ -20,9 +20,9 @@ proc leaf_distance {inst x y} {
     return [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
 }
 
-# Moves go through the timer's network edits, which keep the estimated
-# parasitics in step (moved in the database alone, the next timing update
-# stopped with EST-0104)
+# Moves go through the timer's network edits, and the parasitics are
+# estimated again after them, since the resizer refuses a design with nets
+# changed since the last estimate (EST-0104 in clock_balance.tcl)
 set sta_pin_of [dict create]
 foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical clkbuf_leaf_*/Y]] {
     dict set sta_pin_of [sta::sta_to_db_pin $pin] $pin
@@ -67,3 +67,4 @@ dict for {parent leaves} $siblings {
     }
 }
 utl::info FLW 963 "leaf_reach: $moved registers moved to a nearer leaf of their branch"
+estimate_parasitics -placement

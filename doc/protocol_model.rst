@@ -12,10 +12,13 @@ model/ring_messages.m follows the messages between stops, arbiter, buffer and
 agent with free relative timing. model/ring_pipeline.m follows one stop cycle by
 cycle from R0 to R4 with the fixed request, grant, send and credit timing.
 
-Each model has switches (Murphi constants) that take out one protocol rule. The
-default setting is the design. model/run_models.sh checks every default model,
-which must pass, and every switch setting that takes a rule out, which must fail
-with the expected error. It is run by ``make model``.
+Each model has switches (Murphi constants) that take out one protocol rule or
+restore an earlier one. The default setting is the design. Other switches set
+the environment, such as the order of enables and whether a node may be
+disabled and enabled again. model/run_models.sh checks every default model and
+every environment setting, which must pass, and every switch setting that takes
+a rule out, which must fail with the expected error. It is run by ``make
+model``.
 
 2 Message model
 ===============
@@ -45,8 +48,17 @@ Request and grant                 request on available credit, retried first,
                                   round robin between the two sources
 Extraction and insertion          insertion rules as specified, with the
                                   reply-slot rule
-Reservations                      per stop and class, starvation limit 1
-Reply slot                        marked by stop 0, re-marked after a ring length
+Reservations                      per stop and class, starvation limit 1,
+                                  outstanding flag cleared only on release
+Reply slot                        marked by stop 0 when no reply slot has
+                                  passed it for a ring length since the enable
+                                  or the last reply slot
+Request hold-back                 no request inserted after an enable until a
+                                  reply slot has passed the stop
+Node enable                       stop 0 enabled at the start or later, and one
+                                  stop (0 or 1) disabled and enabled at any time
+Disabled stop                     passes every slot, clears its own reservations
+                                  as they pass, starvation counts cleared
 Ejection buffer                   three regions as circular queues with bases
 Credit return                     delayed for any time after the read
 Other ring                        one request flit with its own credit
@@ -72,8 +84,13 @@ Credits are conserved                   invariant, return beyond the share is
                                         an error
 A region holds its flits in write       invariant and check at every read
 order
+At most one reservation of a class per  invariant
+stop
 One reservation per outstanding flag    invariant
-At most one reply slot                  invariant
+A disabled stop clears its              invariant (a count of the cycles in
+reservations within a lap               which a disabled stop still holds one)
+At most one reply slot                  invariant, also across enable
+                                        toggling
 Every flit can still reach the agent    rumur liveness
 Flits of one stop reach the agent out   cover, must be reached
 of order
@@ -88,7 +105,8 @@ the ring may be assumed by the agent or the testbench.
 
 Turning between rings, more than one destination stop, read staging depth, the
 node port's injection path, ECC and poisoning, reset, cfg_load, the agent_out
-presentation register and misprogrammed ring lengths are not in the model. The
+presentation register and misprogrammed ring lengths are not in the model. Only
+one stop at a time is toggled, and the destination stop is never disabled. The
 agent's rule that replies are presented first is modelled by letting the agent
 take a request only while no reply is stored.
 
@@ -151,38 +169,71 @@ R1.
 The stop's own reservations and insertion, reply-slot marking, the transfer
 buffer and read staging, injection from the node port, reset with its forced
 gates, cfg_load and disabled stops are left out. The message model covers the
-reservation and insertion rules.
+reservation, insertion, reply-slot and node enable rules.
 
 4 Results
 =========
 
-The runs below were made with rumur v2025.02.02, four threads and ``cc -O2
--mcx16 -pthread``. Times include the run only. A full ``make model`` takes about
-three minutes.
+The runs below were made with rumur v2025.02.02, one thread (MODEL_THREADS=1),
+the default limit of 300 s a run and ``cc -O2 -mcx16 -pthread``. Times include
+the run only. The full ``MODEL_THREADS=1 sh model/run_models.sh`` took 821 s,
+generation and compilation included.
 
 =========================  =========================  ============  =====  ======
 Run                        Setting                    States        Time   Result
 =========================  =========================  ============  =====  ======
-messages                   default                    160,937        9 s   pass
-messages_share2            request share 2            206,512       11 s   pass
-messages_late_gated        late mark stop, requests   171,931        9 s   pass
-                           held until the mark
-messages_no_reply          no reply slot              134,646       10 s   fail
-messages_one_reserve       one reservation per stop   216,040       12 s   fail
-messages_late_mark         mark stop enabled late     231,106       13 s   fail
-messages_mark_reserved     mark may land on a         237            0 s   fail
+messages                   default                    171,827        24 s  pass
+messages_share2            request share 2            217,402        29 s  pass
+messages_late_gated        mark stop enabled late     177,454        24 s  pass
+messages_no_reply          no reply slot, no          134,646        18 s  fail
+                           hold-back
+messages_one_reserve       one reservation per stop   234,436        30 s  fail
+messages_late_mark         mark stop enabled late,    414,168        60 s  fail
+                           no hold-back
+messages_ungated           no hold-back               200,326        29 s  fail
+messages_mark_reserved     mark stop enabled late,    563             0 s  fail
+                           mark may land on a
                            reserved slot
-pipeline                   default                    1,105,345     36 s   pass
-pipeline_no_credit         request without credit     2,927          0 s   fail
-pipeline_no_hold           no credit hold             3,170,372     25 s   fail
-pipeline_gated_tokens      tokens behind the gate     5              0 s   fail
-pipeline_gated_hold        hold not in gate enable    400,801        2 s   fail
-pipeline_retried           second source retries      1,094,732      9 s   fail
+messages_toggle            stop 0 toggled             955,833       152 s  pass
+messages_toggle_reply      stop 1 toggled             859,931       136 s  pass
+messages_enable_mark       stop 0 toggled, mark at    152             0 s  fail
+                           every enable
+messages_flag_cleared      stop 0 toggled, flag       132             0 s  fail
+                           cleared by the disable
+messages_kept_disabled     stop 0 toggled, no         1,987           0 s  fail
+                           release while disabled
+pipeline                   default                    1,105,345      60 s  pass
+pipeline_no_credit         request without credit     20,331          0 s  fail
+pipeline_no_hold           no credit hold             3,712,438     113 s  fail
+pipeline_gated_tokens      tokens behind the gate     5               0 s  fail
+pipeline_gated_hold        hold not in gate enable    438,989        10 s  fail
+pipeline_retried           second source retries      1,350,126      48 s  fail
 =========================  =========================  ============  =====  ======
 
 For a failing run the state count is the count when the first error was found.
-It changes from run to run, because the four threads search in a different
-order each time.
+With one thread the search is breadth first, so the failing state is one of the
+shallowest and the count repeats from run to run. The failures are reported as
+follows.
+
+=========================  ====================================================
+Run                        Error
+=========================  ====================================================
+messages_no_reply,         liveness "every flit can still reach the agent"
+messages_one_reserve,
+messages_late_mark,
+messages_ungated
+messages_mark_reserved,    invariant "one reservation per outstanding flag"
+messages_flag_cleared
+messages_enable_mark       invariant "at most one reply slot"
+messages_kept_disabled     invariant "a disabled stop clears its reservations
+                           within a lap"
+pipeline_no_credit         "grant not followed by exactly one write three
+                           cycles later"
+pipeline_no_hold,          "a lapping flit passed R1 too often"
+pipeline_retried
+pipeline_gated_tokens      invariant "exactly one reply slot on the ring"
+pipeline_gated_hold        "hold countdown expired on another slot"
+=========================  ====================================================
 
 5 Findings
 ==========
@@ -210,12 +261,32 @@ Credit hold             CREDIT_HOLD             Fresh flits take every returned
 Tokens ahead of the     TOKENS_AHEAD            An idle stop freezes the reply
 root gate                                       mark in R1 to R4, so the mark
                                                 is lost or repeated
+Request hold-back       REQUEST_AFTER_MARK      Stop 1 fills every slot with
+after an enable                                 refused requests before the
+                                                first mark, and no reply slot
+                                                is ever made
+Reply mark counted      MARK_AT_ENABLE true     Each enable of stop 0 marks
+from the enable                                 another slot while the reply
+                                                slot is on the ring, so the
+                                                ring holds two
+Outstanding flag kept   FLAG_KEPT_DISABLED      The disable clears the flag
+across a disable                                while the reservation is on
+                                                the ring
+Disabled stop clears    RELEASE_DISABLED        A disabled stop's reservation
+its reservations                                passes it unchanged for more
+                                                than a lap
 ======================  ======================  ===============================
+
+With FLAG_KEPT_DISABLED false the lost flag is found first. A copy of the model
+without the invariants on the flag and on the lap, run with FLAG_KEPT_DISABLED
+and RELEASE_DISABLED false, reports the second request reservation that stop 0
+then makes after a disable and an enable (at most one reservation of a class
+per stop, 1,997 states). That run is not part of run_models.sh.
 
 5.2 New findings
 ----------------
 
-Four cases are not covered by the rules as written.
+The models found the cases below.
 
 The root gate enable does not include an active credit hold. When the held flit
 is outside the stop, no valid slot is in R0 to R4 and the counter is back at its
@@ -225,10 +296,13 @@ The default model adds an active hold to the enable (HOLD_OPENS_GATE).
 
 The reply slot is marked only on an empty slot. If the stop at coordinate 0 is
 enabled after the other stops have filled the ring with requests that an agent
-refuses, no slot is ever empty there and no reply slot is made. The default
-model enables the mark stop with the others. A stop that inserts no request
-until a reply slot has passed it since enable removes the deadlock
-(REQUEST_AFTER_MARK, run messages_late_gated).
+refuses, no slot is ever empty there and no reply slot is made (run
+messages_late_mark). Because the mark is counted from the enable, the first
+reply slot appears only a ring length after that enable, and stop 1 can fill
+the ring in that time even when both are enabled together (run
+messages_ungated). A stop that inserts no request after its enable until a reply
+slot has passed it removes the deadlock in both orders (REQUEST_AFTER_MARK, runs
+messages and messages_late_gated), and the default model has this rule.
 
 If stop 0 may mark an empty slot that carries another stop's request
 reservation, the reservation turns into a reply reservation, because the token
@@ -267,13 +341,17 @@ The following rules were needed by the models and are not stated elsewhere.
    of its class is inserted.
 #. When an owner clears its reservation because its class staging is empty,
    the slot may take another head in the same cycle by the ordinary rules.
-#. On every ring the node at coordinate 0 is enabled, and its mark has passed
-   every stop, before another node injects requests. If the hardware rule that
-   holds requests back until a reply slot has passed is adopted instead, this
-   restriction is not needed.
+#. A stop inserts no request after its enable until a reply slot has passed
+   it, and a slot that the stop at coordinate 0 marks counts as passed. The
+   first mark comes a ring length after the enable, so without this rule every
+   other node would have to be enabled only after the first reply slot had
+   passed it.
 #. Round robin at a write arbiter guarantees service per source. A bound on the
    delivery of one lapping flit holds only while the other sources send fresh
    requests.
+#. The starvation counts are cleared while the node is disabled. A disabled
+   stop clears a reservation of its own only while the outstanding flag of
+   that class is set.
 
 7 Testbench cases
 =================
@@ -304,8 +382,8 @@ T2     request reservation on      STARVE 1, agent_in requests to another node o
 T3     late enable of the mark     Node at Y 0 disabled while the bench fills every      no
        node                        slot with lapping requests, then CTRL enable set.
                                    Expected with the present rules: no reply slot is
-                                   marked. The case documents the bring-up rule of
-                                   decision 10.
+                                   marked. The case shows why the hold-back of
+                                   decision 10 is needed.
 T4     mark on a reserved slot     Node at Y 0, first empty slot after enable carries    yes
                                    token[2] for another owner, the next empty slot
                                    none. Expected: the mark goes on the second slot.
@@ -338,6 +416,18 @@ T9     retried collisions at the   Y+ stop has a held request and replies for th
                                    port's ejection arbiter on every lap. Expected with
                                    the present rules: the held request can be delayed
                                    without bound. The bench records its latency.
+T10    enable toggles at the       Node at x 0, y 0 on short rings, the other stops      yes
+       origin                      passing empty slots. CTRL enable cleared and set
+                                   fourteen times. Expected: each ring keeps exactly
+                                   one reply slot, and requests are still inserted.
+T11    reservation across a        Ring full of passing flits, a request reservation of  yes
+       disable                     this node on the rest of the ring while CTRL enable
+                                   is cleared and set. Expected: no second request
+                                   reservation until the first has returned.
+T12    reservation of a disabled   Ring full of passing replies, this node's reply       yes
+       node                        reservation on the reply slot, then CTRL enable
+                                   cleared. Expected: the reservation is cleared as the
+                                   slot passes, and other stops then use the slot.
 =====  ==========================  ====================================================  =====
 
 8 Limits of the check
@@ -348,9 +438,13 @@ reachable state. It finds deadlocks and livelocks from which no path leads to
 the goal, but it does not show that the goal is reached on every path. The
 delivery of a lapping flit on every path is checked only by the bounded lap
 limit of the pipeline model, under the conditions of 3.2. Starvation in the
-message model is not checked.
+message model is not checked. With enable toggling, a path to the goal may
+enable the node again, so liveness says nothing about a node that stays
+disabled. The lap invariant covers what such a node must do.
 
-The models are at three slots and six slots per ring. Larger rings, eight stops,
-deeper shares, turning traffic, reset in mid-traffic with the forced clock gates,
-the poison flag in the header and the agent_out presentation register are left
-to the RTL testbench.
+The models are at three slots and six slots per ring. Enable toggling is
+checked for one stop at a time (stop 0, which marks the reply slot and holds a
+request, or stop 1, which holds the awaited reply), and the destination stop
+stays enabled. Larger rings, eight stops, deeper shares, turning traffic, reset
+in mid-traffic with the forced clock gates, the poison flag in the header and
+the agent_out presentation register are left to the RTL testbench.

@@ -28,10 +28,21 @@ const
   REPLY_SLOT         : true;
   MARK_FREE_SLOT     : true;
 
-  -- The mark stop is enabled with the others unless this is false. Then
-  -- REQUEST_AFTER_MARK holds requests back until the reply slot has passed.
+  -- The mark stop is enabled with the others unless this is false.
+  -- REQUEST_AFTER_MARK holds requests back after an enable until the reply
+  -- slot has passed.
   MARK_STOP_FIRST    : true;
-  REQUEST_AFTER_MARK : false;
+  REQUEST_AFTER_MARK : true;
+
+  -- Stop TOGGLE_STOP may be disabled and enabled again at any time.
+  -- MARK_AT_ENABLE arms a reply-slot mark at every enable of the mark stop.
+  -- FLAG_KEPT_DISABLED keeps the outstanding flags across a disable, and
+  -- RELEASE_DISABLED lets a disabled stop clear its own reservations.
+  ENABLE_TOGGLE      : false;
+  TOGGLE_STOP        : 0;
+  MARK_AT_ENABLE     : false;
+  FLAG_KEPT_DISABLED : true;
+  RELEASE_DISABLED   : true;
 
 -- ============================================================================
 -- Types
@@ -76,6 +87,7 @@ type
 var
   ring          : array [slot_t] of slot_state;
   enabled       : array [stop_t] of boolean;
+  held_disabled : array [stop_t] of countdown_t;
   mark_passed   : array [stop_t] of boolean;
 
   -- staging per stop and class
@@ -87,7 +99,7 @@ var
   outstanding   : array [stop_t] of array [class_t] of boolean;
 
   -- reply slot marking
-  mark_seen     : boolean;
+  mark_armed    : boolean;
   mark_timer    : countdown_t;
 
   -- destination stop credits and holds
@@ -426,26 +438,51 @@ begin
   end;
 end;
 
+-- The timer counts slots since the enable or the last reply slot. Once armed,
+-- the mark waits for an empty slot, and a passing reply slot does not disarm it.
 procedure mark_reply_slot(var slot: slot_state);
 begin
   if !REPLY_SLOT then
     return;
   end;
-  if slot.reply then
-    mark_seen := true;
+  if mark_armed & slot.flit = 0 & (!MARK_FREE_SLOT | !slot.reserved) then
+    slot.reply := true;
+    mark_armed := false;
     mark_timer := 0;
     return;
   end;
-  if !mark_seen | mark_timer = RING_LENGTH then
-    if slot.flit = 0 & (!MARK_FREE_SLOT | !slot.reserved) then
-      slot.reply := true;
-      mark_seen := true;
-      mark_timer := 0;
-      return;
+  if slot.reply then
+    mark_timer := 0;
+  elsif mark_timer < RING_LENGTH then
+    mark_timer := mark_timer + 1;
+    if mark_timer = RING_LENGTH then
+      mark_armed := true;
     end;
   end;
-  if mark_seen & mark_timer < RING_LENGTH then
-    mark_timer := mark_timer + 1;
+end;
+
+function holds_reservation(stop: stop_t): boolean;
+begin
+  return exists s: slot_t do ring[s].reserved & ring[s].owner = stop end;
+end;
+
+-- A disabled stop passes the slot unchanged, apart from clearing its own
+-- outstanding reservation. The count runs while it still holds one.
+procedure disabled_cycle(stop: stop_t; var slot: slot_state);
+var class: class_t;
+begin
+  if RELEASE_DISABLED & slot.reserved & slot.owner = stop then
+    class := CLASS_RESERVATION ? reserved_class(slot) : 0;
+    if outstanding[stop][class] then
+      slot.reserved := false;
+      undefine slot.owner;
+      outstanding[stop][class] := false;
+    end;
+  end;
+  if !holds_reservation(stop) then
+    held_disabled[stop] := 0;
+  elsif held_disabled[stop] < RING_LENGTH then
+    held_disabled[stop] := held_disabled[stop] + 1;
   end;
 end;
 
@@ -456,11 +493,8 @@ var
   held   : array [class_t] of boolean;
 begin
   if !enabled[stop] then
+    disabled_cycle(stop, slot);
     return;
-  end;
-
-  if REQUEST_AFTER_MARK & slot.reply then
-    mark_passed[stop] := true;
   end;
 
   -- hold countdown
@@ -489,6 +523,11 @@ begin
     mark_reply_slot(slot);
   end;
 
+  -- a slot marked here counts as passed
+  if REQUEST_AFTER_MARK & slot.reply then
+    mark_passed[stop] := true;
+  end;
+
   -- insertion
   free := slot.flit = 0;
   before := inserted[stop];
@@ -501,6 +540,36 @@ begin
   reserve(slot, stop);
   count_starve(stop, before);
   clean_slot(slot);
+end;
+
+-- The mark timer counts from the enable, so a reply slot still on the ring
+-- is not marked again.
+procedure enable_stop(stop: stop_t);
+begin
+  enabled[stop] := true;
+  held_disabled[stop] := 0;
+  mark_passed[stop] := false;
+  if stop = MARK_STOP then
+    mark_armed := MARK_AT_ENABLE;
+    mark_timer := 0;
+  end;
+end;
+
+-- Starvation counts are cleared while the node is disabled. The outstanding
+-- flags stay until the reservations are released.
+procedure disable_stop(stop: stop_t);
+begin
+  enabled[stop] := false;
+  for c: class_t do
+    starve[stop][c] := 0;
+    if !FLAG_KEPT_DISABLED then
+      outstanding[stop][c] := false;
+    end;
+  end;
+  if stop = MARK_STOP then
+    mark_armed := false;
+    mark_timer := 0;
+  end;
 end;
 
 -- ============================================================================
@@ -516,9 +585,15 @@ begin
     ring[s].reserved := false;
     undefine ring[s].owner;
   end;
+  mark_armed := false;
+  mark_timer := 0;
   for t: stop_t do
-    enabled[t] := MARK_STOP_FIRST | t != MARK_STOP;
+    enabled[t] := false;
+    held_disabled[t] := 0;
     mark_passed[t] := false;
+    if MARK_STOP_FIRST | t != MARK_STOP then
+      enable_stop(t);
+    end;
     for c: class_t do
       arrived[t][c] := 0;
       inserted[t][c] := 0;
@@ -527,8 +602,6 @@ begin
       last_seen[t][c] := 0;
     end;
   end;
-  mark_seen := false;
-  mark_timer := 0;
   for c: class_t do
     credit[c] := share(c);
     hold[c].active := false;
@@ -604,11 +677,20 @@ ruleset t: stop_t; c: class_t do
   end;
 end;
 
-rule "mark stop enabled"
-  !enabled[MARK_STOP]
-==>
-begin
-  enabled[MARK_STOP] := true;
+ruleset t: stop_t do
+  rule "node enabled"
+    !enabled[t] & (t = MARK_STOP | (ENABLE_TOGGLE & t = TOGGLE_STOP))
+  ==>
+  begin
+    enable_stop(t);
+  end;
+
+  rule "node disabled"
+    enabled[t] & ENABLE_TOGGLE & t = TOGGLE_STOP
+  ==>
+  begin
+    disable_stop(t);
+  end;
 end;
 
 rule "other ring requests"
@@ -747,6 +829,11 @@ begin
   return count;
 end;
 
+invariant "at most one reservation of a class per stop"
+  forall t: stop_t do
+    forall c: class_t do reservation_count(t, c) <= 1 end
+  end;
+
 invariant "one reservation per outstanding flag"
   forall t: stop_t do
     forall c: class_t do
@@ -755,6 +842,9 @@ invariant "one reservation per outstanding flag"
         : (c = 1 | reservation_count(t, 0) = (outstanding[t][0] ? 1 : 0))
     end
   end;
+
+invariant "a disabled stop clears its reservations within a lap"
+  forall t: stop_t do held_disabled[t] < RING_LENGTH end;
 
 invariant "at most one reply slot"
   (forall s: slot_t do

@@ -89,12 +89,25 @@ check() {
 
 check messages              ring_messages pass                                                || status=1
 check messages_share2       ring_messages pass SHARE_REQUEST=2                                || status=1
-check messages_late_gated   ring_messages pass MARK_STOP_FIRST=false REQUEST_AFTER_MARK=true  || status=1
-check messages_no_reply     ring_messages "every flit can still reach the agent" REPLY_SLOT=false        || status=1
+check messages_late_gated   ring_messages pass MARK_STOP_FIRST=false                          || status=1
+check messages_no_reply     ring_messages "every flit can still reach the agent" \
+    REPLY_SLOT=false REQUEST_AFTER_MARK=false                                                  || status=1
 check messages_one_reserve  ring_messages "every flit can still reach the agent" CLASS_RESERVATION=false || status=1
-check messages_late_mark    ring_messages "every flit can still reach the agent" MARK_STOP_FIRST=false   || status=1
+check messages_late_mark    ring_messages "every flit can still reach the agent" \
+    MARK_STOP_FIRST=false REQUEST_AFTER_MARK=false                                             || status=1
+check messages_ungated      ring_messages "every flit can still reach the agent" REQUEST_AFTER_MARK=false || status=1
 check messages_mark_reserved ring_messages "one reservation per outstanding flag" \
-    MARK_STOP_FIRST=false REQUEST_AFTER_MARK=true MARK_FREE_SLOT=false                         || status=1
+    MARK_STOP_FIRST=false MARK_FREE_SLOT=false                                                 || status=1
+
+# enable toggled at the mark stop, or at the stop holding the reply
+check messages_toggle       ring_messages pass ENABLE_TOGGLE=true                             || status=1
+check messages_toggle_reply ring_messages pass ENABLE_TOGGLE=true TOGGLE_STOP=1              || status=1
+check messages_enable_mark  ring_messages "at most one reply slot" \
+    ENABLE_TOGGLE=true MARK_AT_ENABLE=true                                                     || status=1
+check messages_flag_cleared ring_messages "one reservation per outstanding flag" \
+    ENABLE_TOGGLE=true FLAG_KEPT_DISABLED=false                                                || status=1
+check messages_kept_disabled ring_messages "a disabled stop clears its reservations within a lap" \
+    ENABLE_TOGGLE=true RELEASE_DISABLED=false                                                  || status=1
 
 # ----------------------------------------------------------------------------
 # Pipeline model

@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run_staging_depths.sh
-# Workload and insertion runs at staging depths 4 and 8
+# Workload, insertion and counter runs at staging depths 4 and 8
 # ============================================================================
 
 set -uo pipefail
@@ -41,7 +41,7 @@ for depth in 4 8; do
     continue
   fi
 
-  for run in workload insert_rate; do
+  for run in workload insert_rate counters; do
     "$work/obj/bench" +verilator+seed+1 +test=$run +period_ns=1.0 > "$work/$run.log" 2>&1
     verdict=$(grep -v -E '^- |^FIGURE |^$' "$work/$run.log" | tail -n 1)
     grep '^FIGURE ' "$work/$run.log" | sed "s/^/depth $depth $run: /"

@@ -2452,7 +2452,7 @@ module torus_tb;
   // ring's opening, so that in one trial the reads meet in two successive
   // cycles. Two events meeting only once can be counted right by a merge
   // that loses events, so each buffer gets two.
-  task automatic port_together(int delay);
+  task automatic port_together(int delay, int replies);
     int unsigned ids [$];
     int unsigned none [$];
     int unsigned id;
@@ -2473,7 +2473,7 @@ module torus_tb;
     end
 
     // Replies for X+ fill the stop and the node port's send staging
-    for (int index = 0; index < 30; index++)
+    for (int index = 0; index < replies; index++)
       ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][index % 3]), 1, 2'(index % 3)));
     wait_delivered(none, 200, "replies behind a full X+ ring");
     wait_cycles(40);
@@ -2509,14 +2509,40 @@ module torus_tb;
     drain(2000);
   endtask
 
+  // The stop's staging depth is a synthesis parameter that the bench cannot
+  // read. X+ replies are offered until the agent is held off, and the count
+  // taken is 25 + STAGING_DEPTH: the landing register, the injection region
+  // of 8, the transfer buffer region of 16 and the read staging.
+  task automatic reply_capacity(output int taken);
+    int unsigned ids [$];
+
+    block_rings();
+    for (int index = 0; index < 40; index++)
+      ids.push_back(agent.send(6'(destinations_by_ring[RING_XP][index % 3]), 1, 2'(index % 3)));
+    wait_cycles(200);
+    taken = ids.size() - agent.pending.size();
+    note($sformatf("ring X+: %0d replies taken from the agent behind a full ring", taken));
+    if (taken < 29 || taken > 33)
+      error($sformatf("replies behind a full X+ ring: %0d taken from the agent, expected 29 to 33", taken));
+
+    pass_percent[RING_XP] = 0;
+    wait_delivered(ids, 400, "replies behind a full X+ ring after it opens");
+    drain(2000);
+  endtask
+
   task automatic test_counters();
+    int taken;
+
     max_cycles = cycle + 25000;
     start_node(5, 2, 8, 8, 40, 40, 0);
     stops_together(0);
     stops_together(1);
 
-    // Both reads meet at a delay of 44 cycles
-    for (int delay = 41; delay <= 47; delay++) port_together(delay);
+    // Two places of the injection region are left for the poisoned replies,
+    // so that their read follows the ring's opening by the same count at
+    // every depth. Both reads meet at a delay of 44 cycles.
+    reply_capacity(taken);
+    for (int delay = 41; delay <= 47; delay++) port_together(delay, taken - 3);
   endtask
 
   // ==========================================================================

@@ -93,7 +93,7 @@ off: the project's own scripts cover only what it does not measure.
 | `make handoff`, `make handoff-verify` | the hand-off views of each level (GDS, netlist, LEF, Liberty and SPEF per corner, SDC per mode, port budgets, pins and clocks, with a manifest) for REVISION=base or eco |
 | `make signoff` | both revisions of every level from a clean checkout: the partitions side by side, the top on their clock-tree views while they route and then relinked onto the routed views, the ECO beside the top's sign-off, `signoff` at each level and revision, the own checks and the hand-off views (hours). Stages and sign-offs are keyed by content; `ONLY_STAGE=NAME` rebuilds one stage, `RELEASE=1` applies the release bars |
 | `make scan-flush`, `make check-targets`, `make flat-timing`, `make gate-sim`, `make idle-power`, `make top-ir` | the project's own checks on the signed-off layouts (the top's scan flush runs in Verilator) |
-| `make staging-depths` | the workload and insert_rate runs at STAGING_DEPTH 4 and 8 |
+| `make staging-depths` | the workload, insert_rate and counters runs at STAGING_DEPTH 4 and 8 |
 | `scripts/run_assertions.sh` | every bench run with the RTL's assertions enabled |
 | `scripts/reset_xcheck.sh` | the four-state reset simulation in Icarus |
 

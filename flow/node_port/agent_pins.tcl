@@ -5,28 +5,17 @@
 
 # Placed by the pin placer on every other M4 track, the 489 agent pins left
 # the top's detailed route with shorts in the via stacks to M5 and M6 at those
-# pins through 54 iterations (run R18). Here they stand in bit order at an
-# even spread over every fourth M4 track and every third M6 track clear of
-# the grid's M6 straps, 0.192 um apart on either layer.
-# The pin placer cannot keep a wider pitch on one edge alone, and with these
-# pins fixed ahead of it, it failed on the north edge (PPL-0107), so they are
-# moved after it and the stage's database is written again.
+# pins through 54 iterations (run R18). Here they keep the pin placer's order
+# and stand at an even spread over every fourth M4 track and every third M6
+# track clear of the grid's M6 straps, 0.192 um apart on either layer. The
+# pin placer cannot keep a wider pitch on one edge alone, and with these pins
+# fixed ahead of it, it failed on the north edge (PPL-0107), so they are moved
+# after it and the stage's database is written again.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
 set pin_length 0.084
-
-proc agent_bit_order {a b} {
-    regexp {^(.*?)(?:\[(\d+)\])?$} $a -> name_a bit_a
-    regexp {^(.*?)(?:\[(\d+)\])?$} $b -> name_b bit_b
-    if {$name_a ne $name_b} {
-        return [string compare $name_a $name_b]
-    }
-    if {$bit_a eq ""} { set bit_a -1 }
-    if {$bit_b eq ""} { set bit_b -1 }
-    return [expr {$bit_a - $bit_b}]
-}
 
 set names {}
 foreach port [$block getBTerms] {
@@ -39,7 +28,15 @@ foreach port [$block getBTerms] {
 if {![llength $names]} {
     utl::error FLW 960 "agent_pins: no port matches $::env(PINS_EAST)"
 }
-set names [lsort -command agent_bit_order [lsort -unique $names]]
+# The pin placer's order along the edge is kept, since it follows the
+# placement of the cells behind the pins
+proc pin_height {block name} {
+    set box [[$block findBTerm $name] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set names [lsort -unique $names]
+set names [lsort -integer -index 1 [lmap name $names {list $name [pin_height $block $name]}]]
+set names [lmap entry $names {lindex $entry 0}]
 
 # Free tracks of a layer, every step-th one, clear of the grid's straps on it
 proc free_tracks {block layer_name step} {

@@ -460,11 +460,44 @@ a figure of the clock-tree stage with placement parasitics.
      - 8
      - 12 (router, 54th iteration)
      - -
+   * - R19
+     - ffbb8f9 (flow inputs)
+     - ring_stop
+     - sign-off (SIGNOFF FAIL on slack only)
+     - -3.5
+     - -3.5
+     - -8.2
+     - 0
+     - 0
+     - 4,119
+   * - R19
+     - 5d23c82 (flow inputs)
+     - node_port
+     - global route, detailed route stopped in its first iteration
+     - -
+     - -
+     - -65.6 (tree, flow session)
+     - 764
+     - -
+     - -
+   * - R19
+     - 5d23c82 (flow inputs)
+     - torus_interface
+     - detailed route on the clock-tree views (running at landing)
+     - -
+     - -
+     - -
+     - 22
+     - -
+     - -
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
 since the freeze: f010bff, the reset-edge history of three simulation-only assertions, from the
-ring stop's gate-level sign-off runs in R07; eb9312b, the node port's gate enables taken off its inputs, from the clock-tree timing report of R08; 0bae8a4 and f1d147f, the node port's landing stage without hold muxes and its write gate on the landing state, from the sign-off slack report of R11 (design review C1 and C2); 79fbe6f, the top's core reset release registers, from the top's tree-stage slack report of R13 (design review C12); dbe8b45, the eject output's flit registers each kept as new, old and select registers so that agent_out_ready reaches no wide register, from the node port's sign-off slack report of R16 (design review section 6).
+ring stop's gate-level sign-off runs in R07; eb9312b, the node port's gate enables taken off its inputs, from the clock-tree timing report of R08; 0bae8a4 and f1d147f, the node port's landing stage without hold muxes and its write gate on the landing state, from the sign-off slack report of R11 (design review C1 and C2); 79fbe6f, the top's core reset release registers, from the top's tree-stage slack report of R13 (design review C12); dbe8b45, the eject output's flit registers each kept as new, old and select registers so that agent_out_ready reaches no wide register, from the node port's sign-off slack report of R16 (design review section 6); 361e362 and ffbb8f9, eight functional faults at the ports (APB
+across a core reset, the credit loop, reservations across a disable, one enable for each
+slot, reply slot marks, replies beside requests that cannot be inserted, and the insertion
+rate at staging depth 4), each from a bench phase that fails on the RTL of 067115b (run R19).
 
 The records are:
 
@@ -500,3 +533,6 @@ The records are:
   pin_access
 - r18_closure.rst: the routes of the node port and the top, the shorts at the node port's
   agent pins, the top's post-route repair stage, and the bench's reset test
+- r19_rebuild.rst: the port faults mended with their bench phases, every level rebuilt on a
+  new machine, the ring stop's sign-off, the node port's grant hold and its overflow beside
+  the inject register files

@@ -14,38 +14,37 @@ The picture shows the routed top of run R11 with the partitions' abstracts (blue
 crossbar registers (red) and the register block (green) in the centre column and the channel
 above the node port, the APB slave (purple) at the west end of the south band, and the
 detailed router's 113 remaining violations (red squares) at the middle stops' edges beside the
-centre column (drawn by `scripts/layout_picture.py`). The routed ring stop of run R13, which R15 repeated exactly, is in
+centre column (drawn by `scripts/layout_picture.py`). The routed ring stop of run R19 is in
 [doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port of run R16 (before its post-route repair, one router violation
 left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 
-**Not signed off.** Run R18 ([runs/r18_closure.rst](runs/r18_closure.rst)) reused R17's build
-folder on the same machine and routed the node port and the top again from their R17 global
-routes; neither route finished before this session landed, so the node port and the top still
-have no new layout or sign-off. The ring stop's SIGNOFF PASS of R17 stands (sign-off on commit
-0cae2c7, setup +4.6 ps and hold +15.1 ps at SS). The node port's route went 33,127 ... 25
-violations in 24 iterations, slowed by one spot west of its first inject register file
-where 730 of its hold buffers stand. The top's route reached 12 violations after 46 iterations
-and then stalled: its last markers are via stacks inside the node port's outline at the 489
-agent pins, which the pin plan (every other M4 track of the east edge) leaves no room to turn
-from, so the top's route now stops after 54 iterations and the fix waits for the node port's
-rebuild; the capped route ended at 12 M6 shorts. The top gained a post-route repair stage on
-the partitions' routed views (commits 11c0212, e4b79b7); a trial on the clock-tree views read
-setup -88.0 ps on the extraction and took the agent outputs to -62.5 ps by sizing. The top's
-own scripts no longer key the partitions' stages. The agent_out_flit miss at the top (-71.3 ps at global route, R17) comes from the
-node port's select registers arriving about 100 ps after its port registers and from a 235 um
-run back from its east pins to the south edge's centre. The ECO, the hand-offs, the own checks
-and the release run have not run; a trial of the ring stop's base hand-off builds.
+**Not signed off.** Run R19 ([runs/r19_rebuild.rst](runs/r19_rebuild.rst)) mended eight
+functional faults at the ports in the RTL of the ring stop and the register block (APB access
+across a core reset, a nine-cycle credit loop, reservations across a disable, the enable
+split across one slot, extra reply slots, replies held back by requests that cannot be
+inserted, and the insertion rate at staging depth 4), each with a bench phase that fails on
+the RTL of 067115b, and held the node port's arb_gnt_in[3:2] for hold from the mean arrival.
+The interface chapter and the specification state the new rules. Every level was built again
+from synthesis on a new machine. The ring stop's sign-off of R19 (commit 5d23c82) fails only
+on slack, by 3.5 ps of setup on credit_in[0] into a credit counter (the path that the credit
+loop's mend made direct) and by 8.2 ps of hold at FF on arb_gnt_in[0]; a scripted ECO for them
+is still to be written. The node port (new agent pins on M4 and M6, register files clocked 60
+ps ahead) holds its grant registers 37 to 66 ps short of hold at the tree, which its repair
+cannot mend without a tree that clocks them with the budget's reference at both corners. Its
+global route overflowed by 764 beside the inject register files (R17: 45 on the same
+floorplan), and its detailed route was running at landing, as was the top's on the partitions'
+clock-tree views (18,179 and 6,423 violations after two iterations; R18: 17,832 and 5,896). The ECO, the hand-offs, the
+own checks and the release run have not run.
 The table below gives the latest sign-off figure of each level with its run. Every miss is
-in `signoff/pending` with its figure. The RTL was frozen at commit e5ab96c, and
-[runs/index.rst](runs/index.rst) gives every later RTL change with its reason and the commit of
-each run.
+in `signoff/pending` with its figure, and [runs/index.rst](runs/index.rst) gives every RTL
+change with its reason and the commit of each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +4.6 ps (R15 and R17, met), node_port -217.9 ps (R16, before its post-route repair; -8.5 ps at the tree in R17 after the select registers, not signed off), torus_interface -171.1 ps (R11); hold at FF: ring_stop +6.6 ps (R15), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R15 (commit 884b6d5), R17 (sign-off on commit 0cae2c7), R16 (sign-off on commit 7428dfc), R11 |
-| Ring insertion and extraction, 995 flits per 1000 cycles | 999 (depth 8), 998 (depth 4) | R11 sign-off bench; staging-depth build |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop -3.5 ps (R19, one endpoint; +4.6 ps in R17 before the RTL change), node_port -217.9 ps (R16, before its post-route repair; -8.5 ps at the tree in R17 after the select registers, not signed off), torus_interface -171.1 ps (R11); hold at FF: ring_stop -8.2 ps (R19, one endpoint), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R19 (sign-off on commit 5d23c82), R17, R16 (sign-off on commit 7428dfc), R11 |
+| Ring insertion and extraction, 995 flits per 1000 cycles | 1000 (depth 8), 999 (depth 4); insert_rate with random classes 1000 (depth 8), 998 (depth 4); turn into a share-8 region 1000 | R19 sign-off bench (commit e2e1472) and staging-depth script |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
 | Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460 (37,063 in R17), 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07), R17 |
 | Partition starting utilization 53% | ring_stop 53.3% (62.6% routed, R11); node_port 53.03% at floorplan on its outline of 305.424 x 54.0 um (R17; 54.9% on R16's outline after the RTL change) | R11, R17 |
@@ -58,11 +57,10 @@ each run.
 | Idle power at most 15% of full load | 18.03% on the final netlists, typical corner, no parasitics (miss) | R11 |
 | DRC | ring_stop 0 router markers, deck clean (R15); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
 
-With the RTL of dbe8b45, sign-off's mutants catch 30 of 30 at the node port (19 of 20 of the
-control mutants) and 30 of 30 at the top, and coverage is 100% of lines and 99.4% of branches
-at the node port and 98.8% and 98.6% at the top, and the ring stop catches 29 of 30 with 100% of
-lines and branches (run R18, the function checks alone with three threads on the bench of commit
-633ac26; R17 gave the same figures). The two surviving mutants were each rebuilt from sign-off's own mutated netlists and run
+With the RTL and bench of 361e362, sign-off's mutants catch 30 of 30 at the node port (19 of
+20 of the control mutants) and 30 of 30 at the top, and coverage is 100% of lines and 99.4% of
+branches at the node port and 99.2% and 98.9% at the top, and the ring stop catches 29 of 30
+with 100% of lines and branches (run R19, the function checks alone with three threads). The two surviving mutants were each rebuilt from sign-off's own mutated netlists and run
 against the bench of commit 633ac26, which now reads the stops' settings back after a mid-run
 core reset: both still pass every run, since each changes only clock edges. The ring stop's
 survivor (its configuration gate without the reset term) shows at the bare ring stop's ports

@@ -111,7 +111,8 @@ bench's counters run was changed afterwards, in e2e1472, and the ring stop's ben
 The two survivors are the ones listed since R17 (the ring stop's configuration gate without
 its reset term, the node port's inject store data gate held open). The staging-depth script
 passed all six runs: ring insertions 999 and insert_rate 998 at depth 4, 1000 and 1000 at
-depth 8.
+depth 8. make ci then ran as one command on the tree of bcacbd0 (beside the top's
+route): 14 passed, 0 failed, in about 26 minutes.
 
 3 Ring stop
 ===========
@@ -269,7 +270,7 @@ Y stops' masks through the arbiter at the fast corner is not yet measured.
   result came after this record.
 - The top's route to its end, its relink, repair and sign-off; the ECO; both hand-offs; the
   project's own checks on final netlists (scan flush, reset simulation on netlists, flat
-  timing, idle power, the top's drop); make ci as one command.
+  timing, idle power, the top's drop).
 - A scripted ECO for the ring stop's two endpoints.
 - The staging-depth script at depths 5 to 7.
 

@@ -93,7 +93,8 @@ ym. The fields are listed in the following table.
        the slot whether it is empty or not.
    * - flit
      - 240
-     - The flit. Bits 15:0 are the routing header (section 3).
+     - The flit. Bits 15:0 are the routing header (section 3). The bits of an empty slot
+       are free, and an empty slot can leave with the bits of an earlier flit.
 
 2.3 Agent ports
 ---------------
@@ -199,11 +200,12 @@ order and interleaved with other flits. The agent reassembles by flit index and 
 3.2 Injection
 -------------
 
-A flit accepted from the agent is looked up in the destination table by its destination
-node. A flit whose entry is not valid is discarded and counted in CNT_UNROUTED. Otherwise it
-is sent on the X ring that its entry names when its destination x differs from NODE.x, and on
-the Y ring that its entry names when it does not. A flit addressed to the node itself
-therefore goes once round its Y ring and is ejected when it comes back.
+A flit accepted from the agent is looked up in the destination table by its destination node.
+The lookup is made when the flit leaves its landing register, so a table write while it waits
+there can decide its route. A flit whose entry is not valid is discarded and counted in
+CNT_UNROUTED. Otherwise it is sent on the X ring that its entry names when its destination x
+differs from NODE.x, and on the Y ring that its entry names when it does not. A flit addressed
+to the node itself therefore goes once round its Y ring and is ejected when it comes back.
 
 3.3 Extraction and turns
 ------------------------
@@ -281,7 +283,10 @@ owner has no waiting flit of that class, the owner clears it. When it returns fu
 enabled owner that still holds a waiting flit of that class, the reservation stays. While its
 node is disabled, the owner clears each reservation that it has outstanding when the slot
 passes, full or empty. A reservation is outstanding from its mark until its owner clears it,
-across a disable and a configuration load. A limit of 0 disables reservations.
+across a disable and a configuration load. A slot whose flit the owner extracts returns empty.
+A request reservation that returns empty while requests are held back (section 4.5) stays.
+The count restarts at 0 when a flit of the class is inserted and stays 0 while the node is
+disabled. A limit of 0 disables reservations.
 
 4.4 Credit hold
 ---------------
@@ -305,7 +310,7 @@ starts a new one.
 4.5 Reply slot before requests
 ------------------------------
 
-After its node is enabled, a stop inserts no request until a reply slot has passed it. A ring
+After its node is enabled, a stop inserts no request until a reply slot has left it. A ring
 whose reply slot is missing (its coordinate 0 node is not yet enabled) therefore carries no new
 requests that could fill it, and replies still move.
 
@@ -315,26 +320,28 @@ requests that could fill it, and replies still move.
 5.1 Injection
 -------------
 
-agent_in_ready[c] is a register output. It never depends on the presented flit. It is low
-while the node is disabled, while the core is in reset, and while the landing register of
-class c is full and cannot drain into its buffer region. The node port accepts one flit per
-cycle sustained while every buffer region of the class that is in use has room. Because
-ready is set before the next flit's ring is known, a full region of one ring lowers ready of
-its class every other cycle, and the class then injects one flit in two cycles into the other
-rings until the region drains. The two classes have separate landing registers, so a refused
-request never blocks a reply.
+agent_in_ready[c] is a register output. It never depends on the presented flit, and the agent
+may change or withdraw a presented flit until it moves. It is low while the node is disabled,
+while the core is in reset, and while the landing register of class c is full and cannot drain
+into its buffer region. The node port accepts one flit per cycle sustained while every buffer
+region of the class that is in use has room. Because ready is set before the next flit's ring
+is known, a full region of one ring lowers ready of its class every other cycle, and the class
+then injects one flit in two cycles into the other rings until the region drains. The two
+classes have separate landing registers, so a refused request never blocks a reply.
 
 5.2 Ejection and the presentation rule
 --------------------------------------
 
 The node port presents one flit at a time, replies before requests and in rotation among
-the four rings within a class. It ejects one flit per cycle sustained while the agent is
-ready. The rule for a presented flit is:
+the four rings within a class. The rotation is made at the ejection buffer read, so flits
+already in the output stages are presented in read order. It ejects one flit per cycle
+sustained while the agent is ready. While the agent refuses a class, the output stages hold up
+to five flits of that class beyond the ejection shares. The rule for a presented flit is:
 
 - A presented reply stays unchanged on agent_out_valid, agent_out_class, agent_out_error and
   agent_out_flit until it moves.
 - A presented request may be replaced by a reply before it moves. The request is not lost,
-  and is presented again later.
+  and is presented again later. A presented request otherwise stays unchanged until it moves.
 
 The agent must accept replies within a bounded time, whatever the state of its requests.
 
@@ -372,15 +379,15 @@ CTRL.enable is cleared by a core reset. While it is clear every stop passes ever
 unchanged, except that it clears its own outstanding reservations (section 4.3). It sets no
 reservation and marks no reply slot, no flit is extracted or inserted, and agent_in_ready is
 low. A stop handles each slot wholly with the value of the enable that it held when the slot
-entered it. STATUS.idle rises after the enable is cleared only once the stop's own
-reservations have passed it, within one lap. Flits already in the injection buffer move on
-to the stops' transfer buffers, where they wait, and ejection to the agent goes on. The registers marked RW* in section 7 can be written only
-while the node is disabled and idle (STATUS.idle). Setting the enable reloads every credit
-counter when the node is idle. It is refused only when the shares of a buffer add up to more
-than its depth. A node disabled while it still holds flits keeps them, and resumes with its
-configuration unchanged when it is enabled again. To change the configuration, software stops
-the agent's injection, waits for STATUS.idle, clears the enable, writes the registers and sets
-the enable again.
+entered it. STATUS.idle rises after the enable is cleared only once the stop's own reservations
+have passed it, within one lap. Flits already in the injection buffer move on to the stops'
+transfer buffers, where they wait, and ejection to the agent goes on. The registers marked RW*
+in section 7 can be written only while the node is disabled and idle (STATUS.idle). Setting the
+enable reloads every credit counter when the node is idle. It is refused only when the shares
+of a buffer add up to more than its depth. A node disabled while it still holds flits keeps
+them, and resumes with its configuration unchanged when it is enabled again. To change the
+configuration, software stops the agent's injection, waits for STATUS.idle, clears the enable,
+writes the registers and sets the enable again.
 
 6.2 Core reset alone
 --------------------
@@ -393,7 +400,8 @@ is asserted:
 - the ring outputs carry empty slots (valid, class, token and flit all 0),
 - slots arriving at the ring inputs are dropped,
 - agent_in_ready is 0 and agent_out_valid is 0,
-- APB accesses to core registers are answered with PSLVERR (reads return 0).
+- APB accesses to core registers are answered with PSLVERR (reads return 0). Every register
+  of section 7, ID included, is a core register.
 
 The assertion reaches the partitions asynchronously, so a ring or agent transfer at a core_clk
 edge shortly after core_rst_n falls may or may not take place. A flit that moves into the node
@@ -455,8 +463,8 @@ The registers are listed in the following table. Reset values are in parentheses
      - STATUS
      - RO
      - [0] enable. [1] idle: every buffer, staging register and crossbar register is empty,
-       no request is in flight and every credit is home. [2] an armed error injection is
-       pending.
+       no request is in flight, every credit is home and no credit hold is active. [2] an
+       armed error injection is pending.
    * - 0x010
      - NODE
      - RW*
@@ -511,7 +519,7 @@ The registers are listed in the following table. Reset values are in parentheses
    * - 0x064
      - CNT_POISONED
      - RO, W clears
-     - Flits poisoned by a double error in code word 1.
+     - Double errors in code word 1, also those in a flit that is already poisoned.
    * - 0x068
      - CNT_DISCARDED
      - RO, W clears
@@ -523,13 +531,14 @@ The registers are listed in the following table. Reset values are in parentheses
    * - 0x400 + 4e
      - TABLE_e
      - RW
-     - Destination table entry e (0 to 63): [2:0] x, [6:4] y, [8] X direction, [9] Y
-       direction, [31] valid (0).
+     - Destination table entry e (0 to 63): [2:0] x (0), [6:4] y (0), [8] X direction (0),
+       [9] Y direction (0), [31] valid (0).
 
 7.3 Checks
 ----------
 
-The following writes are answered with PSLVERR and have no effect:
+The following writes are answered with PSLVERR and have no effect. The checks apply to the
+value after the strobes.
 
 - NODE with a ring size of 0 or above 8, or with x not below the X ring size or y not below
   the Y ring size,
@@ -538,8 +547,9 @@ The following writes are answered with PSLVERR and have no effect:
   its depth (64 flits for a transfer buffer and the injection buffer, 128 for the ejection
   buffer).
 
-Counters are 32 bits and stop at their maximum. A write clears a counter whatever its data
-and strobes. A refused CTRL write has no effect at all, gate_force included.
+A NODE write is not checked against the table, so software rewrites the entries beyond the new
+ring sizes. Counters are 32 bits and stop at their maximum. A write clears a counter whatever
+its data and strobes. A refused CTRL write has no effect at all, gate_force included.
 
 7.4 Error injection
 -------------------

@@ -184,7 +184,8 @@ counting its return is eight cycles when the reader drains at once: request and 
 extraction and crossbar (2), recv register and write (2), read issue (1) and the registered
 credit pulse (1). The holder counts a credit pulse in the cycle in which it arrives at its pin,
 so the credit can be taken at R1 in the next cycle. A share of eight flits therefore sustains
-one flit per cycle into a region.
+one flit per cycle into a region. The loop into a stop's injection regions, whose credits the
+node port holds, is eleven cycles, so those regions need a share of 11 for one flit per cycle.
 The defaults are 16 for the injection regions of a transfer buffer and for every ejection
 region, and 8 for turn regions and injection buffer regions, whose loops are the same length
 but whose sources are shared.
@@ -265,7 +266,7 @@ ring coordinate 0 marks a reply slot when it has not seen one for RING_LEN cycle
 node is enabled, counting from the enable. The reply slot survives a disable of any node, so
 toggling the enable never adds a second one. The mark goes only on an empty slot without a reservation, because a token has no
 class bit and a reserved slot that became a reply slot would change the reservation's class.
-A stop inserts no request after its node is enabled until a reply slot has passed it. Without
+A stop inserts no request after its node is enabled until a reply slot has left it. Without
 that rule, nodes enabled before the coordinate 0 node could fill the ring with refused
 requests before the reply slot exists, and it could then never be marked.
 
@@ -402,7 +403,9 @@ counters.
 6.1 Clocks
 ----------
 
-The clocks are listed in the following table. There are no divided or generated clocks.
+The clocks are listed in the following table. There are no divided or generated clocks. The
+register crossing of section 5.2 works at any ratio of the two clocks, and either can be the
+faster.
 
 .. list-table::
    :header-rows: 1
@@ -822,13 +825,15 @@ origin of a 6 x 5 torus and away from it.
        8 and ejected from one (FIGURE turn_flits_per_kcycle), then errors reported by several
        buffers in one cycle, which must all be counted.
 
-The throughput figures are the least of eight counts per 1000 cycles (insertions into each
-ring in a phase that offers it empty slots and one flit per cycle from the agent, and
-extractions from each ring in a phase that offers it one flit per cycle for this node) and
-the lesser of agent injections and ejections in a phase that offers both at one flit per
-cycle. The specification's goal for both is at least 995. The sign-off bench cannot override
-parameters, so the project's own script repeats the workload and the counters run at staging
-depths 4 and 8, with the insert_rate run (one flit per cycle from the agent, requests and
-replies at random, on each X ring, at least 995 insertions in every window of 1000 cycles).
-The counters run measures how many replies the node holds behind a blocked ring (25 plus the
-staging depth) and sizes its poisoned-flit trials by it.
+The throughput figures are the least of eight counts per 1000 cycles (insertions into each ring
+in a phase that offers it empty slots and one flit per cycle from the agent, requests and
+replies at random in equal numbers, and extractions from each ring in a phase that offers it
+one flit per cycle for this node) and the lesser of agent injections and ejections in a phase
+that offers both at one flit per cycle. The specification's goal for both is at least 995.
+Requests alone cannot exceed RING_LEN - 1 insertions in RING_LEN cycles, since the reply slot
+takes none. The sign-off bench cannot override parameters, so the project's own script repeats
+the workload and the counters run at staging depths 4 and 8, with the insert_rate run (one flit
+per cycle from the agent, requests and replies at random, on each X ring, at least 995
+insertions in every window of 1000 cycles). The counters run measures how many replies the node
+holds behind a blocked ring (25 plus the staging depth) and sizes its poisoned-flit trials by
+it.

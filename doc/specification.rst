@@ -118,7 +118,10 @@ coordinate in the stop's dimension equals the stop's coordinate. An X stop eject
 whose y matches the node and turns the others to the Y ring that the header names. A Y stop
 ejects every candidate. The destination of a candidate is one of three: ejection, turn to
 Y+, turn to Y-. The enable that the stop holds when a slot enters R0 moves with the slot to R3,
-and the decode, the open flags at R2 and the release, mark and retry at R3 all use that value.
+and every decision on the slot uses that value: the decode, the credit request at R1, the open
+flags at R2, and the insertion, release, reservation mark, reply-slot mark and retry at R3. The
+request release of section 3.6 and the starvation counts are cleared by the enable of the slot
+at R3, and the reply-slot marker counts from it.
 
 3.2 Credits and lookahead arbitration
 -------------------------------------

@@ -287,7 +287,7 @@ module ring_stop #(
     stop_reply_mark u_reply_mark (
         .clk           (clk),
         .rst_n         (rst_n),
-        .enabled       (enabled),
+        .r3_enabled    (r3_enabled),
         .reload        (reload),
         .coord         (coord),
         .ring_len      (ring_len),
@@ -365,7 +365,7 @@ module ring_stop #(
     stop_reservation u_reservation (
         .clk              (root_clk),
         .rst_n            (rst_n),
-        .enabled          (enabled),
+        .r3_enabled       (r3_enabled),
         .reload           (reload),
         .starve_limit     (starve_limit),
         .head_valid       ({reply_head_valid, request_head_valid & reply_seen}),

@@ -64,7 +64,9 @@ module stop_credits (
     // ------------------------------------------------------------------------
 
     // The held slot asks with the whole counter, every other candidate with
-    // the counter less the credit kept back for the held slot.
+    // the counter less the credit kept back for the held slot. r1_destination
+    // was decoded with the slot's own enable, so a slot that entered enabled
+    // still asks after the enable falls.
     genvar k;
 
     generate
@@ -72,7 +74,7 @@ module stop_credits (
             wire class_match = (k % 2 == 1) ? r1_class : ~r1_class;
             wire held_class = (k % 2 == 1) ? hold_class_flag[k/2] : ~hold_class_flag[k/2];
 
-            assign select[k] = enabled & r1_destination[k/2] & class_match;
+            assign select[k] = r1_destination[k/2] & class_match;
             assign take[k] = select[k] & ((due_flag[k/2] & held_class) ? nonzero_flag[k] : available_flag[k]);
         end
     endgenerate

@@ -6,7 +6,7 @@
 module stop_reservation (
     input  wire       clk,
     input  wire       rst_n,
-    input  wire       enabled,
+    input  wire       r3_enabled,
     input  wire       reload,
     input  wire [9:0] starve_limit,
 
@@ -44,14 +44,15 @@ module stop_reservation (
             reg        pending;
 
             // The count stops at the limit and clears on any insertion of
-            // this class.
+            // this class. Insertions and marks are made at R3, so the count
+            // is cleared by the enable of the slot at R3.
             wire       counting = limit_set & head_valid[c] & ~insert[c] & ~starve;
             wire [9:0] wait_count_next = insert[c] ? 10'd0 :
                                          counting ? wait_count + 10'd1 :
                                          wait_count;
 
             always @(posedge clk) begin
-                if (!rst_n || !enabled || reload) begin
+                if (!rst_n || !r3_enabled || reload) begin
                     wait_count <= 10'd0;
                     starve <= 1'b0;
                 end else begin

@@ -100,9 +100,9 @@ module stop_slot_pipeline (
     // Slot enable
     // ------------------------------------------------------------------------
 
-    // The enable seen by the decode at R0 travels with the slot, so the open
-    // flags at R2 and the release, mark and retry at R3 act on the same value
-    // even when CTRL.enable changes while the slot is in the stop.
+    // The enable seen by the decode at R0 travels with the slot, so every
+    // decision on the slot up to R3 acts on the same value even when
+    // CTRL.enable changes while the slot is in the stop.
     reg r1_enabled;
     reg r2_enabled;
 

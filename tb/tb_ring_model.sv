@@ -26,6 +26,7 @@ package tb_ring_control;
   int    gap_period         [4] = '{default: 0};
   bit    drop_reply_mark    [4] = '{default: 0};
   bit    free_own_request   [4] = '{default: 0};
+  bit    free_own_reply     [4] = '{default: 0};
   int    release_fill       [4] = '{default: 0};
   slot_t directed           [4][$];
 
@@ -47,6 +48,12 @@ package tb_ring_control;
   // by the other stops into the reply slot
   longint own_reserved_out    [4][2];
   int     reply_slot_fills    [4] = '{default: 0};
+
+  // Slot of an own reservation emptied on request of a test, as it next
+  // entered and left the stop
+  slot_t  freed_entered [4];
+  slot_t  freed_left    [4];
+  longint freed_seen    [4] = '{-1, -1, -1, -1};
 
   // Passes of watched flits at their destination stop
   int     watched_passes [int unsigned];
@@ -133,6 +140,7 @@ module tb_ring_model #(
   longint entry_cycle [int unsigned];
   longint last_mark_in;
   longint last_mark_model;
+  longint freed_return;
 
   bit          hold_active  [3];
   int unsigned held_flit    [3];
@@ -152,6 +160,7 @@ module tb_ring_model #(
     now                 = 0;
     last_mark_in        = -100000;
     last_mark_model     = -100000;
+    freed_return        = -1;
     gap_due             = 0;
     clear_holds();
     own_insert[0] = -1;
@@ -217,11 +226,14 @@ module tb_ring_model #(
     slot_t fresh;
     bit    fresh_ready = 0;
 
-    // Destination stops. A test may have the slot of the node's own request
-    // reservation emptied on one chosen lap.
+    // Destination stops. A test may have the slot of one of the node's own
+    // reservations emptied on one chosen lap.
     dut_reserved = slot.token[2] && int'(slot.token[5:3]) == coordinate;
-    if (free_own_request[RING] && dut_reserved && !slot.token[1] && slot.valid && !for_dut(slot.flit)) begin
-      free_own_request[RING] = 0;
+    if (dut_reserved && slot.valid && !for_dut(slot.flit) &&
+        (slot.token[1] ? free_own_reply[RING] : free_own_request[RING])) begin
+      if (slot.token[1]) free_own_reply[RING] = 0;
+      else free_own_request[RING] = 0;
+      freed_return = now + lap[RING];
       model_extracted(RING, slot);
       slot.valid      = 0;
       slot.slot_class = 0;
@@ -407,6 +419,12 @@ module tb_ring_model #(
         error($sformatf("%s output carries a slot that arrived during core reset", name));
       lose(entered);
       return;
+    end
+
+    if (now == freed_return) begin
+      freed_entered[RING] = entered;
+      freed_left[RING]    = left;
+      freed_seen[RING]    = cycle;
     end
 
     if (!left.valid && (left.slot_class != 0 || left.token[0]))

@@ -860,11 +860,20 @@ module torus_tb;
     replies_held_off();
     reply_pressure();
 
-    // Reservations across a disable
-    long_rings();
+    // Reservations across a disable. Y rings of 250 slots keep a reservation
+    // away for longer than a disable and an enable take. Rings of 41 slots
+    // move a slot's arrival against the 10-cycle APB grid by one cycle each
+    // lap.
+    ring_lengths(41, 250);
     reservation_across_disable();
     enable_at_insertion();
     disabled_reply_reservation();
+
+    // Enable falling as a reserved slot comes home
+    ring_lengths(41, 41);
+    return_at_disable(RING_XP, 0);
+    return_at_disable(RING_YP, 0);
+    return_at_disable(RING_XP, 1);
   endtask
 
   // The agent takes no reply for a while as replies for the node keep
@@ -2669,19 +2678,16 @@ module torus_tb;
     seen = own_reserved_out[ring][reply] > since ? own_reserved_out[ring][reply] : -1;
   endtask
 
-  // Y rings of 250 slots keep a reservation away for longer than a disable
-  // and an enable take. X rings of 41 slots move the slot's arrival against
-  // the 10-cycle APB grid by one cycle each lap.
-  task automatic long_rings();
+  task automatic ring_lengths(int x_length, int y_length);
     traffic_off();
     drain(4000);
     disable_node();
-    reg_write(ADDR_RING_LEN, {16'b0, 8'd250, 8'd41});
+    reg_write(ADDR_RING_LEN, {16'b0, 8'(y_length), 8'(x_length)});
     reg_write(ADDR_STARVE, 32'd8);
-    lap[RING_XP] = 41;
-    lap[RING_XM] = 41;
-    lap[RING_YP] = 250;
-    lap[RING_YM] = 250;
+    lap[RING_XP] = x_length;
+    lap[RING_XM] = x_length;
+    lap[RING_YP] = y_length;
+    lap[RING_YM] = y_length;
     enable_node();
     wait_cycles(lap[RING_YP] + 10);
     trust_reservations();
@@ -2717,18 +2723,53 @@ module torus_tb;
   localparam int FIRST_OFFSET = 23;
   localparam int OFFSETS      = 14;
 
+  // The slot of the stop's own reservation of one class is emptied on its
+  // next pass and comes back two laps after it was seen. The setup phase
+  // starts five core cycles after an apb_clk rising edge, and the first
+  // offset not yet tried that this lap allows is taken. Returns offset -1
+  // when the reservation is lost.
+  task automatic disable_before_return(int ring, bit reply, inout bit tried [OFFSETS], output int offset);
+    longint    seen;
+    longint    apb_edges;
+    int        apb_cycles = int'(apb_period / core_period);
+    int        candidate;
+    bit [31:0] value;
+    bit        slave_error;
+
+    offset = -1;
+    for (int edge_count = 0; edge_count < 150 && offset < 0; edge_count++) begin
+      @(posedge apb_clk);
+      seen = own_reserved_out[ring][reply];
+      if (cycle + 2 >= seen + lap[ring]) continue;
+      for (apb_edges = 0; apb_edges <= 2 * lap[ring]; apb_edges += apb_cycles) begin
+        candidate = int'(seen + 2 * lap[ring] - 5 - cycle - apb_edges);
+        if (candidate >= FIRST_OFFSET && candidate < FIRST_OFFSET + OFFSETS && !tried[candidate - FIRST_OFFSET]) begin
+          offset = candidate;
+          break;
+        end
+      end
+    end
+    if (offset < 0) return;
+
+    tried[offset - FIRST_OFFSET] = 1;
+    if (reply) free_own_reply[ring] = 1;
+    else free_own_request[ring] = 1;
+    repeat (apb_edges / apb_cycles) @(posedge apb_clk);
+    node_state = NODE_CHANGING;
+    apb.access(1, ADDR_CTRL, 32'h0, 4'hF, value, slave_error);
+    if (slave_error) error("CTRL write clearing the enable answered with PSLVERR");
+    image[word_index(ADDR_CTRL)] = 32'h0;
+    wait_cycles(10);
+    node_state = NODE_DISABLED;
+  endtask
+
   task automatic enable_at_insertion();
     int unsigned request;
     int unsigned reply;
     longint      seen;
-    longint      apb_edges;
-    int          apb_cycles = int'(apb_period / core_period);
     int          offset;
-    int          candidate;
     bit          tried [OFFSETS];
     int          inserted = 0;
-    bit [31:0]   value;
-    bit          slave_error;
 
     traffic_off();
     pass_percent[RING_XM]       = 100;
@@ -2745,37 +2786,11 @@ module torus_tb;
         error("ring X-: no request reservation on a full ring");
         break;
       end
-
-      // The slot is emptied on its next pass and comes back with the request
-      // two laps after it was seen. The setup phase starts five core cycles
-      // after an apb_clk rising edge, and the first offset not yet tried that
-      // this lap allows is taken.
-      offset = -1;
-      for (int edge_count = 0; edge_count < 150 && offset < 0; edge_count++) begin
-        @(posedge apb_clk);
-        seen = own_reserved_out[RING_XM][0];
-        if (cycle + 2 >= seen + lap[RING_XM]) continue;
-        for (apb_edges = 0; apb_edges <= 2 * lap[RING_XM]; apb_edges += apb_cycles) begin
-          candidate = int'(seen + 2 * lap[RING_XM] - 5 - cycle - apb_edges);
-          if (candidate >= FIRST_OFFSET && candidate < FIRST_OFFSET + OFFSETS && !tried[candidate - FIRST_OFFSET]) begin
-            offset = candidate;
-            break;
-          end
-        end
-      end
+      disable_before_return(RING_XM, 0, tried, offset);
       if (offset < 0) begin
         error("ring X-: request reservation lost between trials of a disable against its insertion");
         break;
       end
-      tried[offset - FIRST_OFFSET] = 1;
-      free_own_request[RING_XM] = 1;
-      repeat (apb_edges / apb_cycles) @(posedge apb_clk);
-      node_state = NODE_CHANGING;
-      apb.access(1, ADDR_CTRL, 32'h0, 4'hF, value, slave_error);
-      if (slave_error) error("CTRL write clearing the enable answered with PSLVERR");
-      image[word_index(ADDR_CTRL)] = 32'h0;
-      wait_cycles(10);
-      node_state = NODE_DISABLED;
       wait_cycles(lap[RING_XM] + 10);
       free_own_request[RING_XM] = 0;
       if (!waiting_at_stop(request)) inserted++;
@@ -2813,6 +2828,109 @@ module torus_tb;
     enable_node();
     traffic_off();
     wait_delivered(ids, 4 * lap[RING_XP], "reply reserved before a disable");
+    drain(4000);
+  endtask
+
+  typedef enum int {RETURN_UNTRIED, RETURN_INSERTED, RETURN_RELEASED, RETURN_KEPT, RETURN_WRONG} return_t;
+
+  // One ring full of passing flits, one flit of the class waiting (with a
+  // reply beside a request) and its reservation out on a slot that the
+  // destination empties on a chosen lap. The write that clears the enable is
+  // swept across the slot's return as in enable_at_insertion. A stop that
+  // samples the slot enabled must insert the flit and clear the reservation
+  // even when its enable falls on the next edge, and a disabled stop clears
+  // the reservation. The slot never leaves empty and still reserved, and the
+  // offsets that insert all lie before those that release.
+  task automatic return_at_disable(int ring, bit reply);
+    string       kind [2] = '{"request", "reply"};
+    string       name = $sformatf("ring %s %s", ring_name(ring), kind[reply]);
+    int unsigned waiting;
+    longint      seen;
+    longint      written;
+    int          offset;
+    bit          tried [OFFSETS];
+    return_t     outcome [OFFSETS];
+    int          counts [5];
+    int          edge_hits = 0;
+    string       letters = "-irkw";
+    string       pattern = "";
+    slot_t       entered;
+    slot_t       left;
+
+    tried   = '{default: 0};
+    outcome = '{default: RETURN_UNTRIED};
+    traffic_off();
+    pass_percent[ring]       = 100;
+    pass_reply_percent[ring] = reply ? 100 : 50;
+    accept_percent[ring]     = 0;
+    wait_cycles(lap[ring] + 10);
+    waiting = agent.send(6'(destinations_by_ring[ring][0]), reply, 2'd0);
+    if (!reply) void'(agent.send(6'(destinations_by_ring[ring][1]), 1, 2'd0));
+
+    for (int trial = 0; trial < OFFSETS; trial++) begin
+      own_reservation_leaves(ring, reply, cycle, 4 * lap[ring], seen);
+      if (seen < 0) begin
+        error($sformatf("%s: no reservation on a full ring", name));
+        break;
+      end
+      written = cycle;
+      disable_before_return(ring, reply, tried, offset);
+      if (offset < 0) begin
+        error($sformatf("%s: reservation lost between trials of a disable against its return", name));
+        break;
+      end
+      wait_cycles(lap[ring] + 10);
+      free_own_request[ring] = 0;
+      free_own_reply[ring]   = 0;
+
+      // Slot at the ring output
+      entered = freed_entered[ring];
+      left    = freed_left[ring];
+      if (freed_seen[ring] <= written) begin
+        error($sformatf("%s: offset %0d, reserved slot not emptied on the chosen lap", name, offset));
+        outcome[offset - FIRST_OFFSET] = RETURN_WRONG;
+      end else if (entered.valid || !entered.token[2] || int'(entered.token[5:3]) != stop_coordinate(ring) ||
+                   entered.token[1] != reply) begin
+        error($sformatf("%s: offset %0d, emptied slot came back as %0d/%02h", name, offset, entered.valid, entered.token));
+        outcome[offset - FIRST_OFFSET] = RETURN_WRONG;
+      end else if (left.valid && !left.token[2] && left.slot_class[0] == reply && flit_id(left.flit) == waiting) begin
+        outcome[offset - FIRST_OFFSET] = RETURN_INSERTED;
+      end else if (!left.valid && !left.token[2]) begin
+        outcome[offset - FIRST_OFFSET] = RETURN_RELEASED;
+      end else if (!left.valid) begin
+        error($sformatf("%s: offset %0d, own reservation came home empty and left empty with token %02h (in %02h), flit %0d still waiting",
+                        name, offset, left.token, entered.token, waiting));
+        outcome[offset - FIRST_OFFSET] = RETURN_KEPT;
+      end else begin
+        error($sformatf("%s: offset %0d, own reservation came home empty and left with flit %0d class %0d token %02h", name,
+                        offset, flit_id(left.flit), left.slot_class, left.token));
+        outcome[offset - FIRST_OFFSET] = RETURN_WRONG;
+      end
+      enable_node();
+      if (outcome[offset - FIRST_OFFSET] == RETURN_INSERTED)
+        waiting = agent.send(6'(destinations_by_ring[ring][0]), reply, 2'd0);
+    end
+
+    // Later offsets clear the enable earlier, so releases follow insertions.
+    // The last offset before the first release is the one at which the
+    // enable falls on the edge after the slot is sampled.
+    counts = '{default: 0};
+    for (int index = 0; index < OFFSETS; index++) begin
+      counts[int'(outcome[index])]++;
+      pattern = {pattern, letters.substr(int'(outcome[index]), int'(outcome[index]))};
+      if (index + 1 < OFFSETS && outcome[index] inside {RETURN_INSERTED, RETURN_KEPT} && outcome[index + 1] == RETURN_RELEASED)
+        edge_hits++;
+      if (index > 0 && outcome[index - 1] == RETURN_RELEASED && outcome[index] == RETURN_INSERTED)
+        error($sformatf("%s: inserted at offset %0d after a release at offset %0d", name, FIRST_OFFSET + index,
+                        FIRST_OFFSET + index - 1));
+    end
+    if (counts[RETURN_UNTRIED] == 0 && edge_hits == 0)
+      error($sformatf("%s: no offset of %0d to %0d met the edge on which the enable falls", name, FIRST_OFFSET,
+                      FIRST_OFFSET + OFFSETS - 1));
+    note($sformatf("%s: %0d offsets of a disable against a reserved slot's return, %0d inserted, %0d released, %0d left reserved, %0d with the enable falling on the edge after the slot entered (offsets %0d up: %s)",
+                   name, OFFSETS - counts[RETURN_UNTRIED], counts[RETURN_INSERTED], counts[RETURN_RELEASED],
+                   counts[RETURN_KEPT], edge_hits, FIRST_OFFSET, pattern));
+    traffic_off();
     drain(4000);
   endtask
 

@@ -161,20 +161,23 @@ if {$mode eq "shift"} {
 
 # Hold
 # Every input may change at the mean arrival, and every output is captured
-# there. The X stops' grants are the exception. Their arbiters serve this
-# partition alone, so a grant changes only after this partition's own request
-# register, two top wires and the arbiter, at least a clock-to-output and two
-# gates after the mean arrival (about 70 ps at the fast corner). The Y stops'
-# arbiters also take the X stops' turn requests and their own retry and fresh
-# masks, so their grants can change from a Y stop register at any time and
-# keep the hold check from the mean arrival.
+# there, except the grants. Every arbiter holds its grants until 40 ps after
+# the mean arrival, so a grant input changes no sooner. From the mean itself,
+# the grant's 200 ps setup window less the early and late derates of two
+# clock paths of about 500 ps leaves no room for the hold delay. An X stop's
+# arbiter serves this partition alone, so its grant changes only after this
+# partition's own request register, two top wires and the arbiter, at least a
+# clock-to-output and two gates after the mean (about 70 ps at the fast
+# corner).
 set own_grants    [matching ports {arb_gnt_in[0] arb_gnt_in[1]}]
 set shared_grants [matching ports {arb_gnt_in[2] arb_gnt_in[3]}]
 set_input_delay  {*}$outside -min 0 [concat $agent_inputs $recv_inputs $request_inputs \
-    $shared_grants $credit_inputs $config_inputs $reset_input $scan_enable $scan_inputs]
+    $credit_inputs $config_inputs $reset_input $scan_enable $scan_inputs]
+set_input_delay  {*}$outside -min 40 $shared_grants
 set_input_delay  {*}$outside -min 50 $own_grants
 set_output_delay {*}$outside -min 0 [concat $agent_outputs $extract_outputs $request_outputs \
-    $grant_outputs $credit_outputs $status_outputs $scan_outputs]
+    $credit_outputs $status_outputs $scan_outputs]
+set_output_delay {*}$outside -min -40 $grant_outputs
 
 # ------------------------------------------------------------------------------
 # Exceptions

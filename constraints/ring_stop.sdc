@@ -156,11 +156,16 @@ if {$mode eq "shift"} {
 
 # Hold
 # Every input may change at the mean arrival, and every output is captured
-# there
+# there, except the grants. Every arbiter holds its grants until 40 ps after
+# the mean arrival, so a grant input changes no sooner. From the mean itself,
+# the grant's 200 ps setup window less the early and late derates of two
+# clock paths of about 500 ps leaves no room for the hold delay.
 set_input_delay  {*}$outside -min 0 [concat $ring_inputs $recv_inputs $request_inputs \
-    $grant_inputs $credit_inputs $config_inputs $reset_input $scan_enable $scan_inputs]
+    $credit_inputs $config_inputs $reset_input $scan_enable $scan_inputs]
+set_input_delay  {*}$outside -min 40 $grant_inputs
 set_output_delay {*}$outside -min 0 [concat $ring_outputs $extract_outputs $request_outputs \
-    $grant_outputs $credit_outputs $status_outputs $scan_outputs]
+    $credit_outputs $status_outputs $scan_outputs]
+set_output_delay {*}$outside -min -40 $grant_outputs
 
 # ------------------------------------------------------------------------------
 # Exceptions

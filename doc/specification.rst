@@ -684,13 +684,16 @@ skew between the partitions' trees. Port budgets count from the mean clock arriv
 registers, so insertion delay cancels between levels. The partitions' budgets follow the data
 flow of section 3.2 and are listed in the following table as the delay outside the partition.
 
-For hold, every input may change at the mean arrival and every output is captured there, with
-one exception. A grant at the node port answers the node port's own request register through
-two top wires and the destination's arbiter, so it changes no sooner than a clock-to-output
-and two gates after the mean (about 70 ps at the fast corner), and its minimum is set at 50 ps.
-Its grant registers sit behind the root gate, about 60 ps after the mean, and the 200 ps setup
-window of the grant leaves no room for that much hold delay. Inside a block the flow repairs
-hold 15 ps past zero, since hold inside a block was 4 to 6 ps worse in flat timing than alone.
+For hold, every input may change at the mean arrival and every output is captured there,
+except the grants. Every arbiter, in a ring stop or in the node port, holds its grant outputs
+until 40 ps after the mean arrival, and every grant input counts on that. From the mean itself
+the grant's hold would not fit: its setup window is 200 ps, and the early and late derates of
+the two clock paths, about 500 ps each, take about 50 ps of it at the slow corner. A grant from
+an X stop to the node port answers the node port's own request register through two top wires
+and the arbiter, so it changes no sooner than a clock-to-output and two gates after the mean
+(about 70 ps at the fast corner), and its minimum is set at 50 ps. Inside a block the flow
+repairs hold 15 ps past zero, since hold inside a block was 4 to 6 ps worse in flat timing than
+alone.
 
 .. list-table::
    :header-rows: 1

@@ -146,21 +146,21 @@ load_ff  = 5
 
 [[timing.port]]
 name     = "arb_gnt_out*"
-output_ns = [0.0, 0.35]
+output_ns = [-0.04, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
-# The Y stops' arbiters also serve the X stops' turn requests and their own
-# masks, so their grants keep the hold check from the mean arrival
+# Every arbiter holds its grants until 40 ps after the mean arrival, which
+# the grant inputs of every level count on
 [[timing.port]]
 name     = "arb_gnt_in[2]"
-input_ns = [0.0, 0.8]
+input_ns = [0.04, 0.8]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_gnt_in[3]"
-input_ns = [0.0, 0.8]
+input_ns = [0.04, 0.8]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 

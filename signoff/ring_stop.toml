@@ -97,15 +97,17 @@ input_ns = [0.0, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
+# Every arbiter holds its grants until 40 ps after the mean arrival, which
+# the grant inputs of every level count on
 [[timing.port]]
 name     = "arb_gnt_out*"
-output_ns = [0.0, 0.35]
+output_ns = [-0.04, 0.35]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 
 [[timing.port]]
 name     = "arb_gnt_in*"
-input_ns = [0.0, 0.8]
+input_ns = [0.04, 0.8]
 driver   = "BUFx2_ASAP7_75t_R"
 load_ff  = 5
 

@@ -137,3 +137,89 @@ foreach buffer $buffers {
     puts [format "macro_clock: %s buffer delay %.1f ps, fed from %s" $inst_name $delay [$net getName]]
 }
 puts "macro_clock: $count register file clock buffers"
+
+# ------------------------------------------------------------------------------
+# Repeaters on far feeds
+# ------------------------------------------------------------------------------
+
+# A buffer fed from far away is clocked through a wire whose delay doesn't
+# scale with the corner, while the registers' tree is made of cells: in run
+# R19's node port the register files were 60 ps ahead of the registers at the
+# slow corner and 66 ps behind them at the fast one, which took about 1,100
+# hold buffer chains on their write data. With MACRO_CLOCK_REACH set, such a
+# feed gets repeaters at most that many um apart, placed clear of the macros.
+set reach [expr {[info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 0}]
+if {$reach > 0} {
+    set units [$block getDbUnitsPerMicron]
+    set core  [$block getCoreArea]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_boxes [$inst getBBox]
+        }
+    }
+
+    # Above or below a macro that covers the point, whichever is nearer and
+    # inside the core
+    proc clear_of_macros {x y boxes core margin} {
+        foreach box $boxes {
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                continue
+            }
+            set above [expr {[$box yMax] + $margin}]
+            set below [expr {[$box yMin] - $margin}]
+            if {$below < [$core yMin] || ($above <= [$core yMax] && $above - $y < $y - $below)} {
+                set y $above
+            } else {
+                set y $below
+            }
+        }
+        return [list $x $y]
+    }
+
+    set repeaters 0
+    foreach buffer $buffers {
+        set buffer_name [lindex $buffer 0]
+        set inst  [$block findInst $buffer_name]
+        set input [$inst findITerm A]
+        set feed  [$input getNet]
+        set driver [$feed getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]
+        set needed [expr {int(ceil($distance / $reach)) - 1}]
+        if {$needed < 1} {
+            continue
+        }
+        $input disconnect
+        set previous $feed
+        for {set step 1} {$step <= $needed} {incr step} {
+            set name "${buffer_name}_repeater_$step"
+            set repeater [odb::dbInst_create $block $buffer_master $name]
+            set net [odb::dbNet_create $block "${buffer_name}_net_$step"]
+            $net setSigType CLOCK
+            [$repeater findITerm A] connect $previous
+            [$repeater findITerm Y] connect $net
+            set fraction [expr {double($step) / ($needed + 1)}]
+            lassign [clear_of_macros [expr {int($x0 + $fraction * ($x1 - $x0))}] \
+                         [expr {int($y0 + $fraction * ($y1 - $y0))}] $macro_boxes $core [expr {2 * $units}]] x y
+            $repeater setLocation $x $y
+            $repeater setPlacementStatus PLACED
+            set previous $net
+            incr repeaters
+        }
+        $input connect $previous
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    foreach buffer $buffers {
+        lassign $buffer buffer_name root_net pin_box inst_name pin_name
+        puts [format "macro_clock: %s/%s clocked at %.1f ps" $inst_name $pin_name \
+            [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]]
+    }
+    puts "macro_clock: $repeaters repeaters on far feeds"
+}

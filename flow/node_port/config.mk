@@ -46,10 +46,16 @@ export SDC_FILE      = $(PROJECT_ROOT)/constraints/node_port.sdc
 export DIE_AREA  = 0 0 305.424 54.0
 export CORE_AREA = 1.08 1.08 304.344 52.92
 
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/partition_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/node_port/floorplan.tcl
 export MACRO_PAIR_ORDER    = fakeregfile_64x64 fakeregfile_128x64
 export MACRO_STRIP_WIDTH   = 12.0
 export MACRO_EAST_SETBACK  = 20.0
+
+# The inject pairs stand 30 um west of the eject pairs. In one block, the
+# inject read data crossing the first inject macro took the tree stage's
+# global route (three congestion iterations) to 456 of overflow, 30 um apart
+# to 112 and 60 um apart to 213 with 1.4 ps of setup lost (run R20).
+export MACRO_INJECT_SHIFT  = 30
 
 # The macros are fixed before the flow's macro placer runs, which then only
 # checks that each fits the core with this halo around it

@@ -821,7 +821,8 @@ origin of a 6 x 5 torus and away from it.
    * - routing
      - Turns and ejection on every ring in both classes, a flit to the node itself, an
        invalid table entry, reservations and the reply slot. At the origin, fourteen enable
-       toggles leave one reply slot on each ring.
+       toggles leave one reply slot on each ring, and a disable swept against a blank slot
+       due for the reply-slot mark leaves the first slot after it unmarked.
    * - lapping
      - A lapping flit that meets no credit for many laps is still delivered, one lap after
        its hold starts, on the ejection and both turn destinations.

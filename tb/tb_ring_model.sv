@@ -55,6 +55,15 @@ package tb_ring_control;
   slot_t  freed_left    [4];
   longint freed_seen    [4] = '{-1, -1, -1, -1};
 
+  // Slots that a test places by the cycle at which they enter the stop,
+  // the slots that then entered and left, and the cycles since a slot
+  // without a flit or with the reply-slot bit entered before each
+  slot_t  placed       [4][longint];
+  slot_t  placed_in    [4][longint];
+  slot_t  placed_out   [4][longint];
+  longint placed_quiet [4][longint];
+  longint last_open_in [4] = '{default: 0};
+
   // Passes of watched flits at their destination stop
   int     watched_passes [int unsigned];
 
@@ -221,10 +230,11 @@ module tb_ring_model #(
 
   // Acts for every other stop of the ring where the slot leaves the node
   function automatic slot_t other_stops(slot_t slot);
-    int    coordinate = stop_coordinate(RING);
-    bit    dut_reserved;
-    slot_t fresh;
-    bit    fresh_ready = 0;
+    int     coordinate = stop_coordinate(RING);
+    bit     dut_reserved;
+    slot_t  fresh;
+    bit     fresh_ready = 0;
+    longint entry;
 
     // Destination stops. A test may have the slot of one of the node's own
     // reservations emptied on one chosen lap.
@@ -273,6 +283,19 @@ module tb_ring_model #(
       slot.token[2]   = 1;
       slot.token[5:3] = 3'(other_coordinate(coordinate, 8));
       return slot;
+    end
+
+    // Slot placed by a test, which enters the stop lap - 5 cycles from now.
+    // A placed slot without a flit leaves this one empty.
+    entry = now + lap[RING] - 5;
+    if (placed[RING].exists(entry) && !slot.valid && !slot.token[2]) begin
+      fresh = placed[RING][entry];
+      if (!fresh.valid || (slot.token[1] && !fresh.slot_class[0])) return slot;
+      if (slot.token[1]) reply_slot_fills[RING]++;
+      if (for_dut(fresh.flit)) node_flits[flit_id(fresh.flit)] = 1;
+      fresh.token = {slot.token[5:1], 1'b0};
+      model_inserted(RING, fresh);
+      return fresh;
     end
 
     // Insertion by the other stops
@@ -426,6 +449,13 @@ module tb_ring_model #(
       freed_left[RING]    = left;
       freed_seen[RING]    = cycle;
     end
+
+    if (placed[RING].exists(now - 5)) begin
+      placed_in[RING][now - 5]    = entered;
+      placed_out[RING][now - 5]   = left;
+      placed_quiet[RING][now - 5] = now - 5 - last_open_in[RING];
+    end
+    if (!entered.valid || entered.token[1]) last_open_in[RING] = now - 5;
 
     if (!left.valid && (left.slot_class != 0 || left.token[0]))
       error($sformatf("%s empty slot with class %0d token %02h", name, left.slot_class, left.token));

@@ -2272,8 +2272,12 @@ module torus_tb;
     whole_table();
     drain(4000);
 
-    // Repeated enables at the origin of a small torus
-    if (origin) enable_toggles();
+    // Repeated enables at the origin of a small torus, and disables against
+    // a due reply-slot mark
+    if (origin) begin
+      enable_toggles();
+      mark_at_disable();
+    end
   endtask
 
   // ==========================================================================
@@ -2975,6 +2979,174 @@ module torus_tb;
     for (int ring = 0; ring < 4; ring++) ids.push_back(agent.send(6'(destinations_by_ring[ring][0]), 0, 2'd0));
     wait_delivered(ids, 200, "one request to each ring after 15 enables");
     drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Reply-slot mark against a disable
+  // ==========================================================================
+
+  localparam int MARK_FIRST_OFFSET = 28;
+  localparam int MARK_OFFSETS      = 8;
+
+  // A candidate that entered an enabled stop leaves extracted or with retry
+  // set, and a disabled stop passes it unchanged
+  function automatic bit handled(int ring, longint entry);
+    slot_t entered = placed_in[ring][entry];
+    slot_t left    = placed_out[ring][entry];
+    return !(left.valid && flit_id(left.flit) == flit_id(entered.flit)) || (left.token[0] && !entered.token[0]);
+  endfunction
+
+  function automatic bit placed_as(int ring, longint entry, slot_t slot);
+    slot_t entered;
+    if (!placed_in[ring].exists(entry)) return 0;
+    entered = placed_in[ring][entry];
+    if (!slot.valid) return !entered.valid && !entered.token[2] && !entered.token[1];
+    return entered.valid && flit_id(entered.flit) == flit_id(slot.flit);
+  endfunction
+
+  // X+ full of passing flits and without a reply slot for more than a lap,
+  // so its stop marks the next blank slot that enters enabled. The write
+  // that clears the enable is swept across one blank slot, with candidates
+  // around it on X+ and beside it on X-. The marker is still armed when the
+  // first slot after the enable falls reaches R3, and that slot must leave
+  // unmarked when it is blank.
+  task automatic mark_at_disable();
+    int        rings [2] = '{RING_XP, RING_XM};
+    int        apb_cycles = int'(apb_period / core_period);
+    int        longest = lap[RING_XP] > lap[RING_XM] ? lap[RING_XP] : lap[RING_XM];
+    int        lead;
+    int        offset;
+    int        count;
+    int        hits_first = 0;
+    int        hits_last = 0;
+    int        counts [4];
+    longint    blank;
+    longint    entry;
+    longint    first_disabled;
+    longint    quiet;
+    slot_t     plans [2][5];
+    bit        ordered;
+    bit        complete;
+    bit        marked;
+    bit [31:0] value;
+    bit        slave_error;
+    string     pattern = "";
+    string     letter;
+
+    traffic_off();
+    pass_percent[RING_XP]       = 100;
+    pass_reply_percent[RING_XP] = 50;
+
+    for (int trial = 0; trial < MARK_OFFSETS; trial++) begin
+      offset = MARK_FIRST_OFFSET + trial;
+
+      // Reply slot taken off X+
+      drop_reply_mark[RING_XP] = 1;
+      wait_cycles(2 * lap[RING_XP]);
+      drop_reply_mark[RING_XP] = 0;
+      wait_cycles(2 * lap[RING_XP]);
+
+      // Blank slot and candidates, placed at least a lap ahead
+      @(posedge apb_clk);
+      lead = 0;
+      while (lead * apb_cycles + offset - 2 < longest) lead++;
+      blank = cycle + lead * apb_cycles + offset;
+      for (int step = 0; step < 5; step++) begin
+        plans[0][step] = step == 2 ? slot_t'(0) : node_flit(RING_XP, DEST_EJECT, 1);
+        plans[1][step] = node_flit(RING_XM, DEST_EJECT, 1);
+        for (int index = 0; index < 2; index++) placed[rings[index]][blank + step - 2] = plans[index][step];
+      end
+
+      // Write clearing the enable, starting offset cycles before the blank slot
+      repeat (lead) @(posedge apb_clk);
+      node_state = NODE_CHANGING;
+      apb.access(1, ADDR_CTRL, 32'h0, 4'hF, value, slave_error);
+      if (slave_error) error("CTRL write clearing the enable answered with PSLVERR");
+      image[word_index(ADDR_CTRL)] = 32'h0;
+      wait_cycles(10);
+      node_state = NODE_DISABLED;
+      while (cycle < blank + 10) @(posedge core_clk);
+
+      complete = 1;
+      for (int index = 0; index < 2; index++)
+        for (int step = 0; step < 5; step++)
+          if (!placed_as(rings[index], blank + step - 2, plans[index][step])) complete = 0;
+      letter = "-";
+      if (!complete) begin
+        error($sformatf("ring X+ offset %0d: blank slot or candidates not placed", offset));
+      end else begin
+
+        // First slot that entered disabled, from the X- candidates
+        count   = 0;
+        ordered = 1;
+        for (int step = 0; step < 5; step++)
+          if (handled(RING_XM, blank + step - 2)) begin
+            if (count != step) ordered = 0;
+            count++;
+          end
+        first_disabled = blank - 2 + count;
+        if (!ordered) error($sformatf("ring X- offset %0d: a candidate passed unchanged ahead of one that was handled", offset));
+        for (int step = 0; step < 5; step++) begin
+          entry = blank + step - 2;
+          if (entry != blank && handled(RING_XP, entry) != (entry < first_disabled))
+            error($sformatf("ring X+ offset %0d: candidate %0d cycles from the blank slot %s, unlike the X- candidate beside it",
+                            offset, step - 2, handled(RING_XP, entry) ? "handled" : "passed"));
+        end
+
+        // Blank slot
+        quiet  = placed_quiet[RING_XP][blank];
+        marked = placed_out[RING_XP][blank].token[1];
+        if (quiet <= lap[RING_XP]) begin
+          error($sformatf("ring X+ offset %0d: blank slot only %0d cycles after an open slot", offset, quiet));
+        end else if (blank < first_disabled) begin
+          letter = "m";
+          if (!marked)
+            error($sformatf("ring X+ offset %0d: blank slot entered enabled %0d cycles after an open slot and left unmarked",
+                            offset, quiet));
+          if (blank == first_disabled - 1) hits_last++;
+        end else if (blank == first_disabled) begin
+          letter = "f";
+          if (marked)
+            error($sformatf("ring X+ offset %0d: blank slot was the first to enter after the enable fell and left with the reply-slot mark",
+                            offset));
+          hits_first++;
+        end else begin
+          letter = "d";
+          if (marked)
+            error($sformatf("ring X+ offset %0d: blank slot entered %0d cycles after the enable fell and left with the reply-slot mark",
+                            offset, blank - first_disabled));
+        end
+      end
+      pattern = {pattern, letter};
+      for (int index = 0; index < 2; index++) begin
+        placed[rings[index]].delete();
+        placed_in[rings[index]].delete();
+        placed_out[rings[index]].delete();
+        placed_quiet[rings[index]].delete();
+      end
+
+      // Candidates left on the rings are taken before the next trial
+      enable_node();
+      for (int waited = 0; waited < 8 * longest && (node_inflight[RING_XP] > 0 || node_inflight[RING_XM] > 0); waited++)
+        @(posedge core_clk);
+    end
+
+    note($sformatf("ring X+: %0d offsets of a disable against a blank slot due for the reply-slot mark (offsets %0d up: %s)",
+                   MARK_OFFSETS, MARK_FIRST_OFFSET, pattern));
+    if (hits_first == 0)
+      error($sformatf("ring X+: no offset of %0d to %0d had the blank slot enter first after the enable fell",
+                      MARK_FIRST_OFFSET, MARK_FIRST_OFFSET + MARK_OFFSETS - 1));
+    if (hits_last == 0)
+      error($sformatf("ring X+: no offset of %0d to %0d had the blank slot enter last before the enable fell",
+                      MARK_FIRST_OFFSET, MARK_FIRST_OFFSET + MARK_OFFSETS - 1));
+
+    // One reply slot on every ring
+    traffic_off();
+    drain(2000);
+    wait_cycles(2 * lap[RING_YP]);
+    count_reply_slots(counts);
+    for (int ring = 0; ring < 4; ring++)
+      if (counts[ring] != 1) error($sformatf("ring %s: %0d reply slots after the disables, expected 1", ring_name(ring), counts[ring]));
   endtask
 
   // ==========================================================================

@@ -128,6 +128,12 @@ read_sdc $::env(CONSTRAINTS_SDC)
 # ------------------------------------------------------------------------------
 
 set setup_margin [expr {[info exists ::env(ROUTE_REPAIR_SETUP_MARGIN)] ? $::env(ROUTE_REPAIR_SETUP_MARGIN) : 10}]
+# Slews and loads are held 5% inside their limits here, not the 20% of the
+# earlier stages. The extraction is sign-off's, so 5% covers the rerouted
+# nets, and at 20% the ring stop's first round buffered 102 nets for 68
+# misses and its route stood at 400 to 600 violations after 20 iterations
+# (run R20).
+set slew_margin [expr {[info exists ::env(ROUTE_REPAIR_SLEW_MARGIN)] ? $::env(ROUTE_REPAIR_SLEW_MARGIN) : 5}]
 set hold_margin  [expr {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] ? $::env(ROUTE_REPAIR_HOLD_MARGIN) : 5}]
 set clock_slew   [expr {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] ? $::env(ROUTE_REPAIR_CLOCK_SLEW) : 1e9}]
 set clock_buffer [expr {[info exists ::env(ROUTE_REPAIR_CLOCK_BUFFER)] ? $::env(ROUTE_REPAIR_CLOCK_BUFFER) : "BUFx16f_ASAP7_75t_L"}]
@@ -178,7 +184,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     # Slews and loads, then setup, then hold within the setup margin, so that
     # no hold buffer takes a path below it
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 

@@ -73,7 +73,7 @@ The findings of the first review are listed in the following table.
      - The figure is the least of insertions and extractions per ring, and agent injection
        and ejection, each in a phase that offers one flit per cycle.
      - Run ``workload`` (FIGURE ring_flits_per_kcycle, port_flits_per_kcycle), repeated at
-       staging depths 4 and 8 by the project's own script.
+       every staging depth from 4 to 8 by the project's own script.
    * - R6
      - A root-gated partition keeps its last outputs, so a flit, reservation, grant or
        credit pulse is repeated and arriving slots are lost.

@@ -839,8 +839,9 @@ one flit per cycle for this node) and the lesser of agent injections and ejectio
 that offers both at one flit per cycle. The specification's goal for both is at least 995.
 Requests alone cannot exceed RING_LEN - 1 insertions in RING_LEN cycles, since the reply slot
 takes none. The sign-off bench cannot override parameters, so the project's own script repeats
-the workload and the counters run at staging depths 4 and 8, with the insert_rate run (one flit
-per cycle from the agent, requests and replies at random, on each X ring, at least 995
-insertions in every window of 1000 cycles). The counters run measures how many replies the node
-holds behind a blocked ring (25 plus the staging depth) and sizes its poisoned-flit trials by
-it.
+the workload and the counters run at every staging depth from 4 to 8, with the insert_rate run
+(one flit per cycle from the agent, requests and replies at random, on each X ring, at least
+995 insertions in every window of 1000 cycles). The counters run measures how many replies the
+node holds behind a blocked ring (25 plus the staging depth) and sizes its poisoned-flit trials
+by it.
+

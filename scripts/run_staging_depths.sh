@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # run_staging_depths.sh
-# Workload, insertion and counter runs at staging depths 4 and 8
+# Workload, insertion and counter runs at every staging depth
 # ============================================================================
 
 set -uo pipefail
@@ -11,7 +11,7 @@ cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220
 bench_files="tb/torus_reference.sv tb/tb_scoreboard.sv tb/tb_ring_model.sv tb/tb_agent.sv tb/tb_apb_driver.sv tb/torus_tb.sv"
 failed=0
 
-for depth in 4 8; do
+for depth in 4 5 6 7 8; do
   work=build/staging_depth_$depth
   rm -rf "$work"
   mkdir -p "$work/rtl"

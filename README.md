@@ -44,7 +44,7 @@ change with its reason and the commit of each run.
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop -3.5 ps (R19, one endpoint; +4.6 ps in R17 before the RTL change), node_port -217.9 ps (R16, before its post-route repair; -8.5 ps at the tree in R17 after the select registers, not signed off), torus_interface -171.1 ps (R11); hold at FF: ring_stop -8.2 ps (R19, one endpoint), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R19 (sign-off on commit 5d23c82), R17, R16 (sign-off on commit 7428dfc), R11 |
-| Ring insertion and extraction, 995 flits per 1000 cycles | 1000 (depth 8), 999 (depth 4), inserting requests and replies at random in equal numbers; insert_rate with random classes 1000 (depth 8), 998 (depth 4); turn into a share-8 region 1000 | R19 sign-off bench (commit e2e1472) and staging-depth script |
+| Ring insertion and extraction, 995 flits per 1000 cycles | 1000 (depths 5 to 8), 999 (depth 4), inserting requests and replies at random in equal numbers; insert_rate with random classes 1000 (depths 5 to 8), 998 (depth 4); turn into a share-8 region 1000 | R20 sign-off bench (commit 027cf42) and staging-depth script (depths 4 to 8) |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
 | Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460 (37,063 in R17), 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07), R17 |
 | Partition starting utilization 53% | ring_stop 53.3% (62.6% routed, R11); node_port 53.03% at floorplan on its outline of 305.424 x 54.0 um (R17; 54.9% on R16's outline after the RTL change) | R11, R17 |

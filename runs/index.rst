@@ -490,6 +490,26 @@ a figure of the clock-tree stage with placement parasitics.
      - 22
      - -
      - -
+   * - R20
+     - bd08f24
+     - ring_stop
+     - sign-off (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,175
+   * - R20
+     - a3628ba (flow inputs)
+     - node_port
+     - detailed route (running at landing, 63 after 11 iterations)
+     - +11.2 (tree, flow session)
+     - -
+     - -15.5 (tree, flow session)
+     - 0
+     - -
+     - -
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
@@ -497,7 +517,9 @@ since the freeze: f010bff, the reset-edge history of three simulation-only asser
 ring stop's gate-level sign-off runs in R07; eb9312b, the node port's gate enables taken off its inputs, from the clock-tree timing report of R08; 0bae8a4 and f1d147f, the node port's landing stage without hold muxes and its write gate on the landing state, from the sign-off slack report of R11 (design review C1 and C2); 79fbe6f, the top's core reset release registers, from the top's tree-stage slack report of R13 (design review C12); dbe8b45, the eject output's flit registers each kept as new, old and select registers so that agent_out_ready reaches no wide register, from the node port's sign-off slack report of R16 (design review section 6); 361e362 and ffbb8f9, eight functional faults at the ports (APB
 across a core reset, the credit loop, reservations across a disable, one enable for each
 slot, reply slot marks, replies beside requests that cannot be inserted, and the insertion
-rate at staging depth 4), each from a bench phase that fails on the RTL of 067115b (run R19).
+rate at staging depth 4), each from a bench phase that fails on the RTL of 067115b (run R19);
+98e1432, the ring stop's decisions on a slot all taken with the enable that entered with it,
+from a bench phase that fails on the RTL of 315b9e3 (run R20).
 
 The records are:
 
@@ -536,3 +558,6 @@ The records are:
 - r19_rebuild.rst: the port faults mended with their bench phases, every level rebuilt on a
   new machine, the ring stop's sign-off, the node port's grant hold and its overflow beside
   the inject register files
+- r20_closure.rst: the enable per slot, the grant hold budget kept by the arbiters, the node
+  port's inject register files moved west of the eject ones, the post-route repair's margin,
+  and the ring stop's sign-off

@@ -20,15 +20,15 @@ ring_stop,bench_port_flits_per_kcycle,1000
 ring_stop,bench_ring_flits_per_kcycle,1000
 ring_stop,bench_turn_flits_per_kcycle,1000
 ring_stop,bench_turned_replies_per_kcycle,600
-ring_stop,cell_area_um2,3183.05
+ring_stop,cell_area_um2,3175.17
 ring_stop,core_area_um2,6987.2
 ring_stop,die_area_um2,7394.98
 ring_stop,excepted_endpoints,498
 ring_stop,exceptions,3
-ring_stop,hold_slack_ns,-0.008209
+ring_stop,hold_slack_ns,0.004986
 ring_stop,period_ns,1
-ring_stop,power_mw,23.9894
-ring_stop,setup_slack_ns,-0.003536
-ring_stop,synth_cells,15097
+ring_stop,power_mw,24.0374
+ring_stop,setup_slack_ns,0.005794
+ring_stop,synth_cells,15053
 ring_stop,timed_endpoints,19696
-ring_stop,wire_length_um,180034
+ring_stop,wire_length_um,182350

@@ -14,59 +14,57 @@ The picture shows the routed top of run R11 with the partitions' abstracts (blue
 crossbar registers (red) and the register block (green) in the centre column and the channel
 above the node port, the APB slave (purple) at the west end of the south band, and the
 detailed router's 113 remaining violations (red squares) at the middle stops' edges beside the
-centre column (drawn by `scripts/layout_picture.py`). The routed ring stop of run R19 is in
+centre column (drawn by `scripts/layout_picture.py`). The routed ring stop of run R20 is in
 [doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port of run R16 (before its post-route repair, one router violation
 left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
 
 ## Status
 
-**Not signed off.** Run R19 ([runs/r19_rebuild.rst](runs/r19_rebuild.rst)) mended eight
-functional faults at the ports in the RTL of the ring stop and the register block (APB access
-across a core reset, a nine-cycle credit loop, reservations across a disable, the enable
-split across one slot, extra reply slots, replies held back by requests that cannot be
-inserted, and the insertion rate at staging depth 4), each with a bench phase that fails on
-the RTL of 067115b, and held the node port's arb_gnt_in[3:2] for hold from the mean arrival.
-The interface chapter and the specification state the new rules. Every level was built again
-from synthesis on a new machine. The ring stop's sign-off of R19 (commit 5d23c82) fails only
-on slack, by 3.5 ps of setup on credit_in[0] into a credit counter (the path that the credit
-loop's mend made direct) and by 8.2 ps of hold at FF on arb_gnt_in[0]; a scripted ECO for them
-is still to be written. The node port (new agent pins on M4 and M6, register files clocked 60
-ps ahead) holds its grant registers 37 to 66 ps short of hold at the tree, which its repair
-cannot mend without a tree that clocks them with the budget's reference at both corners. Its
-global route overflowed by 764 beside the inject register files (R17: 45 on the same
-floorplan), and its detailed route was running at landing, as was the top's on the partitions'
-clock-tree views (18,179 and 6,423 violations after two iterations; R18: 17,832 and 5,896). The ECO, the hand-offs, the
-own checks and the release run have not run.
+**Not signed off.** Run R20 ([runs/r20_closure.rst](runs/r20_closure.rst)) mended one more
+split of the enable in the ring stop (a reserved slot that came home empty as the enable fell
+left empty and still reserved), with a bench phase that fails on the RTL of 315b9e3, and gave
+the grant ports of every level a hold budget that the arbiters keep (every arb_gnt_out holds
+40 ps past the mean arrival). The interface chapter and the specification state the rules
+that a reader had to guess. The ring stop was built again from synthesis and gives SIGNOFF PASS (commit bd08f24).
+The node port's global-route overflow of R19 (244 and 764) came from the inject register
+files' read data crossing the first inject macro; with the inject pairs 30 um west of the
+eject pairs its new build routed globally with no overflow, and its detailed route was
+running at landing (29,752, 7,822 and 6,723 violations after three iterations). The top, the
+ECO, the hand-offs, the own checks on final netlists and the release run have not run on this
+RTL.
 The table below gives the latest sign-off figure of each level with its run. Every miss is
 in `signoff/pending` with its figure, and [runs/index.rst](runs/index.rst) gives every RTL
 change with its reason and the commit of each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop -3.5 ps (R19, one endpoint; +4.6 ps in R17 before the RTL change), node_port -217.9 ps (R16, before its post-route repair; -8.5 ps at the tree in R17 after the select registers, not signed off), torus_interface -171.1 ps (R11); hold at FF: ring_stop -8.2 ps (R19, one endpoint), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R19 (sign-off on commit 5d23c82), R17, R16 (sign-off on commit 7428dfc), R11 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +5.8 ps (R20; TT +60.3, FF +83.9), node_port -217.9 ps (R16, before its post-route repair; +11.2 ps at the tree in R20, not signed off), torus_interface -171.1 ps (R11); hold: ring_stop +5.0 ps at FF, +12.8 at TT, +21.2 at SS (R20), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R20 (ring stop sign-off on commit bd08f24), R16 (sign-off on commit 7428dfc), R11 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 1000 (depths 5 to 8), 999 (depth 4), inserting requests and replies at random in equal numbers; insert_rate with random classes 1000 (depths 5 to 8), 998 (depth 4); turn into a share-8 region 1000 | R20 sign-off bench (commit 027cf42) and staging-depth script (depths 4 to 8) |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
-| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,133, 36,460 (37,063 in R17), 9,990 at synthesis; 23,462 and 50,907 placed cells in the routed partitions (fill excluded) | R11 (top synthesis R07), R17 |
+| Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,053 (R20), 36,460 (37,063 in R17), 9,990 at synthesis; 19,823 placed cells in the routed ring stop (R20), 50,907 in the routed node port (R16), fill excluded | R20, R11 (top synthesis R07), R17, R16 |
 | Partition starting utilization 53% | ring_stop 53.3% (62.6% routed, R11); node_port 53.03% at floorplan on its outline of 305.424 x 54.0 um (R17; 54.9% on R16's outline after the RTL change) | R11, R17 |
 | SLVT at most 35% of cells | ring_stop 8.3%, node_port 8.2% routed | R11 |
 | Skew within 100 ps | ring_stop 55.3 ps, node_port 120.6 ps (miss) over their flip-flops; 113.0 ps flat (miss) | R11 |
 | Insertion delay within 595 ps | ring_stop 345.5 ps, node_port 530.8 ps behind their clock pins; 662.8 ps flat at the top (miss) | R11 |
 | Channels at most 12 um | 11.86 and 11.83 um between the bands (R06); corridor east of the node port 11.952 um (R17 floorplan; an 8 um corridor overflowed global routing by 1,922) | R06, R17 |
 | Die about 1.6:1, long east-west | 343.008 x 207.9 um (71,311 um2), 1.65 | R06 |
-| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop passes by sign-off (0.322% on VDD, 0.307% on VSS, R15); node_port passes by sign-off (0.492% on VDD, 0.479% on VSS, R16); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R11, R16 |
+| Static IR drop 2.5% per rail (0.5% per partition) | ring_stop passes by sign-off (0.321%, R20); node_port passes by sign-off (0.492% on VDD, 0.479% on VSS, R16); torus_interface 6.82% by sign-off (tool row), 2.163% on VSS by the own check in one channel row, 1.109% at the node port | R20, R11, R16 |
 | Idle power at most 15% of full load | 18.03% on the final netlists, typical corner, no parasitics (miss) | R11 |
-| DRC | ring_stop 0 router markers, deck clean (R15); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
+| DRC | ring_stop 0 router markers, deck clean, LVS passes (R20); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
 
-With the RTL and bench of 361e362, sign-off's mutants catch 30 of 30 at the node port (19 of
-20 of the control mutants) and 30 of 30 at the top, and coverage is 100% of lines and 99.4% of
-branches at the node port and 99.2% and 98.9% at the top, and the ring stop catches 29 of 30
-with 100% of lines and branches (run R19, the function checks alone with three threads). The two surviving mutants were each rebuilt from sign-off's own mutated netlists and run
-against the bench of commit 633ac26, which now reads the stops' settings back after a mid-run
-core reset: both still pass every run, since each changes only clock edges. The ring stop's
-survivor (its configuration gate without the reset term) shows at the bare ring stop's ports
-only after a reset of exactly two edges with the settings changed under an enabled stop, which
-the top cannot produce; the node port's survivor (its inject store's data gate held open)
-reloads the value that the register file model already holds. Both stay listed as misses.
+With the RTL and bench of 027cf42, sign-off's mutants catch 29 of 30 at the ring stop (20 of
+20 control mutants, with 100% of lines and branches, sign-off of R20 on bd08f24); with those
+of 98e1432, 30 of 30 at the node port (19 of 20 control mutants, 100% of lines and 99.4% of
+branches) and 30 of 30 at the top (99.2% and 98.9%), the function checks alone with three
+threads. A mutant of the ring stop's reply-slot mark that survived on 98e1432 is caught by the
+routing run since 027cf42. The two surviving mutants were each rebuilt from sign-off's own
+mutated netlists and run against the bench of commit 633ac26, which reads the stops' settings
+back after a mid-run core reset: both still pass every run, since each changes only clock
+edges. The ring stop's survivor (its configuration gate without the reset term) shows at the
+bare ring stop's ports only after a reset of exactly two edges with the settings changed under
+an enabled stop, which the top cannot produce; the node port's survivor (its inject store's
+data gate held open) reloads the value that the register file model already holds. Both stay
+listed as misses.
 
 ## Tools
 

@@ -267,12 +267,13 @@ with no overflow (547,186 um; R19: 244 and 764, R17: 45), and the detailed route
 
 .. code-block:: text
 
-   29752 7822 6723 928 415 311 238 226 170 120 63        (iterations 0 to 10, 01:44)
+   29752 7822 6723 928 415 311 238 226 170 120 63 19 13 13 6 2 2     (iterations 0 to 16, 02:10)
 
 R18's route spent most of its late iterations in x = 150 to 170 um, y = 20 to 40 um, west of
 the first inject macro, where its hold cells and encoders stood at 74% to 78% of the rows. With
 the inject pairs moved, the tree stage has 4,833 hold cells against 5,918, and the route
-passed 100 violations in its tenth iteration.
+passed 100 violations in its tenth iteration and 2 in its fifteenth, against R18's 25 after
+its 23rd. Its end, the post-route repair and sign-off were still to come at landing.
 
 The project's staging-depth script now runs every depth from 4 to 8 (c77e1c0; depths 5 to 7
 had not run). On the RTL and bench of 027cf42 all fifteen runs pass: ring insertions and

@@ -29,7 +29,8 @@ that a reader had to guess. The ring stop was built again from synthesis and giv
 The node port's global-route overflow of R19 (244 and 764) came from the inject register
 files' read data crossing the first inject macro; with the inject pairs 30 um west of the
 eject pairs its new build routed globally with no overflow, and its detailed route was
-running at landing (29,752, 7,822 and 6,723 violations after three iterations). The top, the
+running at landing (29,752 violations after its first iteration and 2 after its sixteenth; R18
+had 25 after 24). The top, the
 ECO, the hand-offs, the own checks on final netlists and the release run have not run on this
 RTL.
 The table below gives the latest sign-off figure of each level with its run. Every miss is

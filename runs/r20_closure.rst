@@ -280,6 +280,9 @@ had not run). On the RTL and bench of 027cf42 all fifteen runs pass: ring insert
 insert_rate 999 and 998 at depth 4 and 1000 and 1000 at depths 5 to 8, and the counters run's
 turn and share-8 ejection 1000 at every depth.
 
+make ci then ran as one command on the tree of f85399c (beside the node port's route): 14
+passed, 0 failed, in 29 min 39 s.
+
 7 Issues answered without a run
 ===============================
 
@@ -303,8 +306,6 @@ regions, the clock ratios of the register crossing, and the class mix of the ins
 - Flat timing of the grant paths and every other own check on final netlists (scan flush,
   reset simulation on netlists, flat timing, idle power, the top's drop).
 - The ECO, both hand-offs and the release run.
-- make ci as one command on this run's tree; its steps ran one by one (function checks of
-  every level, the staging-depth script, the ring stop's whole sign-off).
 
 9 Weaknesses found and left
 ===========================

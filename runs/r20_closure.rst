@@ -267,13 +267,26 @@ with no overflow (547,186 um; R19: 244 and 764, R17: 45), and the detailed route
 
 .. code-block:: text
 
-   29752 7822 6723 928 415 311 238 226 170 120 63 19 13 13 6 2 2     (iterations 0 to 16, 02:10)
+   29752 7822 6723 928 415 311 238 226 170 120 63 19 13 13 6 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2 2
+                                                         (iterations 0 to 31, 03:08)
 
 R18's route spent most of its late iterations in x = 150 to 170 um, y = 20 to 40 um, west of
 the first inject macro, where its hold cells and encoders stood at 74% to 78% of the rows. With
 the inject pairs moved, the tree stage has 4,833 hold cells against 5,918, and the route
 passed 100 violations in its tenth iteration and 2 in its fifteenth, against R18's 25 after
-its 23rd. Its end, the post-route repair and sign-off were still to come at landing.
+its 23rd. The two violations then stood through the 31st iteration, at 3 to 8 minutes an
+iteration, so the stock 64 iterations would not end inside a working session. The node port's
+route now stops after 24 iterations, as the top's does after 54, and the post-route repair's
+route takes what is left (flow/node_port/config.mk). This run's route was still going at
+landing, so where the two violations lie is not yet known, and the repair and sign-off did
+not run.
+
+The top was placed, given its tree and routed globally on the clock-tree views of both
+partitions of this run (ring stop and node port), six threads: 27 overflow (M4 22, M6 5;
+R19: 22), 736,039 um. Its tree stage read setup -390.8 ps at u_stop_ym/scan_en, which the flow
+leaves free with a 300 ps budget so that design repair builds its tree (sign-off holds it
+constant), and hold +15.0 ps. Its detailed route did not run: beside the node port's it needs
+more memory than the machine holds.
 
 The project's staging-depth script now runs every depth from 4 to 8 (c77e1c0; depths 5 to 7
 had not run). On the RTL and bench of 027cf42 all fifteen runs pass: ring insertions and
@@ -300,9 +313,9 @@ regions, the clock ratios of the register crossing, and the class mix of the ins
 
 - The node port's detailed route to its end, its post-route repair, abstract and sign-off
   (running at landing, section 6).
-- The top on the new partition views (place, tree, route, relink, repair, sign-off). The top's
-  detailed route needs 15 to 21 GB and the node port's 17 to 20 GB, which with a sign-off
-  beside them is more than the machine holds.
+- The top's detailed route on the new partition views, its relink, repair and sign-off (only
+  its global route ran, section 6). The top's detailed route needs 15 to 21 GB and the node
+  port's 17 to 20 GB, which with a sign-off beside them is more than the machine holds.
 - Flat timing of the grant paths and every other own check on final netlists (scan flush,
   reset simulation on netlists, flat timing, idle power, the top's drop).
 - The ECO, both hand-offs and the release run.

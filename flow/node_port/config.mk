@@ -151,7 +151,11 @@ export MAX_ROUTING_LAYER = M6
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/node_port/global_route.tcl
 
-# Detailed routing runs to convergence (the stock 64 iterations)
+# The detailed route stops after 24 iterations and the post-route repair's
+# route takes the rest. Run R20's route (inject pairs moved west) had 2
+# violations from its 15th iteration to its 33rd and more, at 3 to 8 minutes
+# an iteration, so the stock 64 would not end inside a working session.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 # ------------------------------------------------------------------------------
 # Repair after routing

@@ -503,7 +503,7 @@ a figure of the clock-tree stage with placement parasitics.
    * - R20
      - a3628ba (flow inputs)
      - node_port
-     - detailed route (running at landing, 2 after 17 iterations)
+     - detailed route (2 from the 15th iteration to the 31st, running at landing)
      - +11.2 (tree, flow session)
      - -
      - -15.5 (tree, flow session)

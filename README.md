@@ -23,16 +23,19 @@ left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
 **Not signed off.** Run R20 ([runs/r20_closure.rst](runs/r20_closure.rst)) mended one more
 split of the enable in the ring stop (a reserved slot that came home empty as the enable fell
 left empty and still reserved), with a bench phase that fails on the RTL of 315b9e3, and gave
-the grant ports of every level a hold budget that the arbiters keep (every arb_gnt_out holds
-40 ps past the mean arrival). The interface chapter and the specification state the rules
-that a reader had to guess. The ring stop was built again from synthesis and gives SIGNOFF PASS (commit bd08f24).
-The node port's global-route overflow of R19 (244 and 764) came from the inject register
-files' read data crossing the first inject macro; with the inject pairs 30 um west of the
-eject pairs its new build routed globally with no overflow, and its detailed route was
-running at landing (29,752 violations after its first iteration and 2 after its sixteenth; R18
-had 25 after 24). The top, the
-ECO, the hand-offs, the own checks on final netlists and the release run have not run on this
-RTL.
+the grant ports of every level a hold budget that the arbiters keep (every arb_gnt_out holds 40
+ps past the mean arrival). The interface chapter and the specification state the rules that a
+reader had to guess. The ring stop was built again from synthesis and gives SIGNOFF PASS
+(commit bd08f24). The node port's global-route overflow of R19 (244 and 764) came from the
+inject register files' read data crossing the first inject macro; with the inject pairs 30 um
+west of the eject pairs its new build routed globally with no overflow, and its detailed route
+came to 2 violations in its 15th iteration and kept them through its 31st (R18 had 25 after
+24), so the node port's route now stops after 24 iterations and leaves the rest to the
+post-route repair. Its repair and sign-off have not run. The top was routed globally on both
+partitions' new clock-tree views (27 overflow) and went no further. The ECO, the hand-offs, the
+own checks on final netlists and the release run have not run on this RTL.
+
+
 The table below gives the latest sign-off figure of each level with its run. Every miss is
 in `signoff/pending` with its figure, and [runs/index.rst](runs/index.rst) gives every RTL
 change with its reason and the commit of each run.

@@ -119,8 +119,8 @@ stage's repair margins (hold 15 ps, setup 20 ps) do not fit and the post-route r
 R19's node port overflowed by 244 and 764 at global route, most of it in x = 160 to 180 um,
 y = 0 to 30 um, where R17 had 45 on the same floorplan. The run judged candidate causes on tree
 stages built from one synthesis with this run's constraints, each routed globally with three
-congestion iterations in a session of its own (build/ana/cts_congestion.tcl, not committed; a
-probe, so its figures are higher than the flow's twenty iterations give). Hold cells are the
+congestion iterations in a session of its own (a probe, not part of the flow, so its figures
+are higher than the flow's twenty iterations give). Hold cells are the
 cells that the tree stage's repair named hold.
 
 .. list-table::
@@ -275,7 +275,7 @@ the first inject macro, where its hold cells and encoders stood at 74% to 78% of
 the inject pairs moved, the tree stage has 4,833 hold cells against 5,918, and the route
 passed 100 violations in its tenth iteration and 2 in its fifteenth, against R18's 25 after
 its 23rd. The two violations then stood through the 31st iteration, at 3 to 8 minutes an
-iteration, so the stock 64 iterations would not end inside a working session. The node port's
+iteration, so the stock 64 iterations would have taken hours more for nothing. The node port's
 route now stops after 24 iterations, as the top's does after 54, and the post-route repair's
 route takes what is left (flow/node_port/config.mk). This run's route was still going at
 landing, so where the two violations lie is not yet known, and the repair and sign-off did

@@ -154,7 +154,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/node_port/global_route.tcl
 # The detailed route stops after 24 iterations and the post-route repair's
 # route takes the rest. Run R20's route (inject pairs moved west) had 2
 # violations from its 15th iteration to its 33rd and more, at 3 to 8 minutes
-# an iteration, so the stock 64 would not end inside a working session.
+# an iteration, so the stock 64 would have taken hours more for nothing.
 export DETAILED_ROUTE_END_ITERATION = 24
 
 # ------------------------------------------------------------------------------

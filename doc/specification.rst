@@ -800,8 +800,10 @@ origin of a 6 x 5 torus and away from it.
    * - refuse
      - An agent that refuses requests until a reply arrives, with the rings saturated. A
        disable and enable while a request reservation is away (no second one), the enable
-       cleared as a reserved slot comes back emptied, and a disabled stop's reply
-       reservation, which must leave the ring.
+       cleared as a reserved slot comes back emptied (requests on every ring, replies on
+       X+), a disabled stop's reply reservation, which must leave the ring, and the enable
+       set as candidates around the reply slot enter X+, each of which must leave as a
+       disabled or as an enabled stop handles it.
    * - ecc
      - Error injection into each code word of each buffer kind.
    * - idle

@@ -814,7 +814,7 @@ module torus_tb;
     slot_t       slot;
     int          waited = 0;
 
-    max_cycles = 40000;
+    max_cycles = 60000;
     start_node(5, 2, 8, 8, 40, 40, 64);
 
     // Own request goes out first
@@ -861,19 +861,22 @@ module torus_tb;
     reply_pressure();
 
     // Reservations across a disable. Y rings of 250 slots keep a reservation
-    // away for longer than a disable and an enable take. Rings of 41 slots
-    // move a slot's arrival against the 10-cycle APB grid by one cycle each
-    // lap.
+    // away for longer than a disable and an enable take.
     ring_lengths(41, 250);
     reservation_across_disable();
-    enable_at_insertion();
     disabled_reply_reservation();
 
-    // Enable falling as a reserved slot comes home
+    // Enable falling as a reserved slot comes home. Rings of 41 slots move a
+    // slot's arrival against the 10-cycle APB grid by one cycle each lap.
     ring_lengths(41, 41);
     return_at_disable(RING_XP, 0);
+    return_at_disable(RING_XM, 0);
     return_at_disable(RING_YP, 0);
+    return_at_disable(RING_YM, 0);
     return_at_disable(RING_XP, 1);
+
+    // Enable rising as candidates arrive
+    enable_at_candidates();
   endtask
 
   // The agent takes no reply for a while as replies for the node keep
@@ -2718,12 +2721,9 @@ module torus_tb;
     drain(4000);
   endtask
 
-  // X- full of passing flits, one request and one reply waiting, and the
-  // request reservation out on a slot that its destination empties on a
-  // chosen lap. The write that clears the enable starts offset cycles before
-  // the slot would leave with the request, swept over the time the write
-  // takes to reach the stop. The slot must leave as an enabled stop or as a
-  // disabled stop leaves it, never with the request and the reservation.
+  // Start of the write that clears the enable, in cycles before the reserved
+  // slot would leave with its flit. The range spans the time the write takes
+  // to reach the stop.
   localparam int FIRST_OFFSET = 23;
   localparam int OFFSETS      = 14;
 
@@ -2767,44 +2767,6 @@ module torus_tb;
     node_state = NODE_DISABLED;
   endtask
 
-  task automatic enable_at_insertion();
-    int unsigned request;
-    int unsigned reply;
-    longint      seen;
-    int          offset;
-    bit          tried [OFFSETS];
-    int          inserted = 0;
-
-    traffic_off();
-    pass_percent[RING_XM]       = 100;
-    pass_reply_percent[RING_XM] = 50;
-    accept_percent[RING_XM]     = 0;
-    wait_cycles(lap[RING_XM] + 10);
-    request = agent.send(6'(destinations_by_ring[RING_XM][0]), 0, 2'd0);
-    reply   = agent.send(6'(destinations_by_ring[RING_XM][1]), 1, 2'd0);
-
-    for (int trial = 0; trial < OFFSETS; trial++) begin
-      if (!waiting_at_stop(request)) request = agent.send(6'(destinations_by_ring[RING_XM][0]), 0, 2'd0);
-      own_reservation_leaves(RING_XM, 0, cycle, 4 * lap[RING_XM], seen);
-      if (seen < 0) begin
-        error("ring X-: no request reservation on a full ring");
-        break;
-      end
-      disable_before_return(RING_XM, 0, tried, offset);
-      if (offset < 0) begin
-        error("ring X-: request reservation lost between trials of a disable against its insertion");
-        break;
-      end
-      wait_cycles(lap[RING_XM] + 10);
-      free_own_request[RING_XM] = 0;
-      if (!waiting_at_stop(request)) inserted++;
-      enable_node();
-    end
-    note($sformatf("ring X-: request inserted in %0d of %0d trials of a disable against its insertion", inserted, OFFSETS));
-    traffic_off();
-    drain(4000);
-  endtask
-
   // X+ full of passing replies, so this stop's waiting reply reserves the
   // reply slot. Once the node is disabled the reservation must be released
   // when it passes, and the other stops must then use the reply slot.
@@ -2840,7 +2802,7 @@ module torus_tb;
   // One ring full of passing flits, one flit of the class waiting (with a
   // reply beside a request) and its reservation out on a slot that the
   // destination empties on a chosen lap. The write that clears the enable is
-  // swept across the slot's return as in enable_at_insertion. A stop that
+  // swept across the slot's return, one offset a trial. A stop that
   // samples the slot enabled must insert the flit and clear the reservation
   // even when its enable falls on the next edge, and a disabled stop clears
   // the reservation. The slot never leaves empty and still reserved, and the
@@ -2934,6 +2896,188 @@ module torus_tb;
     note($sformatf("%s: %0d offsets of a disable against a reserved slot's return, %0d inserted, %0d released, %0d left reserved, %0d with the enable falling on the edge after the slot entered (offsets %0d up: %s)",
                    name, OFFSETS - counts[RETURN_UNTRIED], counts[RETURN_INSERTED], counts[RETURN_RELEASED],
                    counts[RETURN_KEPT], edge_hits, FIRST_OFFSET, pattern));
+    traffic_off();
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Enable rising against candidates
+  // ==========================================================================
+
+  // Start of the write that sets the enable, in cycles before the reply slot
+  // enters the stop, and the candidates placed around the reply slot
+  localparam int RISE_FIRST_OFFSET = 27;
+  localparam int RISE_OFFSETS      = 9;
+  localparam int TRAIN_FIRST       = -3;
+  localparam int TRAIN_LAST        = 4;
+
+  typedef enum int {RISE_UNTRIED, RISE_ENABLED, RISE_SPLIT, RISE_DISABLED, RISE_WRONG} rise_t;
+
+  // X+ full of passing flits, and a reply held at the stop while the node is
+  // disabled. Candidates for ejection and both turns fill the slots around
+  // the reply slot, which carries one of them, and the write that sets the
+  // enable is swept across their arrival. A candidate that entered disabled
+  // leaves unchanged, and one that entered enabled leaves extracted or with
+  // retry. STARVE.limit is 1, so a starvation count that ran from the live
+  // enable would reach its limit while slots that entered disabled are still
+  // in the stop. The offsets that count are those at which the enable rises
+  // while the reply slot is between R0 and R3.
+  task automatic enable_at_candidates();
+    int          ring = RING_XP;
+    int          apb_cycles = int'(apb_period / core_period);
+    int          kinds [3] = '{DEST_EJECT, DEST_PLUS, DEST_MINUS};
+    int          offset;
+    int          candidate;
+    int          count;
+    int          counts [5];
+    int unsigned reply;
+    int unsigned ids [$];
+    longint      arrival;
+    longint      first_arrival;
+    longint      apb_edges;
+    longint      entry;
+    longint      first_enabled;
+    bit          tried [RISE_OFFSETS];
+    rise_t       outcome [RISE_OFFSETS];
+    slot_t       plans [TRAIN_LAST - TRAIN_FIRST + 1];
+    slot_t       entered;
+    slot_t       left;
+    bit          complete;
+    bit          ordered;
+    apb_answer_t expected;
+    bit [31:0]   value;
+    bit          slave_error;
+    string       letters = "-esdw";
+    string       pattern = "";
+
+    tried   = '{default: 0};
+    outcome = '{default: RISE_UNTRIED};
+
+    // STARVE.limit 1, written on a drained node
+    traffic_off();
+    drain(4000);
+    disable_node();
+    reg_write(ADDR_STARVE, 32'd1);
+    enable_node();
+    wait_cycles(lap[ring] + 10);
+    trust_reservations();
+    pass_percent[ring]       = 100;
+    pass_reply_percent[ring] = 50;
+
+    for (int trial = 0; trial < RISE_OFFSETS; trial++) begin
+
+      // Reply held at the stop while every slot carries a lapping flit or
+      // another stop's reservation, then the node disabled
+      accept_percent[ring]  = 0;
+      reserve_percent[ring] = 100;
+      wait_cycles(lap[ring] + 10);
+      reply = agent.send(6'(destinations_by_ring[ring][0]), 1, 2'd0);
+      wait_cycles(2 * lap[ring]);
+      disable_node();
+      reserve_percent[ring] = 0;
+      accept_percent[ring]  = 100;
+      wait_cycles(2 * lap[ring]);
+      if (!waiting_at_stop(reply) || own_reservations[ring][1] > 0) begin
+        error("ring X+: reply not held at the disabled stop without a reservation");
+        break;
+      end
+
+      // Reply-slot arrival a lap or more ahead, and the first offset not yet
+      // tried that it allows
+      offset = -1;
+      for (int edge_count = 0; edge_count < 150 && offset < 0; edge_count++) begin
+        @(posedge apb_clk);
+        first_arrival = last_mark_out[ring] + lap[ring] - 5;
+        while (first_arrival + TRAIN_FIRST <= cycle + lap[ring]) first_arrival += lap[ring];
+        for (apb_edges = 0; apb_edges <= 2 * lap[ring]; apb_edges += apb_cycles) begin
+          for (arrival = first_arrival; arrival <= first_arrival + 4 * lap[ring]; arrival += lap[ring]) begin
+            candidate = int'(arrival - cycle - apb_edges);
+            if (candidate >= RISE_FIRST_OFFSET && candidate < RISE_FIRST_OFFSET + RISE_OFFSETS &&
+                !tried[candidate - RISE_FIRST_OFFSET]) begin
+              offset = candidate;
+              break;
+            end
+          end
+          if (offset >= 0) break;
+        end
+      end
+      if (offset < 0) begin
+        error("ring X+: no offset left for the enable against the reply slot");
+        break;
+      end
+      tried[offset - RISE_FIRST_OFFSET] = 1;
+
+      // Candidates around the reply slot, a reply in the reply slot itself
+      for (int step = TRAIN_FIRST; step <= TRAIN_LAST; step++) begin
+        plans[step - TRAIN_FIRST] = node_flit(ring, kinds[(step - TRAIN_FIRST) % 3], step == 0 || step[0]);
+        placed[ring][arrival + step] = plans[step - TRAIN_FIRST];
+      end
+
+      // Write setting the enable, starting offset cycles before the reply slot
+      repeat (apb_edges / apb_cycles) @(posedge apb_clk);
+      node_state = NODE_CHANGING;
+      await_reply_slot();
+      expected = apb_access(1, ADDR_CTRL, 32'h1, 4'hF);
+      apb.access(1, ADDR_CTRL, 32'h1, 4'hF, value, slave_error);
+      if (slave_error != expected.error) error($sformatf("CTRL write setting the enable: PSLVERR %0d, expected %0d",
+                                                         slave_error, expected.error));
+      wait_cycles(10);
+      node_state = enabled() ? NODE_ENABLED : NODE_DISABLED;
+      while (cycle < arrival + TRAIN_LAST + 10) @(posedge core_clk);
+
+      // Candidates at the ring output
+      complete = 1;
+      for (int step = TRAIN_FIRST; step <= TRAIN_LAST; step++)
+        if (!placed_as(ring, arrival + step, plans[step - TRAIN_FIRST])) complete = 0;
+      if (!complete) begin
+        error($sformatf("ring X+ offset %0d: candidates not placed around the reply slot", offset));
+        outcome[offset - RISE_FIRST_OFFSET] = RISE_WRONG;
+      end else begin
+        if (!placed_in[ring][arrival].token[1])
+          error($sformatf("ring X+ offset %0d: candidate due in the reply slot entered with token %02h", offset,
+                          placed_in[ring][arrival].token));
+        count   = 0;
+        ordered = 1;
+        for (int step = TRAIN_FIRST; step <= TRAIN_LAST; step++) begin
+          entry   = arrival + step;
+          entered = placed_in[ring][entry];
+          left    = placed_out[ring][entry];
+          if (handled(ring, entry)) continue;
+          if (left.token != entered.token || left.slot_class != entered.slot_class || left.flit != entered.flit)
+            error($sformatf("ring X+ offset %0d: candidate %0d cycles from the reply slot left with token %02h (in %02h) and no retry",
+                            offset, step, left.token, entered.token));
+          if (count != step - TRAIN_FIRST) ordered = 0;
+          count++;
+        end
+        if (!ordered)
+          error($sformatf("ring X+ offset %0d: a candidate passed unchanged behind one that was extracted or retried", offset));
+        first_enabled = arrival + TRAIN_FIRST + count;
+        if (first_enabled <= arrival) outcome[offset - RISE_FIRST_OFFSET] = RISE_ENABLED;
+        else if (first_enabled <= arrival + 3) outcome[offset - RISE_FIRST_OFFSET] = RISE_SPLIT;
+        else outcome[offset - RISE_FIRST_OFFSET] = RISE_DISABLED;
+      end
+      placed[ring].delete();
+      placed_in[ring].delete();
+      placed_out[ring].delete();
+      placed_quiet[ring].delete();
+
+      // Reply and candidates taken before the next trial
+      ids.delete();
+      ids.push_back(reply);
+      wait_delivered(ids, 4 * lap[ring], "reply held while the node was disabled");
+      for (int waited = 0; waited < 8 * lap[ring] && node_inflight[ring] > 0; waited++) @(posedge core_clk);
+    end
+
+    counts = '{default: 0};
+    for (int index = 0; index < RISE_OFFSETS; index++) begin
+      counts[int'(outcome[index])]++;
+      pattern = {pattern, letters.substr(int'(outcome[index]), int'(outcome[index]))};
+    end
+    note($sformatf("ring X+: %0d offsets of an enable against candidates, %0d with the enable rising while the reply slot was in R0 to R3 (offsets %0d up: %s)",
+                   RISE_OFFSETS - counts[RISE_UNTRIED], counts[RISE_SPLIT], RISE_FIRST_OFFSET, pattern));
+    if (counts[RISE_SPLIT] == 0)
+      error($sformatf("ring X+: no offset of %0d to %0d had the enable rise while the reply slot was in R0 to R3",
+                      RISE_FIRST_OFFSET, RISE_FIRST_OFFSET + RISE_OFFSETS - 1));
     traffic_off();
     drain(4000);
   endtask

@@ -209,8 +209,10 @@ arbiters' round robin among sources at that level serves every held flit within 
 number of laps. A per-class hold, or retry priority for every lapping flit, lets a held flit
 lose to the other source's retried flits on every lap, as the pipeline model shows. A granted
 request ends the hold. A slot that is no longer a candidate at the counter's expiry, which only
-a wrong RING_LEN can cause, ends it too. The root gate stays open while a hold is active,
-because the counter must run while the held slot is away.
+a wrong RING_LEN can cause, ends it too. Every hold ends on the first edge at which the
+stop's registered enable is clear, and none starts while it stays clear, so a disabled stop
+keeps no credit back. The root gate stays open while a hold is active, because the counter
+must run while the held slot is away.
 
 A granted hold is handed on when a slot close behind the held slot missed a credit for the
 same destination. While the held request moves from R1 to R3, the stop records the first slot

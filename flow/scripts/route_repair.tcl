@@ -138,6 +138,17 @@ set hold_margin  [expr {[info exists ::env(ROUTE_REPAIR_HOLD_MARGIN)] ? $::env(R
 set clock_slew   [expr {[info exists ::env(ROUTE_REPAIR_CLOCK_SLEW)] ? $::env(ROUTE_REPAIR_CLOCK_SLEW) : 1e9}]
 set clock_buffer [expr {[info exists ::env(ROUTE_REPAIR_CLOCK_BUFFER)] ? $::env(ROUTE_REPAIR_CLOCK_BUFFER) : "BUFx16f_ASAP7_75t_L"}]
 
+# The global router's incremental mode miscounts the edge usage of nets with
+# a non-default rule, and on run R21's node port it stopped with GRT-0228 at a
+# usage of 65535, an unsigned underflow. The tree's rules are therefore taken
+# off here. Wires already routed keep their width and spacing, and only the
+# rerouted clock nets lose the wider spacing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 set extracted 0
 for {set round 1} {$round <= $rounds} {incr round} {
     if {![figures $extracted $clock_slew]} {

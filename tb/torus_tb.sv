@@ -2789,8 +2789,13 @@ module torus_tb;
     wait_cycles(4 * lap[RING_XP]);
     if (own_reservations[RING_XP][1] > 0)
       error("ring X+: reply reservation of the disabled stop still on the ring after 4 laps");
+
+    // The reply slot is free only on laps where its destination takes the
+    // flit, one in two, so four laps can pass without a fill by chance
+    for (int laps = 4; laps < 32 && reply_slot_fills[RING_XP] == fills; laps++)
+      wait_cycles(lap[RING_XP]);
     if (reply_slot_fills[RING_XP] == fills)
-      error("ring X+: no other stop inserted into the reply slot in 4 laps while the node was disabled");
+      error("ring X+: no other stop inserted into the reply slot in 32 laps while the node was disabled");
     enable_node();
     traffic_off();
     wait_delivered(ids, 4 * lap[RING_XP], "reply reserved before a disable");

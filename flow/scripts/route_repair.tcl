@@ -194,10 +194,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     read_spef $::env(OBJECTS_DIR)/5_4_repair_$extracted.spef
 
     # Slews and loads, then setup, then hold within the setup margin, so that
-    # no hold buffer takes a path below it
+    # no hold buffer takes a path below it. Buffers are never removed: on run
+    # R21's node port each removal left the global router's incremental count
+    # of an edge at 65535 (GRT-0228), with or without non-default rules, and
+    # without removal the same round routed.
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-    repair_timing -setup -setup_margin $setup_margin -verbose
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+    repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
+    repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
     # Only new and changed cells move
     set locked {}

@@ -510,6 +510,37 @@ a figure of the clock-tree stage with placement parasitics.
      - 0
      - -
      - -
+   * - R21
+     - 047683e (R20 layout)
+     - ring_stop
+     - sign-off on the new bench (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,175
+   * - R21
+     - 40e3d54 (flow inputs)
+     - node_port
+     - detailed route (24 iterations); post-route repair stopped twice on GRT-0228, running
+       again with d7ddac5 at landing
+     - -120.6 (routed extraction, repair round 0)
+     - -14,919
+     - -56.3 (same)
+     - 0
+     - 2 (router)
+     - -
+   * - R21
+     - 40e3d54 (flow inputs)
+     - torus_interface
+     - detailed route on the clock-tree views, stopped in its 51st iteration
+     - -
+     - -
+     - -
+     - 27
+     - 19 (router, 50th iteration)
+     - -
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
@@ -561,3 +592,6 @@ The records are:
 - r20_closure.rst: the enable per slot, the grant hold budget kept by the arbiters, the node
   port's inject register files moved west of the eject ones, the post-route repair's margin,
   and the ring stop's sign-off
+- r21_closure.rst: the enable sweeps on every ring and against candidates, the node port's
+  route on the final RTL and its routed timing, and the top's route on the new clock-tree
+  views

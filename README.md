@@ -15,26 +15,25 @@ crossbar registers (red) and the register block (green) in the centre column and
 above the node port, the APB slave (purple) at the west end of the south band, and the
 detailed router's 113 remaining violations (red squares) at the middle stops' edges beside the
 centre column (drawn by `scripts/layout_picture.py`). The routed ring stop of run R20 is in
-[doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port of run R16 (before its post-route repair, one router violation
-left at the north edge) in [doc/layout_node_port.png](doc/layout_node_port.png).
+[doc/layout_ring_stop.png](doc/layout_ring_stop.png) and the routed node port of run R21 (before its post-route repair, the router's two markers
+in red) in [doc/layout_node_port.png](doc/layout_node_port.png): the landing registers (red) stand
+at x = 33 to 213 um (median 163 um), 90 to 270 um west of the agent pins on the east edge.
 
 ## Status
 
-**Not signed off.** Run R20 ([runs/r20_closure.rst](runs/r20_closure.rst)) mended one more
-split of the enable in the ring stop (a reserved slot that came home empty as the enable fell
-left empty and still reserved), with a bench phase that fails on the RTL of 315b9e3, and gave
-the grant ports of every level a hold budget that the arbiters keep (every arb_gnt_out holds 40
-ps past the mean arrival). The interface chapter and the specification state the rules that a
-reader had to guess. The ring stop was built again from synthesis and gives SIGNOFF PASS
-(commit bd08f24). The node port's global-route overflow of R19 (244 and 764) came from the
-inject register files' read data crossing the first inject macro; with the inject pairs 30 um
-west of the eject pairs its new build routed globally with no overflow, and its detailed route
-came to 2 violations in its 15th iteration and kept them through its 31st (R18 had 25 after
-24), so the node port's route now stops after 24 iterations and leaves the rest to the
-post-route repair. Its repair and sign-off have not run. The top was routed globally on both
-partitions' new clock-tree views (27 overflow) and went no further. The ECO, the hand-offs, the
-own checks on final netlists and the release run have not run on this RTL.
-
+**Not signed off.** Run R21 ([runs/r21_closure.rst](runs/r21_closure.rst)) added bench
+phases that sweep the enable on every ring and against candidates at the reply slot (each seen
+to fail on older RTL) and built the node port again from synthesis on the RTL of R20. The ring
+stop, whose layout is R20's, gives SIGNOFF PASS on the new bench (commit 047683e). The node port's detailed route ended after its 24
+iterations with 2 violations, but its routed extraction read setup -120.6 ps (eject register
+files' read addresses and agent inputs to the landing registers, over wires that the tree
+stage's estimate did not foresee) and hold -56.3 ps, and its post-route repair stopped in the
+global router (GRT-0228, an edge-usage underflow) whenever its setup pass removed buffers. The
+repair now removes none and was running again at landing, so the node port has no repaired
+layout or sign-off yet.
+The top's detailed route on the new clock-tree views came to 19 violations after 50
+iterations and was stopped. The ECO, the hand-offs, the own checks on final netlists and the
+release run have not run on this RTL.
 
 The table below gives the latest sign-off figure of each level with its run. Every miss is
 in `signoff/pending` with its figure, and [runs/index.rst](runs/index.rst) gives every RTL
@@ -42,7 +41,7 @@ change with its reason and the commit of each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +5.8 ps (R20; TT +60.3, FF +83.9), node_port -217.9 ps (R16, before its post-route repair; +11.2 ps at the tree in R20, not signed off), torus_interface -171.1 ps (R11); hold: ring_stop +5.0 ps at FF, +12.8 at TT, +21.2 at SS (R20), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R20 (ring stop sign-off on commit bd08f24), R16 (sign-off on commit 7428dfc), R11 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +5.8 ps (R20; TT +60.3, FF +83.9), node_port -217.9 ps (R16, before its post-route repair; -120.6 ps on R21's routed extraction before its repair, not signed off), torus_interface -171.1 ps (R11); hold: ring_stop +5.0 ps at FF, +12.8 at TT, +21.2 at SS (R20), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R20 layout (ring stop sign-off again in R21 on commit 047683e), R16 (sign-off on commit 7428dfc), R11 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 1000 (depths 5 to 8), 999 (depth 4), inserting requests and replies at random in equal numbers; insert_rate with random classes 1000 (depths 5 to 8), 998 (depth 4); turn into a share-8 region 1000 | R20 sign-off bench (commit 027cf42) and staging-depth script (depths 4 to 8) |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
 | Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,053 (R20), 36,460 (37,063 in R17), 9,990 at synthesis; 19,823 placed cells in the routed ring stop (R20), 50,907 in the routed node port (R16), fill excluded | R20, R11 (top synthesis R07), R17, R16 |
@@ -57,7 +56,7 @@ change with its reason and the commit of each run.
 | DRC | ring_stop 0 router markers, deck clean, LVS passes (R20); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
 
 With the RTL and bench of 027cf42, sign-off's mutants catch 29 of 30 at the ring stop (20 of
-20 control mutants, with 100% of lines and branches, sign-off of R20 on bd08f24); with those
+20 control mutants, with 100% of lines and branches, sign-off of R20 on bd08f24, the same in R21 on 047683e with the bench's enable sweeps on every ring); with those
 of 98e1432, 30 of 30 at the node port (19 of 20 control mutants, 100% of lines and 99.4% of
 branches) and 30 of 30 at the top (99.2% and 98.9%), the function checks alone with three
 threads. A mutant of the ring stop's reply-slot mark that survived on 98e1432 is caught by the

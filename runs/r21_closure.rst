@@ -213,5 +213,5 @@ writes them only when it ends.
 - The top's detailed route to its end, its relink, repair and sign-off.
 - Flat timing, the other own checks on final netlists, the ECO, both hand-offs and the release
   run.
-- make ci on this run's commits. It was started beside the node port's repair, and the
+- make ci on this run's commits. It was started beside the node port's repair and its trial, which was still running, and the
   project's memory guard killed its coverage compile at 46.9 GB, so it was stopped.

@@ -11,7 +11,7 @@ Run R21 reused the build folder of run R20 on the same machine. The bench's enab
 cover every ring, and a new phase sets the enable as candidates enter the stop. The node port
 was built again from synthesis on the RTL and constraints that R20's ring stop carries, and
 the top was routed on both partitions' clock-tree views. Every figure rests on the register
-files' typical-only views and is an estimate. Section 6 lists what did not run.
+files' typical-only views and is an estimate. Section 7 lists what did not run.
 
 1 Changes
 =========
@@ -163,8 +163,21 @@ Both stops followed setup passes that had removed two buffers. A trial of the sa
 -skip_buffer_removal, in a variant folder of its own, finished its setup pass at -27.8 ps and
 its hold pass at -13.6 ps on the resizer's estimate, changed 1,084 cells and passed the
 incremental global route. The repair now removes no buffers (d7ddac5), and the node port's
-repair stage started again from the same route at 09:06 with eight threads. It was running at
-landing, so no repaired layout, abstract or sign-off of the node port exists yet.
+repair stage started again from the same route at 09:06 with eight threads. Its first round
+passed the incremental global route, and its detailed route stopped once on DRT-1231 (the SE
+pin of u_send.u_reply_pool.entry[1].flit[192]), lost that net's wires and ran again:
+
+.. code-block:: text
+
+   18394 7993 7533 7079 6975 6968 6939 6880 6814 6786 6786 6785 6785 ... 6785
+                                                         (iterations 0 to 23, 09:50)
+
+Of the 6,785 markers, 3,419 are shorts and 2,276 end-of-line keep-outs, on M2 to M6 (M4
+2,461, M2 1,656, M3 1,088), spread over x = 140 to 260 um and y = 30 to 50 um, where the
+repair's 1,084 new and changed cells stand among the landing, send and eject logic. The count
+stood still from the 11th iteration, so the router met shapes that it does not reroute. The
+stage was stopped before its second round, and no repaired layout, abstract or sign-off of
+the node port exists.
 
 4 Top
 =====
@@ -187,7 +200,15 @@ route on the earlier pin plan kept 12 to 21 violations from its 46th iteration o
 them at the node port's agent pins. This run's markers were not written, since the router
 writes them only when it ends.
 
-5 Findings
+5 Continuous integration
+========================
+
+make ci ran as one command on the tree of 4511209 (beside the node port's repair): 14
+passed, 0 failed, in 24 min 52 s. A first attempt beside the repair and its trial, which was
+still running, was stopped after the project's memory guard killed its coverage compile at
+46.9 GB.
+
+6 Findings
 ==========
 
 - The node port's tree-stage estimate does not foresee the routed delay of its longest nets:
@@ -197,7 +218,9 @@ writes them only when it ends.
   and register files, or a timing-driven repair after global route on its parasitics.
 - The post-route repair's buffer removal left the global router's incremental count at 65535
   on the node port. Taking the non-default rules off did not help, and repair without buffer
-  removal passed the incremental global route.
+  removal passed the incremental global route. Its detailed route then stood at 6,785 markers
+  among the 1,084 changed cells, so a repair of this size does not route incrementally here:
+  the node port's setup must be met before detailed routing.
 - On the routed node port the landing registers stand at x = 33 to 213 um (tenth to ninetieth
   percentile, median 163 um), 90 to 270 um west of the agent pins on the east edge, and the
   eject store's registers at a median of x = 76 um, while its register files stand at x = 230
@@ -205,13 +228,10 @@ writes them only when it ends.
 - The landing stage's scan path from request_flit to reply_flit crosses two clock leaves 109
   ps apart at the fast corner.
 
-6 Not run
+7 Not run
 =========
 
-- The node port's post-route repair to its end (running at landing with d7ddac5), its
-  abstract and sign-off.
+- The node port's abstract and sign-off (no repaired layout).
 - The top's detailed route to its end, its relink, repair and sign-off.
 - Flat timing, the other own checks on final netlists, the ECO, both hand-offs and the release
   run.
-- make ci on this run's commits. It was started beside the node port's repair and its trial, which was still running, and the
-  project's memory guard killed its coverage compile at 46.9 GB, so it was stopped.

@@ -28,9 +28,10 @@ stop, whose layout is R20's, gives SIGNOFF PASS on the new bench (commit 047683e
 iterations with 2 violations, but its routed extraction read setup -120.6 ps (eject register
 files' read addresses and agent inputs to the landing registers, over wires that the tree
 stage's estimate did not foresee) and hold -56.3 ps, and its post-route repair stopped in the
-global router (GRT-0228, an edge-usage underflow) whenever its setup pass removed buffers. The
-repair now removes none and was running again at landing, so the node port has no repaired
-layout or sign-off yet.
+global router (GRT-0228, an edge-usage underflow) whenever its setup pass removed buffers.
+Without buffer removal it routed globally, but its detailed route stood at 6,785 markers among
+its 1,084 changed cells, so the node port has no repaired layout or sign-off, and its setup must
+be met before detailed routing.
 The top's detailed route on the new clock-tree views came to 19 violations after 50
 iterations and was stopped. The ECO, the hand-offs, the own checks on final netlists and the
 release run have not run on this RTL.

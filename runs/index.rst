@@ -523,8 +523,8 @@ a figure of the clock-tree stage with placement parasitics.
    * - R21
      - 40e3d54 (flow inputs)
      - node_port
-     - detailed route (24 iterations); post-route repair stopped twice on GRT-0228, running
-       again with d7ddac5 at landing
+     - detailed route (24 iterations); post-route repair stopped twice on GRT-0228, and
+       without buffer removal (d7ddac5) its route stood at 6,785 markers
      - -120.6 (routed extraction, repair round 0)
      - -14,919
      - -56.3 (same)

@@ -197,7 +197,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # no hold buffer takes a path below it. Buffers are never removed: on run
     # R21's node port each removal left the global router's incremental count
     # of an edge at 65535 (GRT-0228), with or without non-default rules, and
-    # without removal the same round routed.
+    # without removal the same round passed its global route.
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin -verbose
     repair_timing -hold -skip_buffer_removal -hold_margin $hold_margin -setup_margin $setup_margin -verbose

@@ -517,13 +517,21 @@ scan_mode releases the internal resets.
 ---------------
 
 Each partition's tree is built by the tool from LVT buffers (BUFx8 and BUFx12, leaf clusters of
-at most 24 sinks within 50 um) against clock wires on M5, and then balanced by the project's
+at most 16 sinks within 40 um) against clock wires on M5, and then balanced by the project's
 own scripts. Every group of registers behind one clock gate, and the group on the partition's
 clock port, has its mean arrival brought to the latest group's by delay buffers. Where a gate
 drives registers alone the delay goes ahead of the gate, so that its enable keeps the time.
 Each register file's clock pins hang on a BUFx12 of their own, fed from the tree net that
-clocks them 30 ps ahead of the registers' mean, which eases the register file's 50 ps input
-hold without moving its read data far from the registers that capture it.
+comes nearest to clocking them ahead of the registers' mean (30 ps at the ring stop, 60 ps at
+the node port), which eases the register file's 50 ps input hold without moving its read data
+far from the registers that capture it.
+
+Most of the node port's registers behind its root gate stand at the west end, and a few of its
+leaves lie 100 um or more to the east, where the tree builder hangs them on the ends of long
+branches. Every leaf of the node port whose registers arrive more than 15 ps after the
+registers' mean is therefore fed from an earlier net of its own tree. The node port's clock
+nets are routed on M4 to M6, whose resistance is at most that of the M5 wires the tree was
+built against, and its timing is repaired again on the global route's parasitics.
 
 The top's tree clocks its own registers. Its partitions' clock pins are taken off that tree
 and reached by a trunk of BUFx12 buffers from the clock port: one at the port, one in the

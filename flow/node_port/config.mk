@@ -167,3 +167,24 @@ export DETAILED_ROUTE_END_ITERATION = 24
 export ROUTE_REPAIR_ROUNDS       = 2
 export ROUTE_REPAIR_CLOCK_SLEW   = 60
 export ROUTE_REPAIR_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair against routed parasitics
+# ------------------------------------------------------------------------------
+
+# Leaves more than 15 ps after the registers' mean are fed from an earlier
+# net of their tree (leaf_feed.tcl), counting 0.4 ps for each um of wire:
+# the root gate's three east leaves, fed at 0.25, still came 50 ps late at
+# global route, with a 135 um feed of 51 ps and a leaf slowed by its 157 ps
+# input slew (run R22).
+export CLOCK_LEAF_FEED_LATE = 15
+export CLOCK_LEAF_FEED_WIRE = 0.4
+
+# Timing is repaired again on the global route's parasitics, with 0 overflow
+# at this floorplan. The tree stage's estimate missed the long wires of the
+# eject output's selects and read addresses: setup read +11.2 ps there and
+# -120.6 ps once routed, and the post-route repair of that miss (1,084
+# cells) did not route (run R21). Buffers are kept: their removal stopped
+# the incremental global route with GRT-0228 twice.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_BUFFER_REMOVAL     = 1

@@ -13,3 +13,9 @@ source $::env(FLOW_DIR)/scripts/congested_global_route.tcl
 
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
+
+# The tree is built and balanced against M5's resistance (pre_cts.tcl), but
+# routed freely it ran 58% of its 34 mm on M2 to M4 and came 10 ps later on
+# average than estimated, its register file feeds 38 ps later (run R21), so
+# clock nets are routed on M4 to M6, whose resistance is M5's or less.
+set_routing_layers -clock M4-M6

@@ -6,17 +6,21 @@
 # The first global route may finish with overflow, which the detailed router
 # is left to clear. The flow's later incremental pair then either stops on
 # that overflow (GRT-0116) or, given -allow_congestion, drops the routes
-# (EST-0005). Nothing changes between the pair here, with no repair at global
-# route, no power recovery and no antenna cells in the platform, so the pair
-# is skipped.
+# (EST-0005). Without repair at global route (SKIP_INCREMENTAL_REPAIR), no
+# power recovery and no antenna cells in the platform, nothing changes
+# between the pair, so it is skipped. Where timing is repaired at global
+# route, the pair runs as the flow gives it, without -allow_congestion, so
+# that overflow stops the stage.
 if {[info commands ::global_route_strict] eq ""} {
     rename ::global_route ::global_route_strict
     proc ::global_route {args} {
-        if {"-start_incremental" in $args || "-end_incremental" in $args} {
+        set incremental [expr {"-start_incremental" in $args || "-end_incremental" in $args}]
+        set repair [expr {[info exists ::env(SKIP_INCREMENTAL_REPAIR)] && !$::env(SKIP_INCREMENTAL_REPAIR)}]
+        if {$incremental && !$repair} {
             puts "congested_global_route: skipped global_route $args"
             return
         }
-        if {"-allow_congestion" ni $args} {
+        if {!$incremental && "-allow_congestion" ni $args} {
             lappend args -allow_congestion
         }
         uplevel 1 [list ::global_route_strict {*}$args]

@@ -20,6 +20,11 @@ source $::env(FLOW_DIR)/scripts/leaf_reach.tcl
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 detailed_placement
 estimate_parasitics -placement
+if {[info exists ::env(CLOCK_LEAF_FEED_LATE)]} {
+    source $::env(FLOW_DIR)/scripts/leaf_feed.tcl
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 if {[info exists ::env(PARTITION_LATENCY)]} {
     source $::env(FLOW_DIR)/scripts/partition_clock.tcl

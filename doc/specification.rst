@@ -813,7 +813,8 @@ origin of a 6 x 5 torus and away from it.
        cleared as a reserved slot comes back emptied (requests on every ring, replies on
        X+), a disabled stop's reply reservation, which must leave the ring, and the enable
        set as candidates around the reply slot enter X+, each of which must leave as a
-       disabled or as an enabled stop handles it.
+       disabled or as an enabled stop handles it. A disable while a credit hold's slot is
+       away on Y+, after which STATUS.idle must read 1 before the slot's return.
    * - ecc
      - Error injection into each code word of each buffer kind.
    * - idle

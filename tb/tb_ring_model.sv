@@ -67,10 +67,12 @@ package tb_ring_control;
   // Passes of watched flits at their destination stop
   int     watched_passes [int unsigned];
 
-  // Credit holds, checked while a test returns credits at a fixed interval
+  // Credit holds, checked while a test returns credits at a fixed interval,
+  // and the entry cycle of the slot that started the last one
   bit     hold_check          [4] = '{default: 0};
   int     hold_misses_allowed [4] = '{default: 0};
   int     hold_handoffs       [4] = '{default: 0};
+  longint hold_started        [4] = '{-1, -1, -1, -1};
 
   // Cycles from an insertion to the next reservation of that class, per
   // ring and class
@@ -409,6 +411,7 @@ module tb_ring_model #(
         hold_active[index] = 1;
         held_flit[index]   = id;
         held_misses[index] = 0;
+        hold_started[RING] = now - 5;
       end
     end
   endfunction

@@ -866,6 +866,9 @@ module torus_tb;
     reservation_across_disable();
     disabled_reply_reservation();
 
+    // Credit hold against a disable, on the same Y rings
+    holds_at_disable();
+
     // Enable falling as a reserved slot comes home. Rings of 41 slots move a
     // slot's arrival against the 10-cycle APB grid by one cycle each lap.
     ring_lengths(41, 41);
@@ -2903,6 +2906,146 @@ module torus_tb;
                    counts[RETURN_KEPT], edge_hits, FIRST_OFFSET, pattern));
     traffic_off();
     drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Credit hold against a disable
+  // ==========================================================================
+
+  // Requests in a train, and the start of the write that clears the enable
+  // in cycles after the held slot entered the stop
+  localparam int HOLD_TRAIN       = 26;
+  localparam int HOLD_FIRST_DELAY = 0;
+  localparam int HOLD_DELAYS      = 3;
+  localparam int HOLD_DELAY_STEP  = 25;
+
+  function automatic int flits_inside();
+    int count = 0;
+    foreach (records[id]) if (records[id].state != STATE_ON_RING) count++;
+    return count;
+  endfunction
+
+  // A train of requests for the agent arrives on Y+ while the agent takes
+  // none, so the ejection region and the output stages fill and the first
+  // request refused is held. With a negative delay the agent empties the
+  // node while the held slot is on the rest of the ring, and STATUS.idle
+  // must read low because of the hold alone. Otherwise the write that clears
+  // the enable starts that many cycles after the held slot entered the stop,
+  // the agent empties the node once the enable has fallen, and STATUS.idle
+  // must read high long before the slot comes back and stay high as the
+  // slot passes the disabled stop. Returns whether the disable and the read
+  // fell inside the held slot's lap.
+  task automatic hold_at_disable(int delay, output bit hit);
+    int          ring = RING_YP;
+    string       name = delay < 0 ? "ring Y+ credit hold" : $sformatf("ring Y+ credit hold, disable at %0d", delay);
+    int unsigned train [$];
+    slot_t       slot;
+    longint      since = cycle;
+    longint      entry;
+    longint      comeback;
+    longint      fell = -1;
+    longint      checked = -1;
+    longint      idle_seen = -1;
+    bit [31:0]   value;
+    string       side;
+
+    hit = 0;
+    traffic_off();
+    agent.ready_mode[0] = READY_NEVER;
+    for (int index = 0; index < HOLD_TRAIN; index++) begin
+      slot = node_flit(ring, DEST_EJECT, 0);
+      train.push_back(flit_id(slot.flit));
+      directed[ring].push_back(slot);
+    end
+
+    // First refusal
+    while (hold_started[ring] <= since && cycle - since < 3 * lap[ring]) @(posedge core_clk);
+    if (hold_started[ring] <= since) begin
+      error($sformatf("%s: no request of a train of %0d refused", name, HOLD_TRAIN));
+      drain(4000);
+      return;
+    end
+    entry    = hold_started[ring];
+    comeback = entry + lap[ring];
+
+    // Hold left alone on an empty node. A credit reaches its holder at most
+    // four cycles after the read that frees it.
+    if (delay < 0) begin
+      agent.ready_mode[0] = READY_ALWAYS;
+      while (flits_inside() > 0 && cycle < comeback) @(posedge core_clk);
+      wait_cycles(5);
+      reg_read(ADDR_STATUS, value);
+      checked = cycle;
+      hit     = checked < comeback;
+      if (hit && value[1])
+        error($sformatf("%s: STATUS.idle high with a credit hold active, %0d cycles before the held slot's return", name,
+                        comeback - checked));
+      wait_delivered(train, 2 * lap[ring], name);
+      wait_cycles(5);
+      reg_read(ADDR_STATUS, value);
+      if (!value[1]) error($sformatf("%s: STATUS.idle low after the held request was granted and delivered", name));
+      note($sformatf("%s: STATUS.idle read low %0d cycles before the held slot's return", name, comeback - checked));
+      drain(4000);
+      return;
+    end
+
+    // Disable while the held slot is away. The read is queued behind the
+    // write as soon as the node is empty, to leave the widest margin before
+    // the slot's return.
+    if (cycle < entry + delay) wait_cycles(int'(entry + delay - cycle));
+    fork
+      disable_node();
+      begin
+        while (agent_in_ready != 2'b00 && cycle < comeback) @(posedge core_clk);
+        fell = cycle;
+        agent.ready_mode[0] = READY_ALWAYS;
+        while (flits_inside() > 0 && cycle < comeback) @(posedge core_clk);
+        wait_cycles(5);
+        reg_read(ADDR_STATUS, value);
+        checked = cycle;
+      end
+    join
+    hit = fell >= entry + 5 && checked < comeback;
+    if (hit && !value[1])
+      error($sformatf("%s: STATUS.idle low %0d cycles after the enable fell, %0d cycles before the held slot's return",
+                      name, checked - fell, comeback - checked));
+
+    // Rise of STATUS.idle
+    if (value[1]) idle_seen = checked;
+    while (idle_seen < 0 && cycle < comeback + lap[ring]) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[1]) idle_seen = cycle;
+    end
+    if (idle_seen < 0) error($sformatf("%s: STATUS.idle still low a lap after the held slot's return", name));
+    side = idle_seen < comeback ? "before" : "after";
+    note($sformatf("%s: enable fell %0d cycles after the held slot entered, STATUS.idle read high %0d cycles later, %0d cycles %s the slot's return",
+                   name, fell - entry, idle_seen - fell, idle_seen < comeback ? comeback - idle_seen : idle_seen - comeback,
+                   side));
+
+    // No hold restarts as the lapping requests pass the disabled stop
+    if (cycle < comeback + HOLD_TRAIN + 5) wait_cycles(int'(comeback + HOLD_TRAIN + 5 - cycle));
+    reg_read(ADDR_STATUS, value);
+    if (!value[1]) error($sformatf("%s: STATUS.idle low after the lapping requests passed the disabled stop", name));
+
+    // Lapping requests taken on their next pass
+    enable_node();
+    wait_delivered(train, lap[ring] + 30, $sformatf("%s, after the enable", name));
+    drain(4000);
+  endtask
+
+  task automatic holds_at_disable();
+    bit hit;
+    int hits = 0;
+
+    hold_at_disable(-1, hit);
+    if (!hit) error("ring Y+ credit hold: STATUS.idle not read within the held slot's lap");
+    for (int index = 0; index < HOLD_DELAYS; index++) begin
+      hold_at_disable(HOLD_FIRST_DELAY + index * HOLD_DELAY_STEP, hit);
+      if (hit) hits++;
+    end
+    if (hits < HOLD_DELAYS)
+      error($sformatf("ring Y+ credit hold: %0d of %0d delays met the held slot away from the stop", hits, HOLD_DELAYS));
+    note($sformatf("ring Y+ credit hold: %0d of %0d delays met the held slot away from the stop", hits, HOLD_DELAYS));
   endtask
 
   // ==========================================================================

@@ -541,6 +541,37 @@ a figure of the clock-tree stage with placement parasitics.
      - 27
      - 19 (router, 50th iteration)
      - -
+   * - R22
+     - be26ce9 (R20 layout)
+     - ring_stop
+     - sign-off on the bench's credit hold phase (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 3,175
+   * - R22
+     - 72ed360 (flow inputs)
+     - node_port
+     - global route with late leaves fed early, clock nets on M4 to M6 and repair at global
+       route; detailed route running at landing
+     - -92.6 (global route, flow session)
+     - -131
+     - -15.4 (same)
+     - 0
+     - -
+     - -
+   * - R22
+     - 40e3d54 (flow inputs)
+     - torus_interface
+     - detailed route on R21's global route to its 30th iteration
+     - -
+     - -
+     - -
+     - 27
+     - 33 (router, 30th iteration)
+     - -
 
 The RTL was frozen at commit e5ab96c, the one-level clock gating that run R07 called for.
 From then on an RTL change needs a reason from a report, a review or a failing test. Changes
@@ -595,3 +626,6 @@ The records are:
 - r21_closure.rst: the enable sweeps on every ring and against candidates, the node port's
   route on the final RTL and its routed timing, and the top's route on the new clock-tree
   views
+- r22_clock_leaves.rst: the node port's late clock leaves, its register file feeds and clock
+  routing layers, its repair at global route, the bench's credit hold phase, and the top's
+  last router markers

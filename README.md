@@ -21,20 +21,23 @@ at x = 33 to 213 um (median 163 um), 90 to 270 um west of the agent pins on the 
 
 ## Status
 
-**Not signed off.** Run R21 ([runs/r21_closure.rst](runs/r21_closure.rst)) added bench
-phases that sweep the enable on every ring and against candidates at the reply slot (each seen
-to fail on older RTL) and built the node port again from synthesis on the RTL of R20. The ring
-stop, whose layout is R20's, gives SIGNOFF PASS on the new bench (commit 047683e). The node port's detailed route ended after its 24
-iterations with 2 violations, but its routed extraction read setup -120.6 ps (eject register
-files' read addresses and agent inputs to the landing registers, over wires that the tree
-stage's estimate did not foresee) and hold -56.3 ps, and its post-route repair stopped in the
-global router (GRT-0228, an edge-usage underflow) whenever its setup pass removed buffers.
-Without buffer removal it routed globally, but its detailed route stood at 6,785 markers among
-its 1,084 changed cells, so the node port has no repaired layout or sign-off, and its setup must
-be met before detailed routing.
-The top's detailed route on the new clock-tree views came to 19 violations after 50
-iterations and was stopped. The ECO, the hand-offs, the own checks on final netlists and the
-release run have not run on this RTL.
+**Not signed off.** Run R22 ([runs/r22_clock_leaves.rst](runs/r22_clock_leaves.rst)) traced
+the node port's routed setup miss of R21 (-120.6 ps) to its clock tree: the root gate's leaves
+at the east end hung on long branches built for the west end and came up to 105 ps late once
+routed, the register files' feed came late instead of 60 ps early, and the clock nets ran mostly
+on M2 to M4 rather than on the M5 wires that the tree was built against. Late leaves are now fed
+from earlier nets of their own tree, the node port's clock nets are routed on M4 to M6, and its
+timing is repaired again at global route (commit 72ed360). On the same placement the global
+route then read setup -92.6 ps on 7 endpoints (TNS -0.13 ns) against R21's -137.8 ps on 340
+(TNS -9.97 ns), with no overflow. The node port's detailed route on that build was still
+running at landing, with 576 markers after its 10th iteration, most of them in the rows above
+the inject register files, so the node port has no routed figure, repair or sign-off yet.
+The bench gained a phase that clears the enable while a credit hold's slot is away (commit
+be26ce9), and the ring stop, whose layout is R20's, gives SIGNOFF PASS on it. The top's
+detailed route on the clock-tree views repeated R21's exactly and keeps 33 markers after 30
+iterations where the router reaches pins at the centre column's edges and the node port's east
+edge through the partitions' obstructions. The ECO, the hand-offs, the own checks on final
+netlists and the release run have not run on this RTL.
 
 The table below gives the latest sign-off figure of each level with its run. Every miss is
 in `signoff/pending` with its figure, and [runs/index.rst](runs/index.rst) gives every RTL
@@ -42,7 +45,7 @@ change with its reason and the commit of each run.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +5.8 ps (R20; TT +60.3, FF +83.9), node_port -217.9 ps (R16, before its post-route repair; -120.6 ps on R21's routed extraction before its repair, not signed off), torus_interface -171.1 ps (R11); hold: ring_stop +5.0 ps at FF, +12.8 at TT, +21.2 at SS (R20), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R20 layout (ring stop sign-off again in R21 on commit 047683e), R16 (sign-off on commit 7428dfc), R11 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C | sign-off setup at SS: ring_stop +5.8 ps (R20; TT +60.3, FF +83.9), node_port -217.9 ps (R16, before its post-route repair; -120.6 ps on R21's routed extraction before its repair, -92.6 ps on 7 endpoints at R22's global route, not signed off), torus_interface -171.1 ps (R11); hold: ring_stop +5.0 ps at FF, +12.8 at TT, +21.2 at SS (R20), node_port -46.5 ps (R16), torus_interface -1.0 ps (R11); flat timing -223.9 ps setup, -30.6 ps hold (R11) | R20 layout (ring stop sign-off again in R22 on commit be26ce9), R16 (sign-off on commit 7428dfc), R11 |
 | Ring insertion and extraction, 995 flits per 1000 cycles | 1000 (depths 5 to 8), 999 (depth 4), inserting requests and replies at random in equal numbers; insert_rate with random classes 1000 (depths 5 to 8), 998 (depth 4); turn into a share-8 region 1000 | R20 sign-off bench (commit 027cf42) and staging-depth script (depths 4 to 8) |
 | Agent port, 995 flits per 1000 cycles | 1000 | R11 sign-off bench |
 | Cells: ring stop 19,000, node port 20,000, top 10,000 (estimates) | 15,053 (R20), 36,460 (37,063 in R17), 9,990 at synthesis; 19,823 placed cells in the routed ring stop (R20), 50,907 in the routed node port (R16), fill excluded | R20, R11 (top synthesis R07), R17, R16 |
@@ -57,10 +60,10 @@ change with its reason and the commit of each run.
 | DRC | ring_stop 0 router markers, deck clean, LVS passes (R20); node_port deck clean, no shorts or opens, LVS passes (sign-off R16; the router's own report kept one M3 spacing marker at the north edge); torus_interface 113 router markers, 62 deck violations on 147 of 735 windows, along the node port's north edge | R15, R16, R11 |
 
 With the RTL and bench of 027cf42, sign-off's mutants catch 29 of 30 at the ring stop (20 of
-20 control mutants, with 100% of lines and branches, sign-off of R20 on bd08f24, the same in R21 on 047683e with the bench's enable sweeps on every ring); with those
+20 control mutants, with 100% of lines and branches, sign-off of R20 on bd08f24, the same in R22 on be26ce9 with the bench's credit hold phase); with those
 of 98e1432, 30 of 30 at the node port (19 of 20 control mutants, 100% of lines and 99.4% of
 branches) and 30 of 30 at the top (99.2% and 98.9%), the function checks alone with three
-threads. A mutant of the ring stop's reply-slot mark that survived on 98e1432 is caught by the
+threads, and the same again on be26ce9. A mutant of the ring stop's reply-slot mark that survived on 98e1432 is caught by the
 routing run since 027cf42. The two surviving mutants were each rebuilt from sign-off's own
 mutated netlists and run against the bench of commit 633ac26, which reads the stops' settings
 back after a mid-run core reset: both still pass every run, since each changes only clock

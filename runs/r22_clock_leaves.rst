@@ -163,7 +163,7 @@ nothing else until 15:03. Its markers by iteration:
 R21's route of the earlier build went 29752 7822 6723 928 415 over the same iterations, so this
 one converges about three times slower, and the route was still running at landing. At 8 to
 17 minutes an iteration, its cap of 24 iterations (DETAILED_ROUTE_END_ITERATION) may not be
-reached within the session, and the router writes its database only at the end.
+reached before this run ends, and the router writes its database only at the end.
 
 In the router's report after its 6th iteration (1,014 markers), 853 lay at x = 140 to 180 um,
 y = 30 to 50 um, in the rows above the inject register files, and 112 more between there and

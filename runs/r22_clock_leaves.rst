@@ -167,7 +167,9 @@ reached before this run ends, and the router writes its database only at the end
 
 In the router's report after its 6th iteration (1,014 markers), 853 lay at x = 140 to 180 um,
 y = 30 to 50 um, in the rows above the inject register files, and 112 more between there and
-the north edge. 571 of the build's hold cells stand in that strip (R21: 384).
+the north edge. That strip lies under the north edge's bus pins, and at x = 140 to 180 um,
+y = 30 to 53 um its cells fill 59.4% of the area (R21: 55.4%): 520 of u_send, 1,145 hold
+cells (R21: 667), 297 output and 242 input port buffers and 49 of u_landing.
 
 5 Ring stop on the new bench
 ============================

@@ -158,7 +158,8 @@ nothing else until 15:03. Its markers by iteration:
 
 .. code-block:: text
 
-   32624 10054 8523 2414 1327 1014 924 805 617 576    (iterations 0 to 9, 15:49)
+   32624 10054 8523 2414 1327 1014 924 805 617 576 377 258 229 142
+                                                      (iterations 0 to 13, 16:48)
 
 R21's route of the earlier build went 29752 7822 6723 928 415 over the same iterations, so this
 one converges about three times slower, and the route was still running at landing. At 8 to
@@ -169,7 +170,10 @@ In the router's report after its 6th iteration (1,014 markers), 853 lay at x = 1
 y = 30 to 50 um, in the rows above the inject register files, and 112 more between there and
 the north edge. That strip lies under the north edge's bus pins, and at x = 140 to 180 um,
 y = 30 to 53 um its cells fill 59.4% of the area (R21: 55.4%): 520 of u_send, 1,145 hold
-cells (R21: 667), 297 output and 242 input port buffers and 49 of u_landing.
+cells (R21: 667), 297 output and 242 input port buffers and 49 of u_landing. 666 of those
+hold cells stand in chains between recv_flit pins and their input buffers (R21: 302), for the
+inputs' hold budget into u_receive.write_flit; why the build needs twice as many there has
+not been traced.
 
 5 Ring stop on the new bench
 ============================

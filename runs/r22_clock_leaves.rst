@@ -144,6 +144,17 @@ global route then read hold -136.5 ps at u_landing.reply_flit[141] (TNS -10.4 ns
 its hold pass the incremental global route stopped on GRT-0232 (congestion too high). Hold is
 therefore repaired at the tree stage, where its buffers are legalised with the rest.
 
+The receive registers' four leaves (clk_regs) moved too, and leaf_feed fed them from leaf
+nets of other branches and, in the first trial, from the net behind a balancing delay. Such a
+feed hangs a leaf on a wire that scales differently across corners: in the first trial
+u_receive.write_flit[164] was clocked 119 ps after the budgets' reference register at the
+fast corner, and its recv_flit input missed hold by 68.3 ps. A last trial offered leaf_feed
+only the root and the tool's trunk nets (not kept: the route of the build was running on the
+committed script). At global route it read setup -75.5 ps on 4 endpoints (TNS -0.11 ns), hold
+-44.8 ps at arb_retry_in into u_eject_arbiter.retry_mask, 7,377 hold cells in all, and 530
+hold cells on recv_flit in the crowded rows of section 4 against the build's 666, with 0
+overflow. It is a candidate for the next build, to be judged by its detailed route.
+
 The register files came late again in the build, 6 to 64 ps after the registers' mean. Their
 feed is the root gate's first net, which is already the earliest net of their tree, so
 MACRO_CLOCK_LEAD cannot be met from it. The build carries 6,935 hold cells against R21's
@@ -158,8 +169,8 @@ nothing else until 15:03. Its markers by iteration:
 
 .. code-block:: text
 
-   32624 10054 8523 2414 1327 1014 924 805 617 576 377 258 229 142
-                                                      (iterations 0 to 13, 16:48)
+   32624 10054 8523 2414 1327 1014 924 805 617 576 377 258 229 142 123
+                                                      (iterations 0 to 14, 17:05)
 
 R21's route of the earlier build went 29752 7822 6723 928 415 over the same iterations, so this
 one converges about three times slower, and the route was still running at landing. At 8 to

@@ -169,8 +169,8 @@ nothing else until 15:03. Its markers by iteration:
 
 .. code-block:: text
 
-   32624 10054 8523 2414 1327 1014 924 805 617 576 377 258 229 142 123 114 78
-                                                      (iterations 0 to 16, 17:44)
+   32624 10054 8523 2414 1327 1014 924 805 617 576 377 258 229 142 123 114 78 78 35
+                                                      (iterations 0 to 18, 18:08)
 
 R21's route of the earlier build went 29752 7822 6723 928 415 over the same iterations, so this
 one converges about three times slower, and the route was still running at landing. At 8 to

@@ -30,7 +30,7 @@ from earlier nets of their own tree, the node port's clock nets are routed on M4
 timing is repaired again at global route (commit 72ed360). On the same placement the global
 route then read setup -92.6 ps on 7 endpoints (TNS -0.13 ns) against R21's -137.8 ps on 340
 (TNS -9.97 ns), with no overflow. The node port's detailed route on that build was still
-running at landing, with 78 markers after its 17th iteration, most of them in the rows above
+running at landing, with 35 markers after its 19th iteration, most of them in the rows above
 the inject register files, so the node port has no routed figure, repair or sign-off yet.
 The bench gained a phase that clears the enable while a credit hold's slot is away (commit
 be26ce9), and the ring stop, whose layout is R20's, gives SIGNOFF PASS on it. The top's
